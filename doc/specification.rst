@@ -107,8 +107,9 @@ ignored on other words.
   comes first. Rows after the 960th without a new ``pix_in_sof`` are discarded.
 - Words beyond 320 in a row are discarded. A row ends at the next
   ``pix_in_sol``. The bench always sends whole rows of 320 words.
-- ``pix_in_sol`` is implied by ``pix_in_sof``; a word with ``pix_in_sof`` and
-  not ``pix_in_sol`` is still taken as a row start.
+- ``pix_in_sol`` is implied by ``pix_in_sof``. A word with ``pix_in_sof`` and
+  not ``pix_in_sol`` is still taken as a row start, and its ``pix_in_time`` is
+  the row's readout time.
 - After a core reset and after a BIST run the aligner is unsynchronised. It
   accepts and discards words until a word with ``pix_in_sof`` and
   ``pix_in_ref`` arrives while the core holds a configuration set received from
@@ -260,6 +261,13 @@ and after each of its pixels adds ``LANES * H00``, ``LANES * H10`` and
 
 An out-of-view pixel is ``0x8000``. Every other pixel is
 ``{1'b0, saturated, value[13:0]}``.
+
+Note that step 4 gives ``r1 = 2^17 - 2`` for ``W = 2^30``, because the
+Newton-Raphson step approaches the reciprocal from below and truncates. With
+zero rotation, output pixel ``(u, v)`` is therefore sampled up to 6/256 px left
+of ``u`` and 1/256 px above ``v``. This is far inside the alignment error that
+the depth demodulator tolerates, and we keep it rather than add a rounding
+stage.
 
 Gather
 ------
