@@ -318,8 +318,9 @@ module zunyite_sfa
   logic core_idle;
 
   // A queued subframe entry also keeps the BIST out, as the specification
-  // lists it among the refusal reasons.
-  assign core_idle = rowbuf_idle & gather_idle & (&lane_idle) & outpack_idle & sfq_empty;
+  // lists it among the refusal reasons. A pixel word taken in the same cycle
+  // would start a row under the run, so it refuses the start too.
+  assign core_idle = rowbuf_idle & gather_idle & (&lane_idle) & outpack_idle & sfq_empty & ~(pix_in_valid & pix_in_ready);
 
   sfa_mbist u_mbist (
     .clk                 (core_clk),
