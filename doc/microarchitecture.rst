@@ -35,7 +35,8 @@ Each bank slice holds ``u_sram`` (``sfa_sram_256x128``), which holds
 
 ``scan_out`` is tied low in the RTL, and chains are stitched after placement.
 ``core_idle`` is the AND of the ``idle`` outputs of the row buffer, gather,
-lanes and output packer.
+lanes and output packer, of the homography's ``sfq_empty``, and of no pixel
+word being taken in that cycle.
 
 sfa_integrator
 --------------
@@ -56,7 +57,8 @@ Port              Dir    Type             Meaning
 ``sfq_full``      in     1                registered, from the homography
 ================  =====  ===============  =========================================
 
-``sof_ready`` stays low while a sample or a subframe start is being processed
+At a reference start the integrator takes ``cfg_rx`` in the cycle of
+``sof_valid``. ``sof_ready`` stays low while a sample or a subframe start is being processed
 and while the queue, counting an entry still being computed, is full. A sample
 and a subframe start in the same cycle are taken sample first.
 
@@ -120,7 +122,10 @@ sfa_rowbuf
 ``idle``               out    1                    no row held for output
 =====================  =====  ===================  ================================
 
-``pix_in_ready`` depends on registers only, never on the word offered. It is
+``sof_valid`` and ``rt_push`` are asserted in the cycle in which their word is
+accepted. ``pix_in_ready`` is the AND of the row buffer's ready register,
+``sof_ready``, not ``rt_full`` and not ``bist_active``, so it depends on
+registers only, never on the word offered. It is
 low in reset and during BIST, and low while a row start could not be taken
 (no free place, ring full, or ``sof_ready`` low), so that a word is never
 refused for what it carries. Macro ``m`` reads when ``bc_row_en[m/4]`` and
@@ -152,7 +157,13 @@ sfa_gather
 ==================  =====  ===================  ================================
 
 Requests are issued in order in each lane. An out-of-view request is issued
-like the others and returns a ``tap_valid`` with any tap value.
+like the others and returns a ``tap_valid`` with any tap value. The G1a choice
+is registered, so G1b broadcasts in the cycle after ``req_pop``, and
+``tap_valid`` follows ``req_pop`` by six cycles while the write queue is not
+full. ``row_done`` pulses in the second cycle after the cycle whose ``req_pop``
+issues the last request of a row. A lane that is still owed a request but has
+none ready ends the group, and ``bist_active`` is registered in the gather
+before it blocks issue.
 
 sfa_lane
 --------
@@ -173,7 +184,9 @@ sfa_lane
 ==================  =====  ===================  ================================
 
 Parameters ``LANES`` and ``LANE``. The lane keeps the weights and flags of
-issued requests in a FIFO that the taps pop in order.
+issued requests in a FIFO that the taps pop in order. It gives ``px_valid``
+five cycles after ``tap_valid``, so an issue reaches ``px_valid`` within
+twelve cycles.
 
 sfa_outpack
 -----------
@@ -187,6 +200,11 @@ sfa_outpack
                                                 in flight
 ``idle``            out    1
 ==================  =====  ===================  ================================
+
+The flags of word ``k`` are the tag of pixel ``4k`` when lane 0 holds it and
+zero otherwise. ``out_room`` is high while every lane FIFO holds at most its
+depth less 13 pixels, which covers the twelve cycles from an issue to
+``px_valid`` and one issue in the same cycle.
 
 sfa_mbist
 ---------

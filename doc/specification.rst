@@ -103,8 +103,9 @@ marks row 0 of a subframe, and ``pix_in_ref`` with ``pix_in_sof`` marks the
 reference subframe that starts a frame. ``pix_in_time`` and ``pix_in_ref`` are
 ignored on other words.
 
-- A subframe ends at its 960th row or at the next ``pix_in_sof``, whichever
-  comes first. Rows after the 960th without a new ``pix_in_sof`` are discarded.
+- A subframe ends with the last word of its 960th row, at the next row start
+  after its 960th row, or at the next ``pix_in_sof``, whichever comes first.
+  Rows after the 960th without a new ``pix_in_sof`` are discarded.
 - Words beyond 320 in a row are discarded. A row ends at the next
   ``pix_in_sol``. The bench always sends whole rows of 320 words.
 - ``pix_in_sol`` is implied by ``pix_in_sof``. A word with ``pix_in_sof`` and
