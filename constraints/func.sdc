@@ -1,0 +1,2 @@
+# Functional mode
+source constraints/functional.sdc

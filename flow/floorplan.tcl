@@ -1,0 +1,142 @@
+# Floorplan of zunyite_sfa: die, macro rows, pins, taps, power grid and scan flops
+
+source flow/settings.tcl
+source flow/setup.tcl
+
+read_verilog $::env(NETLIST)
+link_design $::env(TOP)
+read_sdc $::env(SDC_FUNC)
+set_dont_use $::env(PNR_DONT_USE)
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# measured areas
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master getName] eq $macro_master} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+if {[llength $macros] != 32} {
+    error "expected 32 macros of $macro_master, found [llength $macros]"
+}
+set macro_lib [[ord::get_db] findMaster $macro_master]
+set macro_width [expr {[$macro_lib getWidth] / double($dbu)}]
+set macro_height [expr {[$macro_lib getHeight] / double($dbu)}]
+set pin_box [[lindex [[lindex [[$macro_lib findMTerm {rd_out[0]}] getMPins] 0] getGeometry] 0] getBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+
+# M4 tracks that the flipped south row's pins sit on, and a die height that puts the north row's
+# pins on the same tracks.
+set m4_offset [expr {fmod($macro_height - $pin_y, $m4_pitch)}]
+set height_phase [expr {fmod($m4_offset - $pin_y + $macro_height, $m4_pitch)}]
+
+# Die sized for the target utilization at 3:2, in whole rows, and with the height phase that keeps
+# the north row on those tracks too.
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set die_width [expr {sqrt($core_area * $aspect)}]
+set die_width [expr {round($die_width / $site_width) * $site_width}]
+set rows [expr {int(round($die_width / $aspect / $row_height))}]
+while {abs(fmod($rows * $row_height - $height_phase + $m4_pitch / 2.0, $m4_pitch) - $m4_pitch / 2.0) > 0.5 / $dbu} {
+    incr rows
+}
+set die_height [expr {round($rows * $row_height * $dbu) / double($dbu)}]
+set m4_offset [expr {round($m4_offset * $dbu) / double($dbu)}]
+set channel [expr {floor(($die_width - 16 * $macro_width) / 8.0 * $dbu / 2) * 2.0 / $dbu}]
+set band [expr {$die_height - 2 * $macro_height}]
+
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.1f x %.3f um (%.1f um2)" \
+    $cell_area $macro_area $die_width $die_height [expr {$die_width * $die_height}]]
+puts [format "floorplan: utilization %.1f%%, pin channels %.2f um, middle band %.2f um" \
+    [expr {100.0 * ($cell_area + $macro_area) / ($die_width * $die_height)}] $channel $band]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] -site $site
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset $m4_offset -y_pitch $m4_pitch
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Macro rows. Row bank b and column bank c come from the instance name. Each quarter of a row holds
+# its column bank as two pairs whose pin edges face a shared channel: the west macro of a pair is
+# mirrored. The south row is flipped so that the rd_out end of every macro faces the middle band.
+set quarter [expr {4 * $macro_width + 2 * $channel}]
+foreach inst $macros {
+    set name [$inst getName]
+    if {![regexp {g_row\\?\[(\d+)\\?\]\.g_col\\?\[(\d+)\\?\]\.u_bank\.u_sram\.u_macro$} $name -> row_bank column_bank]} {
+        error "macro $name is not named by row and column bank"
+    }
+    set slot [expr {$row_bank % 4}]
+    set x [expr {$column_bank * $quarter + ($slot / 2) * (2 * $macro_width + $channel) + ($slot % 2) * ($macro_width + $channel)}]
+    set west [expr {$slot % 2 == 0}]
+    if {$row_bank < 4} {
+        set y [expr {$die_height - $macro_height}]
+        set orient [expr {$west ? "MY" : "R0"}]
+    } else {
+        set y 0.0
+        set orient [expr {$west ? "R180" : "MX"}]
+    }
+    place_macro -macro_name $name -location [list [format %.3f $x] [format %.3f $y]] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+}
+
+# Video pins in bit order from west to east, each vid_out right below its vid_in.
+set video_bits {}
+for {set i 0} {$i < 256} {incr i} { lappend video_bits "data\[$i\]" }
+for {set i 0} {$i < 8} {incr i} { lappend video_bits "tag\[$i\]" }
+lappend video_bits valid
+set m7_pitch 0.064
+set m7_offset 0.016
+set step [expr {($die_width - 2 * $pin_margin) / [llength $video_bits]}]
+set index 0
+foreach bit $video_bits {
+    set x [expr {$pin_margin + ($index + 0.5) * $step}]
+    set x [expr {round(($x - $m7_offset) / $m7_pitch) * $m7_pitch + $m7_offset}]
+    place_pin -pin_name "vid_in_$bit" -layer $pin_layer_vertical -location [list $x $die_height] -force_to_die_boundary
+    place_pin -pin_name "vid_out_$bit" -layer $pin_layer_vertical -location [list $x 0] -force_to_die_boundary
+    incr index
+}
+
+# Scan ports spread over the band, chain i at the same height on both sides.
+set low [expr {$macro_height + $pin_margin}]
+set high [expr {$die_height - $macro_height - $pin_margin}]
+set m6_pitch 0.064
+set m6_offset 0.016
+for {set i 0} {$i < $scan_chains} {incr i} {
+    set y [expr {$low + ($i + 0.5) * ($high - $low) / $scan_chains}]
+    set y [expr {round(($y - $m6_offset) / $m6_pitch) * $m6_pitch + $m6_offset}]
+    place_pin -pin_name "scan_in\[$i\]" -layer M6 -location [list 0 $y] -force_to_die_boundary
+    place_pin -pin_name "scan_out\[$i\]" -layer M6 -location [list $die_width $y] -force_to_die_boundary
+}
+
+# Other pins on the west and east edges of the middle band.
+set west_pins {}
+set east_pins {}
+foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {[string match vid_* $name] || [string match scan_in* $name] || [string match scan_out* $name]} continue
+    if {[string match pix_out_* $name]} {
+        lappend east_pins $name
+    } else {
+        lappend west_pins $name
+    }
+}
+set range [format "%.3f-%.3f" $low $high]
+set_io_pin_constraint -pin_names $west_pins -region left:$range
+set_io_pin_constraint -pin_names $east_pins -region right:$range
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layer_vertical
+
+# taps, scan flops, grid
+tapcell -distance $tap_distance -tapcell_master $tap_master -halo_width_x $macro_halo -halo_width_y $macro_halo
+source flow/scan_swap.tcl
+source flow/pdn.tcl
+
+write_db $::env(PNR_DIR)/1_floorplan.odb
+write_def $::env(PNR_DIR)/1_floorplan.def
+report_design_area

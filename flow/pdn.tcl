@@ -1,0 +1,30 @@
+# Power grid: M1/M2 rails fed from M9, and M5 and M8 straps over the macros
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid. The rails climb to M9 in stacked vias, which an M8 strap of the other net would cut
+# off, so M8 straps stay over the macros. The M9 pairs fall at a quarter of the channel pitch: one
+# over every pin channel, one over the middle of every macro and one over every seam.
+set channel_pitch [expr {2 * $macro_width + $channel}]
+set m9_pitch [expr {$channel_pitch / 4.0}]
+set strap_set [expr {2 * $strap_width + $strap_spacing}]
+set m9_offset [expr {fmod($macro_width + $channel / 2.0 - $strap_set / 2.0, $m9_pitch)}]
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $m9_pitch -offset $m9_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch
+
+# macros: M5 straps across the M4 supply pins, M8 straps across those, both joined to M9
+define_pdn_grid -name macros -macro -cells $macro_master -voltage_domains CORE -halo 0
+add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 2.0}]
+add_pdn_stripe -grid macros -layer M8 -width $strap_width -spacing $strap_spacing -pitch $m8_pitch -offset [expr {$m8_pitch / 4.0}]
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
+
+pdngen

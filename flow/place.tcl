@@ -1,0 +1,42 @@
+# Placement of zunyite_sfa: global placement, scan chains, repair and legalization at the slow corner
+
+source flow/settings.tcl
+source flow/setup.tcl
+
+read_db $::env(PNR_DIR)/1_floorplan.odb
+read_sdc $::env(SDC_FUNC)
+set_dont_use $::env(PNR_DONT_USE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+global_placement -timing_driven -density $place_density
+
+source flow/scan_stitch.tcl
+global_connect
+
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+# Left free, setup repair swaps tens of thousands of cells to SLVT. Threshold swaps are kept out,
+# so SLVT stays on the paths where synthesis put it.
+repair_timing -setup -skip_vt_swap
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_design_area
+
+# cells by threshold flavour
+set flavours {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set flavour [expr {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> tag] ? $tag : "macro"}]
+    dict incr flavours $flavour
+}
+puts "cells by flavour: $flavours"
+
+write_db $::env(PNR_DIR)/2_place.odb
+write_def $::env(PNR_DIR)/2_place.def

@@ -1,0 +1,16 @@
+# Timing of a saved stage in one mode at the slow corner
+
+source flow/settings.tcl
+source flow/setup.tcl
+
+read_db $::env(STAGE_ODB)
+read_sdc $::env(MODE_SDC)
+estimate_parasitics -placement
+
+set report $::env(REPORT)
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+report_tns >> $report
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end >> $report
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout >> $report

@@ -1,0 +1,45 @@
+# Floorplan, grid, placement and scan settings of zunyite_sfa (um unless stated)
+
+# floorplan
+set utilization 0.62
+set aspect 1.5
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set macro_master fakeram_256x128
+set macro_halo 1.0
+set m4_pitch 0.048
+
+# pins
+set pin_layers_horizontal {M4 M6}
+set pin_layer_vertical M7
+set pin_margin 4.0
+
+# layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set strap_width 1.6
+set strap_spacing 1.6
+set m8_pitch 10.0
+set macro_strap_width 0.12
+set macro_strap_pitch 2.4
+set m8_m9_cut_pitch 0.114
+# Stacked vias take the widest cut pitch of their layers: V6 needs 0.078 and V8 0.114 for the
+# asap7 rules, which pdngen's default pitch misses.
+set stack_cut_pitch 0.114
+
+# placement
+set place_density 0.60
+
+# scan
+set scan_chains 16
+set scan_balance 0.10
+set lockup_master DLLx1_ASAP7_75t_R
+set scan_buffer BUFx4_ASAP7_75t_R
+set scan_fanout 32
+set reset_sync_pattern {u_core_rst.*}
