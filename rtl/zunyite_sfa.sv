@@ -110,11 +110,13 @@ module zunyite_sfa
   logic sfq_full;
   logic sfq_empty;
 
+  logic integrator_ready;
+
   sfa_integrator u_integrator (
     .clk        (core_clk),
     .rst_n      (rst_n),
     .gyro_valid (gyro_valid),
-    .gyro_ready (gyro_ready),
+    .gyro_ready (integrator_ready),
     .gyro_data  (gyro_data),
     .sof_valid  (sof_valid),
     .sof_time   (sof_time),
@@ -176,12 +178,14 @@ module zunyite_sfa
   logic [127:0] bist_wd;
   logic rowbuf_idle;
 
+  logic rowbuf_ready;
+
   sfa_rowbuf u_rowbuf (
     .clk          (core_clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .pix_in_valid (pix_in_valid),
-    .pix_in_ready (pix_in_ready),
+    .pix_in_ready (rowbuf_ready),
     .pix_in_data  (pix_in_data),
     .pix_in_sol   (pix_in_sol),
     .pix_in_sof   (pix_in_sof),
@@ -295,6 +299,7 @@ module zunyite_sfa
 
   // output packer
   logic outpack_idle;
+  logic outpack_valid;
 
   sfa_outpack #(
     .LANES (LANES)
@@ -304,7 +309,7 @@ module zunyite_sfa
     .px_valid      (px_valid),
     .px_data       (px_data),
     .px_tag        (px_tag),
-    .pix_out_valid (pix_out_valid),
+    .pix_out_valid (outpack_valid),
     .pix_out_ready (pix_out_ready),
     .pix_out_data  (pix_out_data),
     .pix_out_sol   (pix_out_sol),
@@ -313,6 +318,13 @@ module zunyite_sfa
     .out_room      (out_room),
     .idle          (outpack_idle)
   );
+
+  // The reset synchroniser asserts asynchronously, so gating the handshakes
+  // with it closes the ports from the moment core_rst_n falls rather than at
+  // the next clock edge.
+  assign pix_in_ready = rowbuf_ready & rst_n;
+  assign gyro_ready = integrator_ready & rst_n;
+  assign pix_out_valid = outpack_valid & rst_n;
 
   // memory BIST
   logic core_idle;
