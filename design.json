@@ -61,7 +61,9 @@
       "+test=holdout",
       "+test=edges",
       "+test=config",
+      "+test=roll",
       "+test=core_reset",
+      "+test=resync",
       "+test=fabric_reset",
       "+test=bist"
     ]

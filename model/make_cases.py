@@ -283,12 +283,97 @@ def case_after_reset(workload_model):
     return stream, model, {"frames": 1, "config": workload_model.applied}
 
 
+def turn(ts, angle, hold):
+    """Samples that add angle (rad) to the roll, then one that leaves omega at hold.
+
+    Each turning sample is 2^19 ticks after the one before, so that its share is
+    rate * 2^13 in Q1.30. Returns the samples and the last stamp.
+    """
+    step = 1 << 19
+    total = round(angle * (1 << 17))
+    count = max(1, -(-abs(total) // 30_000))
+    samples = []
+    for k in range(count):
+        share = total // count + (1 if k < total % count else 0)
+        ts += step
+        samples.append((ts, ts, (0, 0, share)))
+    ts += 1_000
+    samples.append((ts, ts, hold))
+    return samples, ts
+
+
+def case_roll():
+    rng = np.random.default_rng(5005)
+    # x zoomed 3.3 times about a principal point just past the right edge, so
+    # that the row ends are in view with wide footprints; fx is large to keep
+    # cx * IFX below saturation
+    edge = sfa.Config.from_pixels(2400, 2400, 1285.25, 9.5, offset=900)
+    edge = sfa.Config(edge.fx, edge.fy, edge.cx, edge.cy, round(3.3 * edge.ifx), edge.ify,
+                      edge.offset)
+    # fy twice fx doubles the row step along a row for a given roll
+    middle = sfa.Config.from_pixels(1061.75, 2137.5, 641.0625, 486.25, offset=-1_200)
+    stream = Stream(rng, junk_nibble=True)
+    stream.configure(edge)
+
+    period = 800
+    rows = 20
+    t = 0x3C96_0000_0000
+    ts = t - 4_000
+    stream.queue_samples([(ts, ts, (0, 0, 0))])
+    frames = (
+        (edge, (0.19, -0.39), (150, -90, 210)),
+        (middle, (0.33, -0.98), (-260, 120, -180)),
+    )
+    for index, (config, angles, hold) in enumerate(frames):
+        if index:
+            stream.configure(config)
+        t = stream.subframe(scene(rng, 4, 0.3 + index, hot_spots=2), t, period, ref=True)
+        for angle, image in zip(angles, (checker_scene(rng, rows, 0.2 + index),
+                                         scene(rng, rows, 1.1 + index, hot_spots=12))):
+            samples, ts = turn(ts, angle, hold)
+            stream.queue_samples(samples)
+            t = stream.subframe(image, ts + 2_000, period, ref=False)
+    stream.close(scene(rng, 1, 6.0)[0], t + 3_000, ref=True)
+    return stream, sfa.Aligner(), {"frames": 2, "config": edge, "config2": middle}
+
+
+def case_resync():
+    rng = np.random.default_rng(6006)
+    config = sfa.Config.from_pixels(1093.5, 1090.25, 644.75, 476.5, offset=-300)
+    stream = Stream(rng, junk_nibble=True)
+    stream.configure(config)
+
+    # samples, then the core reset at the marker
+    t = 0x7A12_0000_0000
+    for k, rates in enumerate(((900, -700, 1200), (1500, 300, -800), (-400, 1100, 600))):
+        stream.events.append((sfa.EV_GYRO, sfa.pack_gyro(rates, t - 60_000 + 20_000 * k)))
+    stream.events.append((sfa.EV_MARKER, 1))
+    first = len(stream.events)
+    stream.events.append((sfa.EV_WAIT,))
+
+    # The reference subframe starts before any sample, so the integrator still
+    # has ts = 0 and the first sample's dt clamps. A ts left over from before
+    # the reset would give a dt of 140,000 ticks and a much smaller yaw.
+    period = 900
+    profile = gyro_profile((0.1 * RAD_S, 1.1 * RAD_S, 0.3 * RAD_S),
+                           (2e6, 2.5e6, 1.5e6), (1.0, 1.2, 0.9), t)
+    stream.queue_samples(gyro_schedule(rng, profile, t + 120_000, t + 160_000, 3_000))
+    stream.subframe(scene(rng, 24, 0.4), t, period, ref=True)
+    end = stream.subframe(scene(rng, 24, 0.9), t + 135_000, period, ref=False)
+    stream.close(scene(rng, 1, 7.0)[0], end + 2_000, ref=True)
+
+    before = sfa.Aligner().run(stream.events[:first])
+    model = sfa.Aligner(before.applied, before.registers, holds_set=True)
+    return stream, model, {"frames": 1, "config": config, "first_event": first}
+
+
 # output
 
-def write_case(name, stream, model):
+def write_case(name, stream, model, first_event=0):
+    """The model takes the events from first_event on, which follow a core reset."""
     folder = os.path.join(CASES, name)
     os.makedirs(folder, exist_ok=True)
-    model.run(stream.events)
+    model.run(stream.events[first_event:])
     flags, data = model.expected_words()
 
     with open(os.path.join(folder, "events.hex"), "w") as handle:
@@ -304,6 +389,110 @@ def write_case(name, stream, model):
     return folder
 
 
+def schedule(lanes, fits):
+    """G1a issue cycle of each lane of a group, lanes as (view, y0, y1, w0, w1)."""
+    cycles = [0] * len(lanes)
+    cycle = 0
+    first = 0
+    while first < len(lanes):
+        chosen = []
+        lane = first
+        while lane < len(lanes):
+            if lanes[lane][0]:
+                if not all(fits(lanes, j, lane) for j in chosen):
+                    break
+                chosen.append(lane)
+            cycles[lane] = cycle
+            lane += 1
+        first = lane
+        cycle += 1
+    return cycles
+
+
+def fits_spec(lanes, j, k):
+    rows = max(lanes[j][2], lanes[k][2]) - min(lanes[j][1], lanes[k][1])
+    words = max(lanes[j][4], lanes[k][4]) - min(lanes[j][3], lanes[k][3])
+    return rows <= 2 and words <= 1
+
+
+def fits_lane0_flat(lanes, j, k, partners=(1, 2, 3)):
+    """As the spec, but with lane 0 taken as one row against the partner lanes."""
+    if j == 0 and k in partners:
+        view, y0, _, w0, w1 = lanes[0]
+        lanes = [(view, y0, y0, w0, w1)] + list(lanes[1:])
+    return fits_spec(lanes, j, k)
+
+
+def fits_lane0_flat_lane1(lanes, j, k):
+    return fits_lane0_flat(lanes, j, k, partners=(1,))
+
+
+def fits_without_clamped(lanes, j, k):
+    """As the spec, but a lane two rows below a lane on row yhi never fits."""
+    if lanes[k][1] == lanes[j][1] - 2:
+        return False
+    return fits_spec(lanes, j, k)
+
+
+def row_groups(sf):
+    """Per output row, the issue cycles of its groups, and the groups that need a closer look."""
+    image = np.stack(sf.rows).astype(np.int64)
+    shape = (-1, sfa.LANES)
+    for hom, ylo, yhi in sf.homographies:
+        _, _, (x, y, view) = sfa.map_row(hom, ylo, yhi, image)
+        x0 = np.where(view, x >> 8, 0)
+        y0 = np.where(view, y >> 8, 0)
+        y1 = np.minimum(y0 + 1, yhi)
+        w0 = x0 >> 3
+        w1 = np.minimum(x0 + 1, sfa.IMG_W - 1) >> 3
+        in_view = view.reshape(shape)
+        rows_low = np.where(in_view, y0.reshape(shape), 1 << 20).min(axis=1)
+        rows_high = np.where(in_view, y1.reshape(shape), -1).max(axis=1)
+        words_low = np.where(in_view, w0.reshape(shape), 1 << 20).min(axis=1)
+        words_high = np.where(in_view, w1.reshape(shape), -1).max(axis=1)
+        flat = (in_view & (y1 == y0).reshape(shape)).any(axis=1)
+        wide = (rows_high - rows_low > 2) | (words_high - words_low > 1)
+        cycles = np.ones(len(wide), dtype=np.int64)
+        groups = []
+        for group in np.flatnonzero((wide | flat) & (in_view.sum(axis=1) > 1)):
+            span = range(group * sfa.LANES, (group + 1) * sfa.LANES)
+            lanes = [(bool(view[i]), int(y0[i]), int(y1[i]), int(w0[i]), int(w1[i]))
+                     for i in span]
+            spec = schedule(lanes, fits_spec)
+            cycles[group] = spec[-1] + 1
+            groups.append((group, lanes, spec))
+        yield cycles, groups
+
+
+def group_counts(subframes):
+    """Groups whose issue depends on the rules that the roll case aims at."""
+    counts = dict.fromkeys(("lane0_step", "lane0_step_lane1", "clamped_row", "row_end_split",
+                            "lane1_early"), 0)
+    for sf in subframes:
+        for cycles, groups in row_groups(sf):
+            for group, lanes, spec in groups:
+                if schedule(lanes, fits_lane0_flat) != spec:
+                    counts["lane0_step"] += 1
+                if schedule(lanes, fits_lane0_flat_lane1) != spec:
+                    counts["lane0_step_lane1"] += 1
+                if schedule(lanes, fits_without_clamped) != spec:
+                    counts["clamped_row"] += 1
+                if group == len(cycles) - 1 and spec[-1] > 0:
+                    counts["row_end_split"] += 1
+                    if spec[1] < spec[-1]:
+                        counts["lane1_early"] += 1
+    return counts
+
+
+def write_issue(folder, subframes):
+    """One hex digit per expected word: the issue cycles of its group."""
+    with open(os.path.join(folder, "issue.hex"), "w") as handle:
+        handle.write(HEADER)
+        for sf in subframes:
+            for cycles, _ in row_groups(sf):
+                handle.write("".join(f"{c:x}\n" for c in cycles.tolist()))
+
+
 def summary(name, stream, model, info, folder):
     kinds = [event[0] for event in stream.events]
     subframes = model.finish()
@@ -311,6 +500,7 @@ def summary(name, stream, model, info, folder):
     for sf in subframes:
         for key in totals:
             totals[key] += sf.stats[key]
+    groups = group_counts(subframes)
     sizes = {f: os.path.getsize(os.path.join(folder, f))
              for f in ("events.hex", "expected.hex", "counts.hex")}
     lines = [
@@ -328,6 +518,11 @@ def summary(name, stream, model, info, folder):
         f"  groups needing more than three rows or two words {totals['wide_groups']} "
         f"(rows {totals['wide_rows']}, words {totals['wide_words']}), "
         f"issue cycles {totals['issue_cycles']} for {sum(sf.pixels.size for sf in subframes) // 4} groups",
+        f"  groups split at a lane two rows below a stepping lane 0 {groups['lane0_step']} "
+        f"(at lane 1 {groups['lane0_step_lane1']}), "
+        f"joined only because the upper lane is on row yhi {groups['clamped_row']}, "
+        f"row ends split {groups['row_end_split']} (lane 1 before the last cycle "
+        f"{groups['lane1_early']})",
         "  per subframe: " + "; ".join(
             f"max shift {sf.stats['max_shift']:.1f} px, T clamped rows {sf.stats['t_clamped_rows']}"
             for sf in subframes),
@@ -342,13 +537,19 @@ def summary(name, stream, model, info, folder):
 def main():
     started = time.perf_counter()
     workload = case_workload()
-    cases = [("workload", workload), ("edges", case_edges()), ("config", case_config())]
+    cases = [("workload", workload), ("edges", case_edges()), ("config", case_config()),
+             ("roll", case_roll())]
     for name, (stream, model, info) in cases:
         folder = write_case(name, stream, model)
+        if name == "roll":
+            write_issue(folder, model.finish())
         summary(name, stream, model, info, folder)
     stream, model, info = case_after_reset(workload[1])
     folder = write_case("after_reset", stream, model)
     summary("after_reset", stream, model, info, folder)
+    stream, model, info = case_resync()
+    folder = write_case("resync", stream, model, info["first_event"])
+    summary("resync", stream, model, info, folder)
     print(f"generated in {time.perf_counter() - started:.1f} s")
 
 

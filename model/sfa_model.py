@@ -591,24 +591,36 @@ def read_hex(path):
     return values
 
 
-def run_case(folder, after=None):
-    """Runs a case folder; after names the case that the core reset followed."""
+def run_case(folder, after=None, marker_reset=False):
+    """Runs a case folder; after names the case that the core reset followed.
+
+    With marker_reset, the core reset comes at the first marker event, and the
+    model restarts there with the applied set held.
+    """
     if after is None:
         model = Aligner()
     else:
         previous = run_case(after)
         model = Aligner(previous.applied, previous.registers, holds_set=True)
-    return model.run(decode_event(value) for value in read_hex(f"{folder}/events.hex"))
+    events = [decode_event(value) for value in read_hex(f"{folder}/events.hex")]
+    if marker_reset:
+        first = next(i for i, event in enumerate(events) if event[0] == EV_MARKER) + 1
+        model.run(events[:first])
+        model = Aligner(model.applied, model.registers, holds_set=True)
+        events = events[first:]
+    return model.run(events)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Run the model on a vector case.")
     parser.add_argument("case", help="case folder with events.hex")
     parser.add_argument("--after", help="case run before a core reset, whose applied set this case keeps")
+    parser.add_argument("--marker-reset", action="store_true",
+                        help="the core reset comes at the case's first marker")
     parser.add_argument("--rows", action="store_true", help="print every row's homography")
     args = parser.parse_args()
 
-    model = run_case(args.case, args.after)
+    model = run_case(args.case, args.after, args.marker_reset)
     flags, data = model.expected_words()
     for sf in model.finish():
         entry = sf.entry

@@ -135,6 +135,7 @@ module zunyite_sfa_tb;
   // test vectors
   logic [127:0] events [0:MAX_EVENTS-1];
   logic [79:0] expected [0:MAX_WORDS-1];
+  logic [3:0] issue_cycles [0:MAX_WORDS-1];
   logic [31:0] counts [0:1];
   int event_count = 0;
   int expected_count = 0;
@@ -161,7 +162,10 @@ module zunyite_sfa_tb;
   int out_words_checked = 0;
   int out_first_cycle = -1;
   int out_last_cycle = -1;
-  int out_set_aside = 0;
+  int out_take_cycle = -1;
+  bit out_ready_dropped = 1'b0;
+  bit issue_check = 1'b0;
+  bit marker_resets = 1'b0;
   bit out_valid_seen = 1'b0;
   bit out_stalled = 1'b0;
   logic [66:0] out_stalled_word = '0;
@@ -170,7 +174,6 @@ module zunyite_sfa_tb;
   bit holdout_released = 1'b0;
 
   bit mid_reset_active = 1'b0;
-  int mid_reset_edges = 0;
   bit mid_reset_done = 1'b0;
 
   int bist_window_first = 0;
@@ -286,6 +289,17 @@ module zunyite_sfa_tb;
         detail = {detail, $sformatf(" ref/sof/sol %b, expected %b;", word[66:64], want[66:64])};
       fail($sformatf("%s mismatch at %s:%s", case_name, position_text(out_index), detail));
     end
+
+    // G1a issues one group a cycle at most, so with pix_out_ready held high a
+    // word cannot follow the one before it sooner than its group's issue cycles
+    if (issue_check && out_take_cycle >= 0 && !out_ready_dropped &&
+        core_cycle - out_take_cycle < int'(issue_cycles[out_index]))
+      fail($sformatf("%s: %s taken %0d cycles after the word before, but its group takes %0d issue cycles",
+                     case_name, position_text(out_index), core_cycle - out_take_cycle,
+                     issue_cycles[out_index]));
+    out_take_cycle = core_cycle;
+    out_ready_dropped = 1'b0;
+
     if (out_first_cycle < 0) out_first_cycle = core_cycle;
     out_last_cycle = core_cycle;
     out_words_checked++;
@@ -298,6 +312,7 @@ module zunyite_sfa_tb;
     out_subframe = -1;
     out_row = 0;
     out_column = 0;
+    out_take_cycle = -1;
   endtask
 
   // monitor: sampled at every core_clk edge, before the design updates
@@ -317,7 +332,10 @@ module zunyite_sfa_tb;
     if (video_now !== video_history[0]) video_changes++;
     video_history[1] = video_history[0];
     video_history[0] = video_now;
-    if (!pix_out_ready) ready_low_cycles++;
+    if (!pix_out_ready) begin
+      ready_low_cycles++;
+      out_ready_dropped = 1'b1;
+    end
 
     if (monitor_on && !finishing) begin
       out_word = {pix_out_ref, pix_out_sof, pix_out_sol, pix_out_data};
@@ -329,12 +347,10 @@ module zunyite_sfa_tb;
           fail("pix_out word unknown while valid");
       end
 
-      // core reset in mid-traffic; one edge is allowed for the synchronous clear
-      if (mid_reset_active) begin
-        mid_reset_edges++;
-        if (mid_reset_edges >= 2 && (pix_in_ready !== 1'b0 || gyro_ready !== 1'b0))
-          fail($sformatf("pix_in_ready %b gyro_ready %b during core reset", pix_in_ready, gyro_ready));
-      end
+      // the ports close with the asynchronous reset, from its first edge on
+      if (!core_rst_n && (pix_in_ready !== 1'b0 || gyro_ready !== 1'b0 || pix_out_valid !== 1'b0))
+        fail($sformatf("pix_in_ready %b gyro_ready %b pix_out_valid %b during core reset",
+                       pix_in_ready, gyro_ready, pix_out_valid));
 
       // output port: words and the hold rule
       if (core_rst_n) begin
@@ -349,7 +365,6 @@ module zunyite_sfa_tb;
         out_stalled = pix_out_valid === 1'b1 && !pix_out_ready;
         out_stalled_word = out_word;
       end else begin
-        if (pix_out_valid === 1'b1 && pix_out_ready) out_set_aside++;
         out_stalled = 1'b0;
       end
 
@@ -571,7 +586,13 @@ module zunyite_sfa_tb;
         check_configuration("after configuration");
         @(negedge core_clk);
       end
-      EVENT_MARKER: ;
+      EVENT_MARKER: if (marker_resets) begin
+        $display("core reset at core cycle %0d, event %0d", core_cycle, event_index);
+        core_rst_n = 1'b0;
+        repeat (5) @(negedge core_clk);
+        core_rst_n = 1'b1;
+        repeat (20) @(negedge core_clk);
+      end
       default: fail($sformatf("event %0d of %s has unknown kind %0d", event_index, case_name,
                               event_word[127:124]));
     endcase
@@ -602,6 +623,7 @@ module zunyite_sfa_tb;
     end
     $readmemh({folder, "/events.hex"}, events);
     if (expected_count > 0) $readmemh({folder, "/expected.hex"}, expected);
+    if (issue_check) $readmemh({folder, "/issue.hex"}, issue_cycles);
     case_name = name;
     event_index = 0;
     row_word = 0;
@@ -744,7 +766,6 @@ module zunyite_sfa_tb;
                  core_cycle, event_index, out_index);
         core_rst_n = 1'b0;
         mid_reset_active = 1'b1;
-        mid_reset_edges = 0;
         out_mode = OUT_FORBIDDEN;
         fork
           begin
@@ -764,8 +785,7 @@ module zunyite_sfa_tb;
       fail("core reset: the workload ended before the reset was applied");
       finish_run();
     end
-    $display("core reset: %0d words offered after the release, %0d output words set aside in reset",
-             words_after_release, out_set_aside);
+    $display("core reset: %0d words offered after the release", words_after_release);
     repeat (50) @(negedge core_clk);
 
     run_plain("after_reset");
@@ -955,7 +975,15 @@ module zunyite_sfa_tb;
       end
       "edges": run_plain("edges");
       "config": run_plain("config");
+      "roll": begin
+        issue_check = 1'b1;
+        run_plain("roll");
+      end
       "core_reset": run_core_reset();
+      "resync": begin
+        marker_resets = 1'b1;
+        run_plain("resync");
+      end
       "fabric_reset": run_fabric_reset();
       "bist": run_bist();
       default: fail($sformatf("unknown test %s", test_name));
