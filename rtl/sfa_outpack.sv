@@ -196,10 +196,19 @@ module sfa_outpack
     end
   end
 
+  // The flags are control outputs, so they are reset and read zero while no
+  // word is offered; the data needs neither.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_tag_q <= '0;
+    end else if (!out_valid_q || pix_out_ready) begin
+      out_tag_q <= skid_valid_q ? skid_tag_q : (take ? word_tag : '0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!out_valid_q || pix_out_ready) begin
       out_data_q <= skid_valid_q ? skid_data_q : word_data;
-      out_tag_q <= skid_valid_q ? skid_tag_q : word_tag;
     end
     if (take && out_valid_q && !pix_out_ready) begin
       skid_data_q <= word_data;
