@@ -1,0 +1,222 @@
+# Checks of the netlist and layout that sign-off does not make
+
+include tools/checks_sim.mk
+
+CHECKS_DIR := build/checks
+CHECKS_BAD_DIR := $(CHECKS_DIR)/bad
+CHECK_THREADS ?= 4
+CHECK_PNR = $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS)
+
+# what is checked: the placed design for now, 6_final later
+CHECK_STAGE ?= 2_place
+CHECK_ODB ?= $(PNR_DIR)/$(CHECK_STAGE).odb
+CHECK_DEF ?= $(PNR_DIR)/$(CHECK_STAGE).def
+CHECK_NETLIST ?= $(CHECKS_DIR)/$(CHECK_STAGE).v
+CHECK_TAG ?= $(CHECK_STAGE)
+SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
+FLOORPLAN_DEF ?= $(PNR_DIR)/1_floorplan.def
+VT_DESIGN ?= $(CHECK_DEF)
+CLOCK_ODB ?= $(PNR_DIR)/3_cts.odb
+CLOCK_SDC ?= constraints/func.sdc
+CLOCK_SPEF ?=
+CLOCK_REPORT ?= $(CHECKS_DIR)/$(basename $(notdir $(CLOCK_ODB)))_clocks.rpt
+CLOCK_LOG ?= $(CHECKS_DIR)/$(basename $(notdir $(CLOCK_ODB)))_clocks.log
+
+# limits
+SCAN_CHAIN_COUNT ?= 16
+SCAN_BALANCE ?= 0.10
+SLVT_LIMIT ?= 0.25
+UTILIZATION_TARGET ?= 0.62
+UTILIZATION_TOLERANCE ?= 0.02
+CLOCK_SKEW_LIMIT ?=
+CLOCK_PORT_LIMIT ?=
+
+# BIST fault run: one cell stuck at 1 in macro BIST_FAULT_MACRO (4 * row bank + column bank)
+BIST_FAULT_MACRO ?= 22
+BIST_FAULT_ADDR ?= 77
+BIST_FAULT_BIT ?= 40
+BIST_FAULT_EXPECT ?= $(shell printf '%08x' $$((1 << $(BIST_FAULT_MACRO))))
+
+# control outputs after reset: seeds of the random start states, and bench options
+XPROP_SEEDS ?= 1 2 3
+XPROP_PLUSARGS ?=
+XPROP_RTL ?= $(RTL_FILES)
+
+CHECK_GATE_MODELS := $(CHECKS_DIR)/cells.v sim/ICGx1_ASAP7_75t_R.sv
+CHECK_SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+CHECK_LEFS = $(CELL_LEFS)
+CHECK_LOG = $(CHECKS_DIR)/$(CHECK_TAG)
+
+# Passes on exit status 0 with a PASS line in the log, and prints the verdict line in any case.
+check_verdict = status=$$?; grep -E '^(PASS|FAIL) ' $(1) || echo "FAIL $(2): no verdict, see $(1)"; \
+	test $$status -eq 0 && grep -q '^PASS ' $(1) || { echo "last lines of $(1):"; tail -n 12 $(1); false; }
+
+# After a run of a check on a damaged input: passes only if that run failed with the check's own FAIL line.
+check_expect_failure = status=$$?; cat $(1); if [ $$status -ne 0 ] && grep -q '^FAIL $(2)' $(1); then \
+	echo "PASS $@: the check failed on the damaged input"; else echo "FAIL $@: the check did not fail"; exit 1; fi
+
+.PHONY: checks checks-bad check-scan-shift check-scan-chains check-xprop check-bist-gates check-bist-clean \
+	check-bist-fault check-read-path check-vt-share check-utilization check-clocks \
+	check-scan-shift-bad check-scan-chains-bad check-xprop-bad check-bist-gates-bad check-read-path-bad \
+	check-vt-share-bad check-utilization-bad check-clocks-bad
+
+checks: check-scan-shift check-scan-chains check-xprop check-bist-gates check-read-path check-vt-share \
+	check-utilization check-clocks
+
+checks-bad: check-scan-shift-bad check-scan-chains-bad check-xprop-bad check-bist-gates-bad check-read-path-bad \
+	check-vt-share-bad check-utilization-bad check-clocks-bad
+
+# The checks take the layout as it stands and never rebuild a stage of the flow, so files of build/pnr
+# are no prerequisites here. The netlist is written again whenever its layout is newer.
+.PHONY: checks-layout
+checks-layout:
+
+$(CHECKS_DIR)/%.v: checks-layout
+	@test -e $(PNR_DIR)/$*.odb || { echo "FAIL netlist: no $(PNR_DIR)/$*.odb"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	@if [ ! -e $@ ] || [ $(PNR_DIR)/$*.odb -nt $@ ] || [ scripts/write_netlist.tcl -nt $@ ]; then \
+		echo "netlist: $@ from $(PNR_DIR)/$*.odb"; \
+		CHECK_ODB=$(PNR_DIR)/$*.odb CHECK_NETLIST=$@ $(CHECK_PNR) scripts/write_netlist.tcl > $(CHECKS_DIR)/$*_netlist.log 2>&1; fi
+
+# Cell models from the slow-corner Liberty, read at run time; the clock gate's comes from sim/, and the
+# tap and filler cells, which Liberty lacks, are empty.
+$(CHECKS_DIR)/cells.v: $(LIB_SLOW)
+	mkdir -p $(CHECKS_DIR)
+	yosys -q -p '$(foreach lib,$(LIB_SLOW),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.tmp' \
+		> $(CHECKS_DIR)/cells.log 2>&1
+	grep -h -E '^MACRO (TAPCELL|FILLER|DECAP)' $(CELL_LEFS) | awk '{ print "module " $$2 "(); endmodule" }' >> $@.tmp
+	mv $@.tmp $@
+
+# scan shift: every chain against the lengths and polarities of the listing
+check-scan-shift: $(CHECK_NETLIST) $(CHECK_GATE_MODELS)
+	@$(call simulate,scan_shift_tb,tests/scan/scan_shift_tb.sv $(CHECK_NETLIST) $(CHECK_GATE_MODELS) sim/fakeram_256x128.v,\
+		+chains=$(SCAN_CHAINS),$(CHECK_LOG)_scan_shift.log); $(call check_verdict,$(CHECK_LOG)_scan_shift.log,scan shift)
+
+# chain count, balance and order, traced through the netlist
+check-scan-chains: $(CHECK_NETLIST)
+	@python3 -B scripts/check_scan_chains.py --netlist $(CHECK_NETLIST) --lef $(CHECK_LEFS) --listing $(SCAN_CHAINS) \
+		--chains $(SCAN_CHAIN_COUNT) --balance $(SCAN_BALANCE) > $(CHECK_LOG)_scan_chains.log 2>&1; \
+		$(call check_verdict,$(CHECK_LOG)_scan_chains.log,scan chains)
+
+# RTL from reset: four states first, then random start states against its trace
+check-xprop:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call simulate,xprop_tb,$(XPROP_RTL) sim/ICGx1_ASAP7_75t_R.sv sim/fakeram_256x128.v tests/xprop/xprop_tb.sv,\
+		+trace_out=$(CHECK_LOG)_xprop_trace.txt $(XPROP_PLUSARGS),$(CHECK_LOG)_xprop.log); $(call check_verdict,$(CHECK_LOG)_xprop.log,xprop); \
+	result=$$?; \
+	for seed in $(XPROP_SEEDS); do \
+		$(call simulate_random_start,xprop_tb,$(XPROP_RTL) sim/ICGx1_ASAP7_75t_R.sv sim/fakeram_256x128.v \
+			tests/xprop/xprop_tb.sv,+trace_in=$(CHECK_LOG)_xprop_trace.txt $(XPROP_PLUSARGS),$(CHECK_LOG)_xprop_$$seed.log,$(TOP),$$seed); \
+		status=$$?; printf 'seed %s: ' $$seed; grep -E '^(PASS|FAIL) ' $(CHECK_LOG)_xprop_$$seed.log || echo "FAIL xprop: no verdict"; \
+		test $$status -eq 0 && grep -q '^PASS ' $(CHECK_LOG)_xprop_$$seed.log || result=1; \
+	done; exit $$result
+
+# gate-level BIST in functional mode, clean and with one faulty cell
+check-bist-gates: check-bist-clean check-bist-fault
+
+check-bist-clean: $(CHECK_NETLIST) $(CHECK_GATE_MODELS)
+	@$(call simulate,bist_gates_tb,tests/bist/bist_gates_tb.sv $(CHECK_NETLIST) $(CHECK_GATE_MODELS) sim/fakeram_256x128.v,\
+		,$(CHECK_LOG)_bist.log); $(call check_verdict,$(CHECK_LOG)_bist.log,bist gates)
+
+check-bist-fault: $(CHECK_NETLIST) $(CHECK_GATE_MODELS)
+	@$(call simulate,bist_gates_tb,tests/bist/bist_gates_tb.sv $(CHECK_NETLIST) $(CHECK_GATE_MODELS) \
+		tests/bist/fakeram_256x128_fault.v,+fault_macro=$(BIST_FAULT_MACRO) +fault_addr=$(BIST_FAULT_ADDR) +fault_bit=$(BIST_FAULT_BIT) \
+		+expect_fail=$(BIST_FAULT_EXPECT),$(CHECK_LOG)_bist_fault.log); $(call check_verdict,$(CHECK_LOG)_bist_fault.log,bist gates)
+
+# no test logic from the macros' rd_out to G3, nor from G3 to the lane taps
+check-read-path: $(CHECK_NETLIST)
+	@python3 -B scripts/check_read_path.py --netlist $(CHECK_NETLIST) --lef $(CHECK_LEFS) > $(CHECK_LOG)_read_path.log 2>&1; \
+		$(call check_verdict,$(CHECK_LOG)_read_path.log,read path)
+
+check-vt-share:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 -B scripts/check_vt_share.py $(VT_DESIGN) --lef $(CHECK_LEFS) --limit $(SLVT_LIMIT) > $(CHECK_LOG)_vt_share.log 2>&1; \
+		status=$$?; cat $(CHECK_LOG)_vt_share.log; test $$status -eq 0
+
+check-utilization:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 -B scripts/check_utilization.py --floorplan $(FLOORPLAN_DEF) --stage $(CHECK_DEF) --lef $(CHECK_LEFS) \
+		--target $(UTILIZATION_TARGET) --tolerance $(UTILIZATION_TOLERANCE) > $(CHECK_LOG)_utilization.log 2>&1; \
+		status=$$?; cat $(CHECK_LOG)_utilization.log; test $$status -eq 0
+
+# clock trees after clock-tree synthesis, with the port budgets that follow the tree
+check-clocks:
+	@mkdir -p $(CHECKS_DIR)
+	@CLOCK_ODB=$(CLOCK_ODB) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_REPORT=$(CLOCK_REPORT) \
+		CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_PORT_LIMIT=$(CLOCK_PORT_LIMIT) \
+		$(CHECK_PNR) scripts/report_clocks.tcl > $(CLOCK_LOG) 2>&1; \
+		status=$$?; grep -E '^(clock|core_clk|hclk|skew:|  )' $(CLOCK_LOG); \
+		(exit $$status); $(call check_verdict,$(CLOCK_LOG),clock report)
+
+# Each check-NAME-bad runs check-NAME on a damaged input and passes only if the check fails there with
+# its own FAIL line. Damaged inputs are made by the top-level make only. Names without the suffix of synthesis ($_DFF_P_ and
+# the like) are matched by prefix.
+ifneq ($(CHECK_TAG),bad)
+$(CHECKS_BAD_DIR)/chains.v: $(CHECK_NETLIST) scripts/damage_netlist.py
+	mkdir -p $(CHECKS_BAD_DIR)
+	python3 -B scripts/damage_netlist.py $< $@ --listing $(SCAN_CHAINS) --swap-scan-inputs 0:10 1:1200
+
+$(CHECKS_BAD_DIR)/read_path.v: $(CHECK_NETLIST) scripts/damage_netlist.py
+	mkdir -p $(CHECKS_BAD_DIR)
+	python3 -B scripts/damage_netlist.py $< $@ \
+		--gate 'u_rowbuf.g_row[2].g_col[1].u_bank.rd_data[7]' D scan_mode \
+		--swap-pins 'u_rowbuf.g_row[6].g_col[3].u_bank.rd_data[100]' D SI \
+		--gate 'u_gather.tap_q[5]' D 'u_mbist.running_q:QN'
+
+$(CHECKS_BAD_DIR)/video.v: $(CHECK_NETLIST) scripts/damage_netlist.py
+	mkdir -p $(CHECKS_BAD_DIR)
+	python3 -B scripts/damage_netlist.py $< $@ --swap-nets 'u_passthru.stage2_q[3]' D 'u_passthru.stage2_q[4]' D
+
+# the BIST controller's run flag loses its reset
+$(CHECKS_BAD_DIR)/rtl/sfa_mbist.sv: rtl/sfa_mbist.sv
+	mkdir -p $(CHECKS_BAD_DIR)/rtl
+	sed '0,/running_q <= 1.b0;/{/running_q <= 1.b0;/d}' $< > $@
+	! cmp -s $< $@
+
+else
+$(CHECKS_BAD_DIR)/chains.v $(CHECKS_BAD_DIR)/read_path.v $(CHECKS_BAD_DIR)/video.v $(CHECKS_BAD_DIR)/rtl/sfa_mbist.sv: ;
+endif
+
+check-scan-shift-bad: $(CHECKS_BAD_DIR)/chains.v
+	@$(CHECK_SUBMAKE) check-scan-shift CHECK_NETLIST=$< CHECK_TAG=bad > $(CHECKS_BAD_DIR)/scan_shift.out 2>&1; \
+		$(call check_expect_failure,$(CHECKS_BAD_DIR)/scan_shift.out,scan shift)
+
+check-scan-chains-bad: $(CHECKS_BAD_DIR)/chains.v
+	@$(CHECK_SUBMAKE) check-scan-chains CHECK_NETLIST=$< CHECK_TAG=bad > $(CHECKS_BAD_DIR)/scan_chains.out 2>&1; \
+		$(call check_expect_failure,$(CHECKS_BAD_DIR)/scan_chains.out,scan chains)
+
+check-xprop-bad: $(CHECKS_BAD_DIR)/rtl/sfa_mbist.sv
+	@$(CHECK_SUBMAKE) check-xprop CHECK_TAG=bad XPROP_SEEDS=1 \
+		XPROP_RTL="$(filter-out rtl/sfa_mbist.sv,$(XPROP_RTL)) $<" > $(CHECKS_BAD_DIR)/xprop.out 2>&1; \
+		$(call check_expect_failure,$(CHECKS_BAD_DIR)/xprop.out,xprop)
+
+# the fault run must find a fault that the bench is not told of, and a crossed video bit must show
+check-bist-gates-bad: $(CHECKS_BAD_DIR)/video.v
+	@$(CHECK_SUBMAKE) check-bist-fault CHECK_TAG=bad BIST_FAULT_EXPECT=00000000 > $(CHECKS_BAD_DIR)/bist_fault.out 2>&1; \
+		$(call check_expect_failure,$(CHECKS_BAD_DIR)/bist_fault.out,bist gates)
+	@$(CHECK_SUBMAKE) check-bist-clean CHECK_NETLIST=$< CHECK_TAG=bad > $(CHECKS_BAD_DIR)/bist_video.out 2>&1; \
+		$(call check_expect_failure,$(CHECKS_BAD_DIR)/bist_video.out,bist gates)
+
+check-read-path-bad: $(CHECKS_BAD_DIR)/read_path.v
+	@$(CHECK_SUBMAKE) check-read-path CHECK_NETLIST=$< CHECK_TAG=bad > $(CHECKS_BAD_DIR)/read_path.out 2>&1; \
+		$(call check_expect_failure,$(CHECKS_BAD_DIR)/read_path.out,read path)
+
+# every RVT cell turned SLVT
+check-vt-share-bad:
+	@mkdir -p $(CHECKS_BAD_DIR)
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(VT_DESIGN) > $(CHECKS_BAD_DIR)/vt_share$(suffix $(VT_DESIGN))
+	@$(CHECK_SUBMAKE) check-vt-share VT_DESIGN=$(CHECKS_BAD_DIR)/vt_share$(suffix $(VT_DESIGN)) CHECK_TAG=bad \
+		> $(CHECKS_BAD_DIR)/vt_share.out 2>&1; $(call check_expect_failure,$(CHECKS_BAD_DIR)/vt_share.out,SLVT share)
+
+# rows of the floorplan a third longer, so the core grows
+check-utilization-bad:
+	@mkdir -p $(CHECKS_BAD_DIR)
+	@awk '$$1 == "ROW" { $$8 = int($$8 * 4 / 3) } { print }' $(FLOORPLAN_DEF) > $(CHECKS_BAD_DIR)/floorplan.def
+	@$(CHECK_SUBMAKE) check-utilization FLOORPLAN_DEF=$(CHECKS_BAD_DIR)/floorplan.def CHECK_TAG=bad \
+		> $(CHECKS_BAD_DIR)/utilization.out 2>&1; $(call check_expect_failure,$(CHECKS_BAD_DIR)/utilization.out,utilization)
+
+# the placed design has no clock tree
+check-clocks-bad:
+	@$(CHECK_SUBMAKE) check-clocks CLOCK_ODB=$(PNR_DIR)/2_place.odb CLOCK_REPORT=$(CHECKS_BAD_DIR)/clocks.rpt \
+		CLOCK_LOG=$(CHECKS_BAD_DIR)/clocks.log \
+		> $(CHECKS_BAD_DIR)/clocks.out 2>&1; $(call check_expect_failure,$(CHECKS_BAD_DIR)/clocks.out,clock report)
