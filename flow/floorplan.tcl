@@ -60,6 +60,9 @@ puts [format "floorplan: utilization %.1f%%, pin channels %.2f um, middle band %
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] -site $site
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+# make_tracks adds a pattern to the platform's, which left M4 tracks 24 nm apart and pins shorted
+# at the edge: the platform's M4 grid goes first.
+odb::dbTrackGrid_destroy [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
 make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset $m4_offset -y_pitch $m4_pitch
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -43,3 +43,19 @@ set lockup_master DLLx1_ASAP7_75t_R
 set scan_buffer BUFx4_ASAP7_75t_R
 set scan_fanout 32
 set reset_sync_pattern {u_core_rst.*}
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 20
+set clock_max_slew 40
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set setup_margin 5
+set hold_margin 10
+
+# routing
+set route_adjustment 0.25
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# final netlist without the cells that have no logic
+set physical_only_masters {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

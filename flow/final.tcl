@@ -1,0 +1,27 @@
+# Final database of zunyite_sfa: DEF, netlist, parasitics and the constraints of each mode
+
+source flow/settings.tcl
+source flow/corners.tcl
+
+read_db $::env(PNR_DIR)/5_route.odb
+
+# written before extraction, which drops the router's patches
+write_db $::env(PNR_DIR)/6_final.odb
+write_def $::env(PNR_DIR)/6_final.def
+write_verilog -remove_cells $physical_only_masters $::env(PNR_DIR)/6_final.v
+
+# ASAP7 has one set of extraction rules, so one SPEF serves both corners.
+set spef $::env(PNR_DIR)/6_final.spef
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+
+set ::clock_tree_built 1
+source flow/modes.tcl
+foreach mode {func bist shift} {
+    use_mode $mode
+    read_spef $spef
+    write_sdc -mode $mode $::env(PNR_DIR)/6_final_$mode.sdc
+}
+report_scenes final
+report_design_area
