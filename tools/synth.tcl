@@ -36,7 +36,8 @@ set_layout_estimate -figures {latency 0}
 
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# the inner stages guide the equivalence check and leave the netlist as it is
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 write_netlist -flat $out/$top.v
 report_results > $out/results.txt

@@ -20,3 +20,27 @@ $(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def &: $(PNR_DIR)/1_floorplan.odb flow
 
 $(PNR_DIR)/2_place_%.rpt: $(PNR_DIR)/2_place.odb constraints/%.sdc flow/report.tcl
 	STAGE_ODB=$< MODE_SDC=constraints/$*.sdc REPORT=$@ $(PNR) flow/report.tcl > $(PNR_DIR)/2_place_$*.log 2>&1
+
+$(PNR_DIR)/3_cts.odb $(PNR_DIR)/3_cts.def &: $(PNR_DIR)/2_place.odb $(SDC_FILES) flow/settings.tcl flow/corners.tcl flow/modes.tcl flow/clock_report.tcl flow/cts.tcl
+	/usr/bin/time -v $(PNR) flow/cts.tcl > $(PNR_DIR)/3_cts.log 2>&1
+
+$(PNR_DIR)/4_global.odb $(PNR_DIR)/4_global.def &: $(PNR_DIR)/3_cts.odb flow/global_route.tcl
+	/usr/bin/time -v $(PNR) flow/global_route.tcl > $(PNR_DIR)/4_global.log 2>&1
+
+$(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.def &: $(PNR_DIR)/4_global.odb flow/route.tcl tools/route_hook.tcl
+	ROUTE_REPAIR=tools/route_hook.tcl /usr/bin/time -v $(PNR) flow/route.tcl > $(PNR_DIR)/5_route.log 2>&1
+
+$(PNR_DIR)/5_route_%.rpt: $(PNR_DIR)/5_route.odb constraints/%.sdc flow/extracted_report.tcl
+	STAGE_ODB=$< MODE=$* REPORT=$@ $(PNR) flow/extracted_report.tcl > $(PNR_DIR)/5_route_$*.log 2>&1
+
+$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.spef &: $(PNR_DIR)/5_route.odb flow/final.tcl
+	/usr/bin/time -v $(PNR) flow/final.tcl > $(PNR_DIR)/6_final.log 2>&1
+
+# Timing models one corner a session: with both loaded, the fast model took the slow clock-to-output.
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(PNR_DIR)/6_final.odb flow/timing_model.tcl
+	mkdir -p $(HANDOFF_DIR)
+	CORNER=$* MODEL=$@ $(PNR) flow/timing_model.tcl > $(HANDOFF_DIR)/$(TOP)_$*.log 2>&1
+
+$(HANDOFF_DIR)/$(TOP).lef: $(PNR_DIR)/6_final.odb flow/abstract.tcl
+	mkdir -p $(HANDOFF_DIR)
+	ABSTRACT=$@ $(PNR) flow/abstract.tcl > $(HANDOFF_DIR)/$(TOP)_lef.log 2>&1
