@@ -1,3 +1,3 @@
-../../rtl/sfa_pkg.sv
-../../rtl/sfa_lane.sv
-sfa_lane_tb.sv
+rtl/sfa_pkg.sv
+rtl/sfa_lane.sv
+tests/unit/sfa_lane_tb.sv

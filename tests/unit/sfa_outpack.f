@@ -1,3 +1,3 @@
-../../rtl/sfa_pkg.sv
-../../rtl/sfa_outpack.sv
-sfa_outpack_tb.sv
+rtl/sfa_pkg.sv
+rtl/sfa_outpack.sv
+tests/unit/sfa_outpack_tb.sv
