@@ -5,6 +5,10 @@ source flow/corners.tcl
 
 read_db $::env(PNR_DIR)/3_cts.odb
 set_dont_use $::env(PNR_DONT_USE)
+# The repair before detailed routing sizes every cell at once, and with SLVT free it took the share
+# from 15% to 33% of the cells, over the leakage budget's 25%. The paths that need SLVT have it from
+# placement and the tree.
+set_dont_use *_ASAP7_75t_SL
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set_wire_rc -clock -layer M5

@@ -19,9 +19,7 @@ repair_design
 detailed_placement
 
 estimate_parasitics -placement
-# Left free, setup repair swaps tens of thousands of cells to SLVT. Threshold swaps are kept out,
-# so SLVT stays on the paths where synthesis put it.
-repair_timing -setup -skip_vt_swap
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 
