@@ -135,3 +135,11 @@ ci-equiv:
 ci-checks:
 	$(MAKE) --no-print-directory checks CHECK_STAGE=6_final
 	$(MAKE) --no-print-directory checks-bad CHECK_STAGE=6_final
+
+# The whole sign-off: every stage to GDS and the hand-off views, the sign-off command in every mode
+# and group, then the project's own checks on the routed design. It runs outside CI.
+.PHONY: signoff
+signoff: final gds handoff
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
+	$(MAKE) --no-print-directory checks CHECK_STAGE=6_final
+	$(MAKE) --no-print-directory equiv-layout EQUIV_STAGE=6_final
