@@ -15,8 +15,8 @@ to south in two register stages and has no other connection to the aligner.
 The block is one flat level in ASAP7 at 1.41 GHz (709.2 ps). It carries full
 scan in 16 chains and a memory BIST, and neither adds logic between a macro's
 read data and the functional registers. The interfaces are described in
-:doc:`interface`, the floorplan and clocking in :doc:`floorplan`, and the
-integration rules in :doc:`integration`.
+:doc:`interface`, the floorplan, clocking and power grid in the last sections
+of this document, and the integration rules in :doc:`integration`.
 
 Data flow
 ---------
@@ -335,3 +335,331 @@ Both                    As both rows. The defaults are sent once both are out of
 
 The pass-through has no reset, so ``vid_out`` equals ``vid_in`` of two
 ``core_clk`` cycles earlier in every cycle.
+
+Floorplan
+---------
+
+The block is a rectangle of 376.434 x 251.640 um with its long side east-west.
+The 32 macros stand in two rows along the north and south edges, with their
+pin edges facing narrow channels, and the rest of the logic fills the band
+between the two rows. Sizes below follow from the flow settings. Figures said
+to be measured come from the run of 22 December 2026 at commit b7dbda7.
+
+Die size
+~~~~~~~~
+
+The die is sized from the synthesized netlist, which has 13,620.6 um2 of
+standard cells. A ``fakeram_256x128`` is 16.72 x 84.00 um in its LEF view, so
+the 32 macros take 44,943.4 um2. The synthesis summary lists 44,030.1 um2 for
+them, which is their Liberty area, and the floorplan does not use it. The core
+is the whole die, sized for 62% utilization at 3:2.
+
+==========================  ==========================================  =====================
+Step                        Arithmetic                                  Result
+==========================  ==========================================  =====================
+Area to place               13,620.6 + 44,943.4                         58,564.0 um2
+Core area                   58,564.0 / 0.62                             94,458.1 um2
+Width                       sqrt(1.5 x 94,458.1) = 376.41 um, in        376.434 um
+                            whole sites of 0.054 um (6,971)
+Height                      376.434 / 1.5 / 0.27 = 929 rows, raised     251.640 um
+                            to 932 rows
+Die                         376.434 x 251.640                           94,725.9 um2
+Utilization                 58,564.0 / 94,725.9                         61.8%
+==========================  ==========================================  =====================
+
+The three extra rows put the pins of the north row on the same M4 tracks (48 nm
+pitch) as those of the flipped south row, so that every macro pin is on track.
+The die is therefore 1.496:1 rather than exactly 3:2. Scan flops, taps, clock
+trees and repair then add area, and the measured utilization grows as below.
+It must stay within 2 points of the 62% target at the floorplan.
+
+==================================  ==============  ===========
+Stage                               Area (um2)      Utilization
+==================================  ==============  ===========
+Floorplan, as sized                 58,564          61.8%
+Floorplan, scan flops and taps      60,282          64%
+Placed and repaired                 61,532          65%
+Clock trees, repaired at SS and FF  61,990          65%
+Routed and repaired                 62,319          66%
+==================================  ==============  ===========
+
+Macro rows
+~~~~~~~~~~
+
+The north row holds row banks 0 to 3 and the south row row banks 4 to 7, each
+flush with its edge. Each row is cut into four quarters of 94.108 um, one per
+column bank, and a quarter holds the four macros of its column bank as two
+pairs. The two macros of a pair turn their pin edges towards each other across
+a pin channel, for which the west one is mirrored. The pairs meet back to back,
+so a quarter reads macro, channel, macro, macro, channel, macro. The channel
+takes what the macros leave of the width, (376.434 - 16 x 16.72) / 8 =
+13.614 um, rounded down to 2 nm. The south row is the north row flipped about
+the x axis, so the read-data end of every macro faces the middle band.
+
+=====  =====================  ===================  =====================
+Slot   Row banks              x in the quarter     Orientation
+       (north, south)                              (north, south)
+=====  =====================  ===================  =====================
+0      0, 4                   0.000 um             MY, R180
+1      1, 5                   30.334 um            R0, MX
+2      2, 6                   47.054 um            MY, R180
+3      3, 7                   77.388 um            R0, MX
+=====  =====================  ===================  =====================
+
+The channels of a quarter run from 16.720 to 30.334 um and from 63.774 to
+77.388 um. The macro of row bank ``b`` and column bank ``c`` is placed by its
+instance name, ``u_rowbuf.g_row[b].g_col[c].u_bank.u_sram.u_macro``, and no
+standard cell may come within 1 um of a macro.
+
+=================  ====================  ==============================================
+Region             y (um)                Contents
+=================  ====================  ==============================================
+North macro row    167.640 to 251.640    16 macros, 8 pin channels of 13.614 um
+Middle band        84.000 to 167.640     the rest of the logic, the west and east pins
+South macro row    0.000 to 84.000       16 macros, 8 pin channels of 13.614 um
+=================  ====================  ==============================================
+
+The middle band is 251.640 - 2 x 84.000 = 83.640 um tall. The bank slices are
+not fenced, but placement puts most of each slice in the channel that its
+macro faces. In the measured run, 2,655 of the 4,096 G3 read-data registers lie
+in their own macro's channel and the rest in neighbouring channels or the
+band. In the band, the integrator, builder, register file and the row
+buffer's control sit in the west part near their pins, the lanes across the
+middle, the gather with the lane tap registers east of the centre (x 240 to
+270 um), and the output packer in the east part.
+
+Pins
+~~~~
+
+Each interface is on the edge that :doc:`interface` gives for it.
+
+==========  ===========================================  ======  ==========================
+Edge        Pins                                         Layer   Place
+==========  ===========================================  ======  ==========================
+West        ``core_clk``, ``core_rst_n``, ``hclk``,      M4, M6  y 88.000 to 163.640 um
+            ``hresetn``, pixel input, gyroscope,
+            AHB-Lite, ``scan_en``, ``scan_mode``
+West        ``scan_in[i]``                               M6      y 90.38 to 161.30 um
+East        pixel output                                 M4, M6  y 88.000 to 163.640 um
+East        ``scan_out[i]``                              M6      level with ``scan_in[i]``
+North       ``vid_in`` in bit order west to east         M7      1.39 um apart, x 4.69
+            (``data[0]`` to ``data[255]``, ``tag[0]``            to 371.73 um
+            to ``tag[7]``, ``valid``)
+South       ``vid_out``, each below its ``vid_in``       M7      as ``vid_in``
+==========  ===========================================  ======  ==========================
+
+The west and east pins keep 4 um off the macro rows, and the 265 video bits
+share the width less 4 um at each end.
+
+Routing layers and taps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. M1 holds the cell pins
+and rails and no routed wire, and M8 and M9 hold only the power grid. This
+keeps within the specification's limit of signals on M1 to M7 and supplies on
+M9 at most. Global routing takes 25% off the capacity of every signal layer to
+leave room for detailed routing. In the measured run, detailed routing ended
+with no DRC violation and no antenna violation.
+
+=======  ====================
+Layer    Routed wire (um)
+=======  ====================
+M2       169,512
+M3       229,498
+M4       258,211
+M5       193,072
+M6       318,636
+M7       129,561
+Total    1,298,492
+=======  ====================
+
+Tap cells (``TAPCELL_ASAP7_75t_R``) are placed every 25 um along the rows and
+1 um off the macros. The measured run has 2,280 in the full rows and 5,024 more
+in the rows that the macros cut short.
+
+Scan chains
+~~~~~~~~~~~
+
+At the floorplan every flip-flop is swapped for its scan twin (``SDFHx`` for
+``DFFHQNx``, same size and threshold) with the same D, CLK and QN nets and SE
+on ``scan_en``. The two flip-flops of the core reset synchroniser
+``u_core_rst`` stay plain. The measured run swapped 20,644 flip-flops.
+
+The chains are stitched after global placement, by location. The scan flops
+are sorted from south to north into 16 stripes of equal count, so that chain
+``i`` runs from ``scan_in[i]`` on the west edge to ``scan_out[i]`` at the same
+height on the east edge. Within a chain the ``hclk`` flops come first and the
+``core_clk`` flops follow, each domain snaking west to east in columns 4 um
+wide. The first stage of a synchroniser always travels with its second, so no
+chain ends on a first stage. Where a chain passes from ``hclk`` to
+``core_clk``, a lockup latch (``DLLx1_ASAP7_75t_R``, open while ``hclk`` is
+low) holds the last ``hclk`` bit for half a cycle longer, because the first
+``core_clk`` flop may be clocked later. A chain never passes the other way.
+``scan_en`` reaches the scan flops and clock gates through a tree of
+``BUFx4_ASAP7_75t_R`` with 32 loads per buffer, three levels deep in the
+measured run.
+
+=============================  =============  ==========  ==============
+Chains                         Scan flops     hclk flops  Lockup latches
+=============================  =============  ==========  ==============
+0, 4, 12                       1,291          0           0
+8                              1,291          95          1
+1, 2, 3, 10, 11, 13, 14, 15    1,290          0           0
+5, 6, 7, 9                     1,290          100, 191,   1 each
+                                              168, 13
+Total                          20,644         567         5
+=============================  =============  ==========  ==============
+
+The chains must stay within 10% of their mean length, and the measured ones
+are within 0.1% of 1,290.25. Every scan flop passes its QN on, so the polarity
+of each element along a chain is given by the chain listing handed off with
+the views.
+
+Clocking
+--------
+
+``core_clk`` drives the whole aligner, the macros and the pass-through, and
+``hclk`` drives the register bus side of ``u_regs``. In shift mode the tester
+drives both at 10 ns and in phase, so they form one timing domain.
+
+=============  ==========  ====================================================
+Clock          Period      Tree in the run of 22 December 2026 at commit
+                           b7dbda7
+=============  ==========  ====================================================
+``core_clk``   709.2 ps    20,079 sinks, 1,003 buffers, 9 to 11 levels
+``hclk``       2,857 ps    572 sinks, 44 buffers, 3 levels
+both (shift)   10 ns       one domain, the clocks in phase
+=============  ==========  ====================================================
+
+Clock tree
+~~~~~~~~~~
+
+The ``core_clk`` tree grows from a root buffer (``BUFx16f_ASAP7_75t_L``) placed
+at the die centre, (188.2, 125.8) um, although the clock pin is on the west
+edge. There are two reasons. The port budgets of :doc:`integration` count from
+the mean clock arrival at the block's registers, so the registers behind the
+ports must see the clock close to that mean, and a trunk from the west pin
+would give the ones near it an early clock (:doc:`design_review`, finding R7).
+Also, the read is the critical path of the block. It has two cycles from G2
+through the macro to G3, and the bank select G4 then carries the G3 data of any
+of the 32 macros to the lane tap registers in one cycle (finding R6). That path
+spans the die, so the G3 registers in the channels and the tap registers in the
+band must see nearly the same clock.
+
+The tree uses the LVT buffers ``BUFx4``, ``BUFx6f``, ``BUFx8`` and ``BUFx12f``
+with a skew target of 20 ps and a slew limit of 40 ps. Clock nets are routed on
+M4 to M7, and before routing their wires are estimated with the RC of M5.
+
+The macros are kept out of the tree builder, which would otherwise give them a
+tree of their own. Each macro is then hung on the leaf that drives its own
+slice's G2 registers (``addr_q``, ``ce_q``, ``we_q``), taking the leaf whose
+driver is nearest, through a ``BUFx12f_ASAP7_75t_L`` of its own placed beside
+that driver. The buffer keeps the macro's 25 fF clock pin and up to 50 um of
+wire off the leaf, which would otherwise slow the leaf's registers by up to
+150 ps. In the measured run the macro buffers sit 5.1 to 56.0 um from their
+macros.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+Arrival is taken midway between the early and late arrival, as the port
+budgets take it. The port registers are the 3,621 ``core_clk`` and 403 ``hclk``
+registers on paths from or to a port. Figures are in ps, from the run of 22
+December 2026 at commit b7dbda7, after the clock trees and after routing.
+
+===========================  ======  ======  ======  ======  ==============  ================
+Clock, corner, stage         Mean    Min     Max     Spread  Port register   Macros against
+                                                             farthest from   the mean
+                                                             the mean
+===========================  ======  ======  ======  ======  ==============  ================
+``core_clk`` SS, tree        352.3   343.8   370.0   26.3    17.4            +30.0 to +89.0
+``core_clk`` FF, tree        216.3   205.8   229.2   23.4    12.5            +15.7 to +67.6
+``hclk`` SS, tree            115.8   115.4   116.7   1.4     0.9
+``hclk`` FF, tree            65.9    65.3    66.8    1.5     0.9
+``core_clk`` SS, routed      334.0   314.9   350.7   35.8    19.1            +25.8 to +61.3
+``core_clk`` FF, routed      204.2   191.3   215.0   23.7    12.9            +13.3 to +41.1
+``hclk`` SS, routed          111.0   109.5   112.3   2.8     1.4
+``hclk`` FF, routed          63.4    62.2    64.6    2.3     1.2
+===========================  ======  ======  ======  ======  ==============  ================
+
+The macros see the clock later than the registers because of their own buffer.
+This gives the address and write data from G2 more time and takes the same
+time from the read into G3, which the timing at both corners includes.
+
+Margins and crossings
+~~~~~~~~~~~~~~~~~~~~~
+
+Every clock carries an uncertainty of 21 ps for setup and 8 ps for hold in
+every mode. Cell and net delays are derated by 5% each way (0.95 early, 1.05
+late). The macro has one timing view for every corner, so its own delays take
+10% each way instead. Repair after the clock trees and after global routing
+aims at a further 5 ps of setup and 10 ps of hold slack. Timing is checked in
+the functional, BIST and shift modes at SS and FF on extracted parasitics.
+
+=====  ==============  ============  ==============  ============
+Mode   Setup WNS, SS   Hold WNS, SS  Setup WNS, FF   Hold WNS, FF
+=====  ==============  ============  ==============  ============
+func   +6.00 ps        +27.51 ps     +138.15 ps      +9.98 ps
+bist   +6.00 ps        +27.51 ps     +138.99 ps      +9.98 ps
+shift  +3,555.55 ps    +27.51 ps     +3,740.41 ps    +9.98 ps
+=====  ==============  ============  ==============  ============
+
+The table gives the final views of the run of 22 December 2026 at commit
+b7dbda7. No path fails in any mode or corner.
+
+Between ``hclk`` and ``core_clk`` every functional path ends in ``u_regs``,
+either on the first stage of an ``sfa_sync`` or on data that the four-phase
+handshake holds stable for two synchroniser cycles before it is sampled. The
+scan chains also cross, but they do not shift in the functional mode. These
+paths are bounded in both directions by ``set_max_delay`` of one core period
+(709.2 ps) without clock latency, and their hold is not timed, because the
+clocks are asynchronous. ``hresetn`` also enters the core through the
+synchroniser ``u_regs.u_fabric_reset_sync``, and is bounded at 1,300 + 709.2 =
+2,009.2 ps from the port, one core period beyond its bus budget. ``core_rst_n``
+drives only the clear pins of ``u_core_rst`` while ``scan_mode`` is low, and
+its assertion and release are bounded by one core period like a crossing. In
+shift mode the clocks form one domain, so the lockup latches are timed.
+
+Power grid
+----------
+
+The block has one supply pair, ``VDD`` and ``VSS``. The cell rows are fed by
+rails on M1 and M2, the rails climb in stacked vias to straps on M9, and the
+chip grid feeds the M9 straps from above. The macros take their supply on M4
+pins, which straps on M5 and M8 join to M9.
+
+=======  =====================  ==========  ========================  ==========================
+Layer    Use                    Width       Pitch                     Where
+=======  =====================  ==========  ========================  ==========================
+M1, M2   rails                  0.018 um    one pair per row,         every row
+                                            0.27 um
+M5       macro straps           0.12 um     2.4 um                    over the macros
+M8       straps                 1.6 um,     10 um                     over the macros only
+                                1.6 um
+                                apart
+M9       strap pairs            1.6 um,     11.764 um                 whole die, 31 ``VDD`` and
+                                1.6 um                                32 ``VSS``
+                                apart
+=======  =====================  ==========  ========================  ==========================
+
+The M9 pitch is a quarter of the channel pitch, (2 x 16.72 + 13.614) / 4 =
+11.764 um, so a strap pair falls over every pin channel, one over the middle
+of every macro and one over every seam between two macros. The M8 straps stay
+over the macros, because the core rails reach M9 through stacked vias that an
+M8 strap of the other net would cut off. Stacked vias use a cut pitch of
+0.114 um, the widest of the layers they pass (V8), since the default pitch
+breaks the ASAP7 via rules. The platform gives M8 and M9 no resistance, so the
+flow sets one for the grid analysis.
+
+The chip grid must feed every M9 strap at points no more than 50 um apart
+(:doc:`integration`, section Power). The sign-off configuration lists them as
+the supply sources, on every M9 strap at y = 25, 75, 125, 175 and 225 um,
+50 um apart from 25 um above the south edge. That makes 155 points on ``VDD``
+and 160 on ``VSS``.
+
+The specification's limit on static IR drop is 2% per rail, for the block
+alone from those points down to the cells and macros. The analysis takes each
+macro at 2.5 mW, 80 mW for the 32, and the cells at the activity of the bench's
+workload run. The chip's drop above the feed points comes on top and belongs
+to the chip budget. No IR-drop result is recorded yet for the run of 22
+December 2026 at commit b7dbda7.

@@ -1,31 +1,444 @@
 Verification
 ============
 
-The top-level testbench (``tb/zunyite_sfa_tb.sv``) drives the ports from test
-vectors that the reference model (``model/sfa_model.py``) generates from the
-specification, and compares every output word bit for bit. The vectors are
-made by ``model/make_cases.py`` and committed under ``tests/cases/``.
+Zunyite-SFA is verified against a bit-exact reference model. The model turns
+each test case into port events and the output words that the block must give,
+and the top-level testbench plays the events and compares every output word bit
+for bit. Unit benches check each unit against a model of its own, sign-off
+measures coverage and mutants on the RTL and runs the bench on the netlists,
+and the project's own checks and the equivalence proofs cover the
+scan-inserted and laid-out netlists. The findings R1 to R10 and the cases S1
+to S6 are those of :doc:`design_review`.
+
+Reference model and vectors
+---------------------------
+
+``model/sfa_model.py`` follows :doc:`specification` to the bit. It holds the
+integrator, the builder's row program, the lane steps, the row buffer's place
+and discard rules and the register file with ``APPLY``, and it gives the
+expected output words. ``model/test_sfa_model.py`` checks the model against
+values worked out by hand.
+
+==========================  =========================================================
+Self-check                  What must hold
+==========================  =========================================================
+constants                   seed table entries, ``IFX`` of 1100 px, and the
+                            reciprocal of 1.0 being 2^17 - 2
+identity                    with zero rotation every pixel is in view, its value
+                            is 4q, and its source is at most 6/256 px up and left
+yaw                         a pure yaw moves the centre column by f x angle
+reference pose              row 0 of a reference subframe gets exactly zero rotation
+early end                   a subframe cut at 29 rows ends there, with yhi = 28
+input rules                 words are discarded until a reference start with a set
+                            held, and words past 320 and rows past 960 are dropped
+configuration               writes wait for ``APPLY``, and an applied set waits for
+                            the next reference subframe
+==========================  =========================================================
+
+``model/make_cases.py`` generates the cases under ``tests/cases/`` from fixed
+seeds, and for the roll case also the G1a issue cycles of every output group
+under the rules of the specification, section Gather. CI runs the self-checks,
+generates the cases again and fails if any file differs from the committed one,
+so the vectors always match the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 10 10 67
+
+   * - Case
+     - Events
+     - Expected words
+     - Content
+   * - workload
+     - 44,862
+     - 44,800
+     - A non-default configuration, then two frames of a reference and a
+       second subframe, back to back, of 32 to 39 rows. Gyroscope samples come
+       every few rows at up to about 2.4 rad/s on each axis. The image has
+       saturated pixels and noise in the ignored bits 15:12.
+   * - edges
+     - 42,293
+     - 42,240
+     - ``IFX`` three times the consistent value with a strong roll, subframes
+       of 29 and 37 rows, a sample stamped before its predecessor, ``APPLY``
+       in mid-subframe, sources exactly on x = 1279 and y = yhi, a sof
+       without sol, and saturation of the rotation.
+   * - config
+     - 41,667
+     - 41,600
+     - Set A, then set B applied between two rows of a non-reference
+       subframe, then set C written without ``APPLY``, which must never reach
+       the core.
+   * - roll
+     - 28,195
+     - 28,160
+     - Two frames of a 4-row reference and two rolled 20-row subframes, first
+       with x zoomed 3.3 times, then with fy twice fx, so that groups span up
+       to six places and take several issue cycles.
+   * - after_reset
+     - 29,485
+     - 26,880
+     - Rows that must be discarded after a core reset, a wait until
+       configured, then a reference frame of two subframes with the workload's
+       applied set.
+   * - resync
+     - 15,389
+     - 15,360
+     - Three samples and a marker for a core reset, then a reference subframe
+       before any new sample, so that the first dt clamps, and a subframe yawed
+       by about 0.07 rad.
+
+Top-level testbench
+-------------------
+
+``tb/zunyite_sfa_tb.sv`` runs ``core_clk`` at 709.2 ps and ``hclk`` at
+2,857 ps from an odd phase. Each run releases both resets, reads the reset
+values of every register and an unmapped word that must ignore a write, and
+then plays its case. Every AHB transfer has a random ``hsize``, and idle bus
+cycles either deselect the slave or show IDLE. Besides the checks of its own,
+every run checks in every cycle that
+
+- ``vid_out_*`` equals ``vid_in_*`` of two ``core_clk`` cycles earlier, with
+  ``vid_in_*`` random in every cycle and through every reset,
+- ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY on every ``hclk`` edge,
+- ``pix_in_ready``, ``gyro_ready`` and ``pix_out_valid`` are known outside core
+  reset and low from the first edge of ``core_rst_n`` low,
+- an output word is known while valid and held while stalled,
+- some word moves at least every 50,000 core cycles, and the run ends within
+  its cycle limit.
+
+Every run therefore covers R2 for the pass-through. The ten runs below are
+those of ``design.json``, which sign-off and CI run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 34 20
+
+   * - Run
+     - Stimulus
+     - Checks
+     - Covers
+   * - ``workload``
+     - workload case, ``pix_out_ready`` high
+     - output bit-exact, at least 3.5 pixels per cycle (``FIGURE
+       pixels_per_cycle``)
+     - R3, R5, R9, S1
+   * - ``backpressure``
+     - workload case, seed 1, ``pix_out_ready`` high in 70% of cycles at
+       random, and gaps of 1 to 6 cycles before 12% of the input words and
+       samples
+     - output bit-exact, ``pix_out_ready`` low in at least a fifth of the
+       cycles
+     - R8
+   * - ``holdout``
+     - workload case, ``pix_out_ready`` held low from the first valid word
+       until ``pix_in_ready`` has been low for 300 cycles
+     - the buffer stops the input before the events end, and the output is
+       bit-exact after the release
+     - R9, S5
+   * - ``edges``
+     - edges case
+     - output bit-exact
+     - S1, S2
+   * - ``config``
+     - config case
+     - output bit-exact, so the first frame keeps set A, the next uses set B
+       and set C never takes effect
+     - R10
+   * - ``roll``
+     - roll case
+     - output bit-exact, and with ``pix_out_ready`` high no word is taken
+       sooner after the one before than its group's G1a issue cycles
+     - the specification, section Gather
+   * - ``core_reset``
+     - workload case to 40% of its events, ``FX`` written without ``APPLY``,
+       then ``core_rst_n`` low for 5 cycles while a word is offered in
+       mid-row, and the after_reset case
+     - no output word from the reset until the next case, ports closed in
+       reset, after_reset bit-exact with the old applied set
+     - R1, R2, S3, S4
+   * - ``resync``
+     - resync case, ``core_rst_n`` pulsed at its marker
+     - output bit-exact against the model restarted at the marker with the
+       applied set held
+     - the integrator's state after a core reset (not in the review)
+   * - ``fabric_reset``
+     - workload case, with a new configuration and an ``APPLY`` whose data
+       phase ``hresetn`` cuts, and transfers from the first cycle after the
+       release
+     - registers at their reset values, the write of the first cycle taken,
+       ``STATUS`` 2 (the core keeps its set), output bit-exact
+     - R1, R2
+   * - ``bist``
+     - BIST start before any traffic, a second start while busy, then 8 rows
+       held and another start, then the rest of the workload case
+     - ``busy`` in the very next transfer, the second start refused (``0x9``),
+       done with pass and ``BIST_FAIL`` 0 within 5,400 core cycles,
+       ``pix_in_ready`` low during the run, the start with rows held refused
+       (``0x8``), traffic bit-exact after it
+     - R1, R4, S6
+
+R5 is also covered by the run record Trial synthesis and the lane count. R6
+and R7 are layout findings, covered by sign-off timing and by the SLVT share
+and clock checks below. In the sign-off run of 22 December 2026 at commit
+b7dbda7 all ten runs passed. The workload run gave 3.90 pixels per cycle, and
+the BIST run took 5,146 core cycles from the start to the done read.
+
+Unit benches
+------------
+
+Each unit bench checks one unit against a model in the bench. All nine passed
+in the run of 22 December 2026 at commit b7dbda7, with the counts below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - Bench
+     - Unit
+     - Reference
+     - Last run
+   * - ``sfa_integrator_tb``
+     - ``sfa_integrator``
+     - behavioural model of the rotation rules
+     - 3,935 samples, 2,400 subframe starts, 7 resets, 863 clamped dt
+   * - ``sfa_homography_tb``
+     - ``sfa_homography``
+     - straight-line model of the row program
+     - 5,990 rows of 120 subframes, 72 cycles a row
+   * - ``sfa_rowbuf_tb``
+     - ``sfa_rowbuf`` with its banks
+     - model of the input side, stand-ins for the neighbours
+     - 19 subframes, 350,132 writes and 945,115 reads checked
+   * - ``sfa_gather_tb``
+     - ``sfa_gather``
+     - cycle model of issue and a model of the 32 banks
+     - 200 rows, 34,166 taps checked (LANES 4)
+   * - ``sfa_lane_tb``
+     - ``sfa_lane``
+     - wide-integer model of the lane steps
+     - 163,840 pixels checked
+   * - ``sfa_outpack_tb``
+     - ``sfa_outpack``
+     - word order, flags and rate, with stalls
+     - 3,840 words for each of LANES 2 to 6
+   * - ``sfa_mbist_tb``
+     - ``sfa_mbist``
+     - March C- sequence, planted faults
+     - clean, stuck-at-0, stuck-at-1 and after-reset runs of 5,125 cycles
+   * - ``sfa_regs_tb``
+     - ``sfa_regs``
+     - register model, the sets the core may hold
+     - 8 BIST starts, 30 sets taken, ``hresetn`` during transfers
+   * - ``zunyite_sfa_bist_tb``
+     - whole block
+     - BIST over the register port
+     - 3 runs of 5,125 cycles
+
+Coverage and mutants
+--------------------
+
+Sign-off builds the bench with coverage and requires its ten runs together to
+reach 90% of the RTL's lines and of its branches. It also plants mutants, one
+flipped or stuck bit of an operator, condition, constant or register, or a lost
+reset, and requires the runs to catch 26 of 30 drawn over the whole design and
+14 of 20 more in control logic. CI runs both.
+
+When the roll and resync cases were added, the bench caught 27 of 30 drawn
+mutants and 19 of 20 in control logic. The RTL has changed once since, to
+reset the output flags. In the sign-off run of 22 December 2026 at commit
+b7dbda7 the coverage check passed, with 11 points listed as never reached,
+mostly clamp and saturation arms, default branches and the scan bypass of the
+reset synchroniser. That run records no line or branch percentage, and its
+mutant check has no result yet.
+
+Gate-level and own checks
+-------------------------
+
+Sign-off runs every bench run again on the synthesized and on the final
+netlist, from random start states, with cells from Liberty and no delays. The
+checks below cover what sign-off does not, on the netlist of a layout stage
+(``6_final`` in CI) or on the RTL. Each has a ``-bad`` target that runs it on a
+damaged input and passes only if the check fails there with its own FAIL line,
+and ``checks-bad`` runs them all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 40 30
+
+   * - Target
+     - Input
+     - Check
+     - Damaged input that must fail
+   * - ``check-scan-shift``
+     - scan-inserted netlist, chain listing
+     - Both clocks at 10 ns in phase with ``scan_en`` and ``scan_mode`` high.
+       A ``1100`` flush of the longest chain, then two chain lengths of random
+       bits, shifted through all 16 chains, and every ``scan_out`` bit
+       compared with the listing's length and polarity.
+     - the scan inputs of two chain elements swapped
+   * - ``check-scan-chains``
+     - scan-inserted netlist, chain listing
+     - Each chain traced from ``scan_in`` to ``scan_out`` through buffers,
+       inverters and lockup latches in the listed order, 16 chains within
+       10% of their mean length, every scan flop on exactly one chain.
+     - as above
+   * - ``check-xprop``
+     - RTL
+     - Four-state run from both resets released apart, through a
+       configuration, a 3-row reference subframe and its output with random
+       stalls. The control outputs (``pix_in_ready``, ``gyro_ready``,
+       ``pix_out_valid``, ``sol``, ``sof``, ``ref``, ``ahb_hreadyout``,
+       ``ahb_hresp``) must be known in every cycle once reset has acted, and
+       three runs from random start states must give the same trace.
+     - the BIST controller's run flag without its reset
+   * - ``check-bist-gates``
+     - scan-inserted netlist in functional mode
+     - BIST started over AHB with ``hclk`` apart from ``core_clk``, done with
+       pass on all 32 macros within 20,000 core cycles and ``BIST_FAIL`` 0.
+       A second run with one cell stuck at 1 (macro 22, address 77, bit 40)
+       must report exactly that macro. ``vid_out`` must equal ``vid_in`` of
+       exactly two cycles earlier in every cycle, reset included.
+     - the fault run told to expect no failure, and a netlist with two video
+       bits crossed
+   * - ``check-read-path``
+     - netlist
+     - No latch, clock gate, scan flop or cell with an input from
+       ``scan_en``, ``scan_mode`` or a BIST register between a macro's
+       ``rd_out`` and its G3 register, or between G3 and the lane tap
+       registers, and every ``rd_out`` bit reaching its own G3 bit.
+     - a G3 input gated with ``scan_mode``, a G3 flop's D and SI swapped, and
+       a tap register input gated with the BIST run flag
+   * - ``check-vt-share``
+     - layout
+     - SLVT at most 25% of the logic cells.
+     - every RVT cell renamed SLVT
+   * - ``check-utilization``
+     - floorplan and stage layouts
+     - Utilization at the floorplan within 2 points of 62%.
+     - floorplan rows a third longer
+   * - ``check-clocks``
+     - layout after the clock trees
+     - No register on a clock port, arrival by clock and corner, and the
+       port registers' distance from the mean arrival.
+     - the placed layout, which has no tree
+   * - ``check-floorplan``
+     - placed layout, chain listing
+     - Die at 3:2, utilization, macros flush with their edges and facing the
+       band, pin edges on channels of 8 um or more, no cell in a macro halo,
+       pin sides and video bit order, routing and supply layers, and the
+       chains connected in the listed order with a lockup latch at every
+       change of clock.
+     - one macro of the north row flipped
+
+The four-state check found the output flags unknown while ``pix_out_valid``
+was low, which is why the output packer's tag register now has a reset. No
+result of these checks is kept with the layout of the run of 22 December 2026
+at commit b7dbda7.
+
+Equivalence
+-----------
+
+The equivalence checker proves the synthesized netlist equal to an unoptimised
+reference of the RTL, guided by the inner stages of synthesis, and the final
+layout netlist equal to the synthesized one. Both proofs hold ``scan_en`` and
+``scan_mode`` at 0 and start from both resets asserted. The layout proof takes
+``scan_out`` off both sides and the tap and fill cells off the layout netlist.
+Each proof has a ``-bad`` target that changes the gate driving ``gyro_ready``
+from AND to OR and passes only if the checker then finds a difference.
+
+Because the block has two clocks, the proofs leave out glitches on clocks and
+controls and every path between ``hclk`` and ``core_clk``. The scan paths are
+also outside them, since scan is held off. Sign-off's crossings check covers
+the synchroniser and handshake structure, and the scan checks above cover the
+chains. The settings are in Tools, section Equivalence.
+
+In the run of 22 December 2026 at commit b7dbda7 the synthesized netlist was
+proved equal to the RTL in 28.5 s, and the damaged copy was found different.
+The proof of the final layout netlist has not been run on that layout.
+Sign-off's own equivalence check passed in the sign-off run of the same
+commit, also with ``scan_en`` and ``scan_mode`` at 0 and without comparing
+``scan_out``.
+
+Not verified
+------------
+
+- The crossings have no formal proof beyond sign-off's structural crossings
+  check. Simulation runs the two clocks at fixed periods and models no
+  metastability in the synchronisers.
+- No gate-level simulation with timing annotation has been run, and no
+  power-aware simulation.
+- Scan is checked by shift alone. Capture and test patterns are not run, and
+  no fault coverage is measured.
+- The gate-level BIST run plants one stuck-at-1 cell. Other fault types are
+  planted only in the unit bench.
+- The macros are simulated with the project's plain-write model of
+  ``fakeram_256x128`` (R4), not with a model of a real memory.
+- The static IR drop of the grid has no result yet.
+- The mutants that survive the current draw have not been listed or analysed.
 
 Test vector format
 ------------------
 
-Each case is a folder tests/cases/NAME/ with three files, all readable by $readmemh (a first line `// generated by model/make_cases.py` is allowed; $readmemh skips // comments):
-- events.hex: one event per line, 32 hex digits (128 bits). Bits [127:124] give the kind:
-  - 1 pixel word: [114] ref, [113] sof, [112] sol, [111:64] time (48 bits), [63:0] data. The bench presents it on pix_in_* and waits for the transfer.
-  - 2 gyroscope sample: [95:0] gyro_data. The bench presents it on gyro_* only after the previous event has completed, and presents the next event only after this transfer, so samples and pixel words are taken in file order.
-  - 3 register write: [43:32] byte address, [31:0] data. The bench performs the AHB write and then continues.
-  - 4 idle: [31:0] core cycles with nothing presented.
-  - 5 wait until configured: the bench polls STATUS until bit 1 (core holds a set) is 1 and bit 2 (transfer pending) is 0.
-  - 6 marker: [31:0] an id that a run may act on (for example "assert the core reset here"); other runs ignore it.
-  - 0 end of events.
-- expected.hex: one output word per line, 20 hex digits: [66] ref, [65] sof, [64] sol, [63:0] pix_out_data, in output order.
-- counts.hex: two lines of 8 hex digits: the number of events, then the number of expected words.
-The model's expected output contains every output word of every subframe that ends within the events (a subframe ends at its 960th row or at the next sof); the events of a case end with a sof word that closes the last checked subframe, whose own output is not expected.
+Each case is a folder ``tests/cases/NAME/`` with three files that
+``$readmemh`` can read. A first line ``// generated by model/make_cases.py`` is
+allowed, since ``$readmemh`` skips comments. The roll case has a fourth file.
 
-Cases (the generator writes all of them; keep each case under about 45,000 pixel words so that a run stays under a few seconds; full-width rows of 320 words always; subframes may be short, which is legal: they end at the next sof):
-- workload: register writes of a non-default configuration + APPLY + wait, then 2 frames (reference subframe + 1 or 2 more) of back-to-back subframes of 32 to 40 rows with gyroscope samples every few rows (rates up to about 3 rad/s on all three axes, timestamps chosen so that the rotation moves pixels by a few to ~15 rows/columns within a frame), a smooth image plus noise, some samples at 4095.
-- edges: out-of-view pixels on every side, saturated taps, sources at x = 1279 and at the clamped row yhi, footprints wider than three rows or two words (e.g. IFX written as twice the consistent value, which zooms by 2 in x, and a strong roll), and an early sof at a row count that is not a multiple of 48 (e.g. subframes of 29 and 37 rows).
-- config: a frame with set A, then register writes of set B and APPLY in the middle of that frame (between two rows of a non-reference subframe), then a frame whose reference subframe must use set B; the subframes of the first frame after the APPLY must still use set A.
-- roll: two frames, each a 4-row reference subframe and two 20-row subframes whose roll is set by gyroscope samples between them. The first frame zooms x by 3.3 about a principal point just past the right edge (IFX written as 3.3 times the consistent value, fx = fy = 2400 px so that cx * IFX stays below saturation) and rolls by +0.19 and -0.20 rad, so the last group of many rows is in view and takes more than one issue cycle. The second frame has fy twice fx, which doubles the row step along a row, and rolls by +0.33 and -0.65 rad with in-view pixels in the middle of the rows. The rows of a group span up to six places and rise or fall across its lanes, some groups span three macro words, and in some a lane sits two rows below a lane 0 that steps. The case also has issue.hex, one hex digit per expected word giving the G1a issue cycles of its group under the rules of Gather in the specification. With pix_out_ready held high, the run fails if a word is taken sooner after the word before it than that count.
-- after_reset: assumes the applied set of the workload case (no register writes); starts with some rows of a non-reference subframe (discarded because the core is unsynchronised), then a wait-until-configured event, then a reference frame of two subframes.
-- resync: register writes of a non-default configuration with APPLY and wait, three gyroscope samples, then a marker at which the run pulses core_rst_n. After a wait-until-configured event, a 24-row reference subframe starts before any new sample, so the integrator still has ts = 0 from the reset and the dt of the first sample after it clamps. The non-reference subframe of 24 rows that follows is yawed by about 0.07 rad. The model takes the events after the marker, starting with the applied set held.
+================  ===========================================================================
+File              Content
+================  ===========================================================================
+``events.hex``    one event per line, 32 hex digits (128 bits), kind in bits 127:124
+``expected.hex``  one output word per line in output order, 20 hex digits, with bit 66 ref,
+                  65 sof, 64 sol and 63:0 ``pix_out_data``
+``counts.hex``    two lines of 8 hex digits, the number of events and the number of
+                  expected words
+``issue.hex``     roll only, one hex digit per expected word, the G1a issue cycles of the
+                  word's group under the rules of the specification, section Gather
+================  ===========================================================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 18 34 42
+
+   * - Kind
+     - Event
+     - Fields
+     - Bench action
+   * - 1
+     - pixel word
+     - 114 ref, 113 sof, 112 sol, 111:64 time (48 bits), 63:0 data
+     - presents it on ``pix_in_*`` and waits for the transfer
+   * - 2
+     - gyroscope sample
+     - 95:0 ``gyro_data``
+     - presents it on ``gyro_*`` after the previous event has completed, and
+       the next event only after this transfer
+   * - 3
+     - register write
+     - 43:32 byte address, 31:0 data
+     - performs the AHB write and goes on
+   * - 4
+     - idle
+     - 31:0 core cycles
+     - presents nothing for that many cycles
+   * - 5
+     - wait until configured
+     -
+     - polls ``STATUS`` until bit 1 (core holds a set) is 1 and bit 2
+       (transfer pending) is 0, then reads the configuration back
+   * - 6
+     - marker
+     - 31:0 an id
+     - acted on by a run that uses it (``resync`` pulses ``core_rst_n``),
+       ignored by the others
+   * - 0
+     - end
+     -
+     -
+
+Samples and pixel words are therefore taken in file order. The expected output
+holds every word of every subframe that ends within the events, where a
+subframe ends at its 960th row or at the next sof. The events of a case end
+with a sof word that closes the last checked subframe, whose own output is not
+expected. Rows are always 320 words wide, while subframes may be short. A case
+stays under about 45,000 pixel words, so that a run takes a few seconds.
