@@ -17,14 +17,16 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch
+# Five cuts across keep each stacked via's pads on M3 to M8 within the 0.64 um that the M6 and M7
+# width rules allow; the full strap width gave 1.6 um pads.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_cuts
 
 # macros: M5 straps across the M4 supply pins, M8 straps across those, both joined to M9
 define_pdn_grid -name macros -macro -cells $macro_master -voltage_domains CORE -halo 0
 add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 2.0}]
 add_pdn_stripe -grid macros -layer M8 -width $strap_width -spacing $strap_spacing -pitch $m8_pitch -offset [expr {$m8_pitch / 4.0}]
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_cuts
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 pdngen
