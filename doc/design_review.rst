@@ -50,27 +50,33 @@ Findings
      - serious
      - Own model of ``fakeram_256x128`` with a plain write, used in RTL and
        gate-level simulation.
-     - ``test=bist``; gate-level BIST run
+     - ``test=bist``; gate-level BIST on the scan-inserted and routed netlists
+       (``make check-bist-gates``), with a stuck-at cell planted in one macro
    * - R5
      - The lane-count rule could pick three lanes, below the throughput target.
      - serious
      - LANES takes the value among 4 to 6 nearest 85,000 cells within the
        sign-off machine's capacity.
-     - Trial synthesis counts in the runs table; ``FIGURE pixels_per_cycle``
-       of ``test=workload``
+     - Trial synthesis counts in the runs table (run r01); ``FIGURE
+       pixels_per_cycle`` of ``test=workload`` and the sign-off goal on it
    * - R6
      - The fixed read path from the farthest G3 register to a tap register
        misses in LVT by about 4 ps.
      - serious
-     - Read path budgeted in SLVT, tap registers at the die centre.
-     - Placed and routed setup at SS in every mode; SLVT share script
+     - Read path budgeted in SLVT, tap registers at the die centre. As
+       built, placement puts the tap registers east of the centre (x 240 to
+       270 um) and the read path meets setup with the threshold mix that
+       placement and the tree give it.
+     - Sign-off slack in every mode at SS and FF on the routed design; the
+       read-path netlist script (``make check-read-path``); the SLVT share
+       script (``make check-vt-share``)
    * - R7
      - A west clock trunk spreads the port registers' arrivals beyond the
        sign-off window.
      - serious
      - Balanced tree from a root at the die centre.
-     - Sign-off clocks check in every mode and corner; port-register arrival
-       script
+     - Sign-off clocks check in every mode and corner; the clock report of
+       port-register arrivals, skew and insertion delay (``make check-clocks``)
    * - R8
      - The read latency was miscounted, pairing taps with the wrong weights.
      - moderate
