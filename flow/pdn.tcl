@@ -6,19 +6,21 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid. The rails climb to M9 in stacked vias, which an M8 strap of the other net would cut
-# off, so M8 straps stay over the macros. The M9 pairs fall at a quarter of the channel pitch: one
-# over every pin channel, one over the middle of every macro and one over every seam.
+# off, so M8 straps stay over the macros. The M9 pairs fall at an eighth of the channel pitch: one
+# over every pin channel, every macro's middle and every seam, and one between each of these. The
+# stacks may only be six cuts wide, so the grid needs that many of them to hold the drop.
 set channel_pitch [expr {2 * $macro_width + $channel}]
-set m9_pitch [expr {$channel_pitch / 4.0}]
-set strap_set [expr {2 * $strap_width + $strap_spacing}]
+set m9_pitch [expr {$channel_pitch / $m9_pairs_per_channel_pitch}]
+set strap_set [expr {2 * $m9_strap_width + $m9_strap_spacing}]
 set m9_offset [expr {fmod($macro_width + $channel / 2.0 - $strap_set / 2.0, $m9_pitch)}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $m9_pitch -offset $m9_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
-# Five cuts across keep each stacked via's pads on M3 to M8 within the 0.64 um that the M6 and M7
-# width rules allow; the full strap width gave 1.6 um pads.
+# Few cuts across keep each stacked via's pads on M3 to M8 within the 0.64 um that the M6 and M7
+# width rules allow; the full strap width gave 1.6 um pads, and single cuts broke the end-of-line
+# rules of M6.
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_cuts
 
 # macros: M5 straps across the M4 supply pins, M8 straps across those, both joined to M9

@@ -32,7 +32,10 @@ set m8_m9_cut_pitch 0.114
 # Stacked vias take the widest cut pitch of their layers: V6 needs 0.078 and V8 0.114 for the
 # asap7 rules, which pdngen's default pitch misses.
 set stack_cut_pitch 0.114
-set stack_cuts 5
+set stack_cuts 6
+set m9_pairs_per_channel_pitch 8
+set m9_strap_width 1.2
+set m9_strap_spacing 1.2
 
 # placement
 set place_density 0.60
