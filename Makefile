@@ -87,7 +87,8 @@ check-floorplan-bad: $(PNR_DIR)/2_place.def
 
 # ---------------------------------------------------------------------------------------------
 # Continuous integration: the README's test command. The function sign-off and the flow run side by
-# side; the layout checks, equivalence and the project's own checks follow on the routed design.
+# side; the layout checks, equivalence and the project's own checks follow on the routed design,
+# also side by side.
 SIGNOFF_CONFIG := signoff/zunyite_sfa.toml
 SIGNOFF_JOBS ?= 4
 CI_DIR := build/ci
@@ -96,11 +97,8 @@ CI_DIR := build/ci
 
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
-	$(MAKE) --no-print-directory ci-model units
-	$(MAKE) --no-print-directory ci-early check-floorplan check-floorplan-bad
-	$(MAKE) --no-print-directory ci-layout
-	$(MAKE) --no-print-directory ci-equiv
-	$(MAKE) --no-print-directory ci-checks
+	$(MAKE) --no-print-directory -j 4 ci-model units ci-early check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory -j 3 ci-layout ci-equiv ci-checks
 	@echo "ci: all steps passed"
 
 # the model's self-checks, and the bench's vectors generated again unchanged
@@ -115,7 +113,7 @@ ci-function:
 
 # the flow at full size through detailed routing, the final database and GDS
 ci-flow:
-	$(MAKE) --no-print-directory THREADS=$(THREADS) final gds
+	$(MAKE) --no-print-directory -j 1 THREADS=$(THREADS) final gds
 
 # constraints and taps of the placed design in every mode
 ci-early:
@@ -128,13 +126,13 @@ ci-layout:
 
 # the synthesized netlist against the RTL, and the flow's last netlist against the synthesized one
 ci-equiv:
-	$(MAKE) --no-print-directory equiv-synth
-	$(MAKE) --no-print-directory equiv-layout EQUIV_STAGE=6_final
+	$(MAKE) --no-print-directory -j 1 equiv-synth
+	$(MAKE) --no-print-directory -j 1 equiv-layout EQUIV_STAGE=6_final
 
 # the project's own checks on the routed design, and each once on a damaged input
 ci-checks:
-	$(MAKE) --no-print-directory checks CHECK_STAGE=6_final
-	$(MAKE) --no-print-directory checks-bad CHECK_STAGE=6_final
+	$(MAKE) --no-print-directory -j 1 checks CHECK_STAGE=6_final
+	$(MAKE) --no-print-directory -j 1 checks-bad CHECK_STAGE=6_final
 
 # The whole sign-off: every stage to GDS and the hand-off views, the sign-off command in every mode
 # and group, then the project's own checks on the routed design. It runs outside CI.
@@ -143,3 +141,7 @@ signoff: final gds handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
 	$(MAKE) --no-print-directory checks CHECK_STAGE=6_final
 	$(MAKE) --no-print-directory equiv-layout EQUIV_STAGE=6_final
+
+# The README's picture, made from the routed layout's and reduced for the repository
+doc/layout.png: $(PNR_DIR)/final.png
+	convert $< -resize 640x -colors 64 $@
