@@ -172,6 +172,7 @@ if {$spread > $scan_balance} { error "scan: chains differ by more than [expr {10
 
 # scan_en tree: a buffer for every run of flops along a chain, then buffers over those, up to the port
 set buffer [$db findMaster $scan_buffer]
+set upper_buffer [$db findMaster $scan_upper_buffer]
 set enable_port [$block findBTerm scan_en]
 set enable [$enable_port getNet]
 set level 0
@@ -195,7 +196,9 @@ while {[llength $loads] > 1} {
     for {set first 0} {$first < [llength $loads]} {incr first $scan_fanout} {
         set group [lrange $loads $first [expr {$first + $scan_fanout - 1}]]
         set name "scan_en_buffer_${level}_[llength $drivers]"
-        set inst [odb::dbInst_create $block $buffer $name]
+        # Upper levels drive groups that span the die's height, and a small buffer left their
+        # loads' slew over the limit after routing.
+        set inst [odb::dbInst_create $block [expr {$level > 0 ? $upper_buffer : $buffer}] $name]
         set net [odb::dbNet_create $block "${name}_out"]
         set x 0
         set y 0

@@ -45,6 +45,7 @@ set scan_chains 16
 set scan_balance 0.10
 set lockup_master DLLx1_ASAP7_75t_R
 set scan_buffer BUFx4_ASAP7_75t_R
+set scan_upper_buffer BUFx12f_ASAP7_75t_R
 set scan_fanout 32
 set reset_sync_pattern {u_core_rst.*}
 
