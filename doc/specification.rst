@@ -343,7 +343,9 @@ The block is a rectangle of 376.434 x 251.640 um with its long side east-west.
 The 32 macros stand in two rows along the north and south edges, with their
 pin edges facing narrow channels, and the rest of the logic fills the band
 between the two rows. Sizes below follow from the flow settings. Figures said
-to be measured come from the run of 22 December 2026 at commit b7dbda7.
+to be measured come from run r02 of the runs table (commit b7dbda7), the first
+layout to reach GDS. Its floorplan and trees are those of the signed-off
+layout; only the power grid's straps and stacks changed since.
 
 Die size
 ~~~~~~~~
@@ -523,8 +525,7 @@ Clocking
 drives both at 10 ns and in phase, so they form one timing domain.
 
 =============  ==========  ====================================================
-Clock          Period      Tree in the run of 22 December 2026 at commit
-                           b7dbda7
+Clock          Period      Tree in run r02 (commit b7dbda7)
 =============  ==========  ====================================================
 ``core_clk``   709.2 ps    20,079 sinks, 1,003 buffers, 9 to 11 levels
 ``hclk``       2,857 ps    572 sinks, 44 buffers, 3 levels
@@ -564,8 +565,8 @@ Clock arrival
 
 Arrival is taken midway between the early and late arrival, as the port
 budgets take it. The port registers are the 3,621 ``core_clk`` and 403 ``hclk``
-registers on paths from or to a port. Figures are in ps, from the run of 22
-December 2026 at commit b7dbda7, after the clock trees and after routing.
+registers on paths from or to a port. Figures are in ps, from run r02 (commit
+b7dbda7), after the clock trees and after routing.
 
 ===========================  ======  ======  ======  ======  ==============  ================
 Clock, corner, stage         Mean    Min     Max     Spread  Port register   Macros against
@@ -604,8 +605,9 @@ bist   +6.00 ps        +27.51 ps     +138.99 ps      +9.98 ps
 shift  +3,555.55 ps    +27.51 ps     +3,740.41 ps    +9.98 ps
 =====  ==============  ============  ==============  ============
 
-The table gives the final views of the run of 22 December 2026 at commit
-b7dbda7. No path fails in any mode or corner.
+The table gives the flow's final views of run r02 (commit b7dbda7). No path
+fails in any mode or corner. The signed-off figures of the current layout are
+in the README.
 
 Between ``hclk`` and ``core_clk`` every functional path ends in ``u_regs``,
 either on the first stage of an ``sfa_sync`` or on data that the four-phase
@@ -637,29 +639,36 @@ M5       macro straps           0.12 um     2.4 um                    over the m
 M8       straps                 1.6 um,     10 um                     over the macros only
                                 1.6 um
                                 apart
-M9       strap pairs            1.6 um,     11.764 um                 whole die, 31 ``VDD`` and
-                                1.6 um                                32 ``VSS``
+M9       strap pairs            1.2 um,     5.882 um                  whole die, 63 pairs
+                                1.2 um
                                 apart
 =======  =====================  ==========  ========================  ==========================
 
-The M9 pitch is a quarter of the channel pitch, (2 x 16.72 + 13.614) / 4 =
-11.764 um, so a strap pair falls over every pin channel, one over the middle
-of every macro and one over every seam between two macros. The M8 straps stay
-over the macros, because the core rails reach M9 through stacked vias that an
-M8 strap of the other net would cut off. Stacked vias use a cut pitch of
-0.114 um, the widest of the layers they pass (V8), since the default pitch
-breaks the ASAP7 via rules. The platform gives M8 and M9 no resistance, so the
-flow sets one for the grid analysis.
+The M9 pitch is an eighth of the channel pitch, (2 x 16.72 + 13.614) / 8 =
+5.882 um, so a strap pair falls over every pin channel, every macro's middle
+and every seam between two macros, and one more between each of these. The M8
+straps stay over the macros, because the core rails reach M9 through stacked
+vias that an M8 strap of the other net would cut off.
+
+Each stacked via from a rail to M9 has six cuts across at a pitch of
+0.114 um, the widest of the layers it passes (V8), since the default pitch
+breaks the ASAP7 via rules. Six cuts make pads of 0.62 um on M3 to M8, under
+the 0.64 um maximum width of M6 and M7. A stack the full width of its strap
+broke that rule, and fewer cuts on the earlier pitch of 11.76 um raised the
+drop over the limit, which is why the pairs stand twice as dense (the runs
+table, runs r02 to r08). The platform gives M8 and M9 no resistance, so the
+flow sets one for its own analysis.
 
 The chip grid must feed every M9 strap at points no more than 50 um apart
 (:doc:`integration`, section Power). The sign-off configuration lists them as
 the supply sources, on every M9 strap at y = 25, 75, 125, 175 and 225 um,
-50 um apart from 25 um above the south edge. That makes 155 points on ``VDD``
-and 160 on ``VSS``.
+50 um apart from 25 um above the south edge: 315 points on ``VDD`` and 320 on
+``VSS``.
 
 The specification's limit on static IR drop is 2% per rail, for the block
 alone from those points down to the cells and macros. The analysis takes each
 macro at 2.5 mW, 80 mW for the 32, and the cells at the activity of the bench's
 workload run. The chip's drop above the feed points comes on top and belongs
-to the chip budget. No IR-drop result is recorded yet for the run of 22
-December 2026 at commit b7dbda7.
+to the chip budget. In run r08 the drop was 1.80% on ``VDD`` and 2.45% on
+``VSS``, so ``VSS`` misses the limit. The worst points lie in the top rows of
+the north pin channels, and the miss stays open.

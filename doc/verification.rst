@@ -180,15 +180,18 @@ those of ``design.json``, which sign-off and CI run.
 
 R5 is also covered by the run record Trial synthesis and the lane count. R6
 and R7 are layout findings, covered by sign-off timing and by the SLVT share
-and clock checks below. In the sign-off run of 22 December 2026 at commit
-b7dbda7 all ten runs passed. The workload run gave 3.90 pixels per cycle, and
-the BIST run took 5,146 core cycles from the start to the done read.
+and clock checks below. In the whole sign-off runs r02 and r08 all ten runs
+passed, on the RTL and, from three random start states and from all ones, on
+the synthesized and final netlists. The workload run gave 3.90 pixels per
+cycle, and the BIST run took 5,146 core cycles from the start to the done
+read.
 
 Unit benches
 ------------
 
 Each unit bench checks one unit against a model in the bench. All nine passed
-in the run of 22 December 2026 at commit b7dbda7, with the counts below.
+at commit b7dbda7 and in CI at commit 71b6c97 (``make units``), with the counts
+below.
 
 .. list-table::
    :header-rows: 1
@@ -244,13 +247,44 @@ flipped or stuck bit of an operator, condition, constant or register, or a lost
 reset, and requires the runs to catch 26 of 30 drawn over the whole design and
 14 of 20 more in control logic. CI runs both.
 
-When the roll and resync cases were added, the bench caught 27 of 30 drawn
-mutants and 19 of 20 in control logic. The RTL has changed once since, to
-reset the output flags. In the sign-off run of 22 December 2026 at commit
-b7dbda7 the coverage check passed, with 11 points listed as never reached,
-mostly clamp and saturation arms, default branches and the scan bypass of the
-reset synchroniser. That run records no line or branch percentage, and its
-mutant check has no result yet.
+In the whole sign-off run r08 (commit 859251a) the ten runs covered 99.2% of
+the lines (1,164 of 1,173) and 98.0% of the branches (537 of 548). The points
+never reached are mostly clamp and saturation arms, default branches and the
+scan bypass of the reset synchroniser. The bench caught 27 of the 30 drawn
+mutants (90%) and 19 of the 20 in control logic (95%). Four survived, and no
+test has been added for them yet:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Mutant
+     - Change
+     - Reading
+   * - 3
+     - The read clock gate of one bank always enabled, so its G3 register
+       loads in every cycle.
+     - G4 takes a bank's G3 data only in the cycle after that bank was read,
+       so the extra loads should not reach the ports. This is a reading of the
+       RTL, not a proof.
+   * - 25
+     - The integrator pushes a subframe entry even when the two-entry queue is
+       full.
+     - The queue fills only if two subframes start while the builder still
+       works on an older one. No case does this; short subframes (8 rows, as
+       in the edges case) under a held output would.
+   * - 28
+     - The gather never joins two lanes whose rows are two apart downwards
+       (``distance == -2``).
+     - Output stays bit-exact, only the issue cycles change. Only the roll
+       case checks issue cycles, and its roll never gives this distance. A
+       roll of the other sense would.
+   * - 92
+     - A lane loads its row parameters in every cycle but the row start,
+       instead of at the row start.
+     - The parameters are held for the whole row, so the values match except
+       in the row's first cycle. Why that cycle is not used has not been
+       worked out.
 
 Gate-level and own checks
 -------------------------
@@ -332,9 +366,13 @@ and ``checks-bad`` runs them all.
      - one macro of the north row flipped
 
 The four-state check found the output flags unknown while ``pix_out_valid``
-was low, which is why the output packer's tag register now has a reset. No
-result of these checks is kept with the layout of the run of 22 December 2026
-at commit b7dbda7.
+was low, which is why the output packer's tag register now has a reset. On the
+routed layout of run r08 every check passed: 16 chains shifted with 41,452
+``scan_out`` bits compared, control outputs known after reset, BIST passing in
+5,148 core cycles and the planted fault found in macro 22, ``vid_out`` two
+cycles behind ``vid_in`` for 5,332 cycles, no test cell on the read path,
+9.2% SLVT and 66.0% utilization. CI runs each check and its damaged input on
+the routed design; the clean-clone CI run at commit 71b6c97 passed them all.
 
 Equivalence
 -----------
@@ -353,12 +391,13 @@ also outside them, since scan is held off. Sign-off's crossings check covers
 the synchroniser and handshake structure, and the scan checks above cover the
 chains. The settings are in Tools, section Equivalence.
 
-In the run of 22 December 2026 at commit b7dbda7 the synthesized netlist was
-proved equal to the RTL in 28.5 s, and the damaged copy was found different.
-The proof of the final layout netlist has not been run on that layout.
-Sign-off's own equivalence check passed in the sign-off run of the same
-commit, also with ``scan_en`` and ``scan_mode`` at 0 and without comparing
-``scan_out``.
+The synthesized netlist was proved equal to the RTL in 28.5 s, and the
+final netlist of run r08 equal to the synthesized one; both damaged copies
+were found different (exit status 1). Sign-off's own equiv and rtl checks
+passed in runs r02 and r08, also with ``scan_en`` and ``scan_mode`` at 0 and
+without comparing ``scan_out``. Its rtl check rests 320 of 66,755 compare
+points on random cycles rather than a proof, in lane registers such as
+``s3_deviation_q``.
 
 Not verified
 ------------
@@ -374,8 +413,10 @@ Not verified
   planted only in the unit bench.
 - The macros are simulated with the project's plain-write model of
   ``fakeram_256x128`` (R4), not with a model of a real memory.
-- The static IR drop of the grid has no result yet.
-- The mutants that survive the current draw have not been listed or analysed.
+- The static drop on VSS is 2.45%, over the 2% limit (run r08), and stays
+  open.
+- Four mutants of the current draw survive without a test that catches them
+  (section Coverage and mutants).
 
 Test vector format
 ------------------
