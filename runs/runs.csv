@@ -1,0 +1,17 @@
+run,date,commit,stage,func_ss_wns_ps,func_ss_tns_ps,bist_ss_wns_ps,hold_ff_wns_ps,global_route_overflow_tracks,router_drc,area_um2,utilization_pct,slvt_pct,record
+r01,2026-12-21,5c64c7f,synthesis LANES=4,,,,,,,13531,,7.9,trial_synthesis.rst
+r01,2026-12-21,5c64c7f,synthesis LANES=5,,,,,,,16331,,10.1,trial_synthesis.rst
+r01,2026-12-21,5c64c7f,synthesis LANES=6,,,,,,,18338,,9.6,trial_synthesis.rst
+r02,2026-12-22,b7dbda7,placement,-54.70,-8432.21,-54.70,,,,,65.2,11.1,r02_first_route.rst
+r02,2026-12-22,b7dbda7,global route,7.97,0.00,,10.03,1495 over adjusted capacity (0 over tracks),,61990,65,16.0,r02_first_route.rst
+r02,2026-12-22,b7dbda7,final,6.00,0.00,6.00,9.98,,0,62319,66,15.9,r02_first_route.rst
+r03,2026-12-22,b7dbda7 with threshold swaps at placement,placement,13.80,0.00,13.80,,,,,,13.2,r03_slvt_share.rst
+r03,2026-12-22,b7dbda7 with threshold swaps at placement,detailed route,5.88,0.00,,,,0,,,32.7,r03_slvt_share.rst
+r04,2026-12-22,9248689,placement,13.80,0.00,13.80,,,,,65,13.2,r03_slvt_share.rst
+r04,2026-12-22,9248689,global route,3.96,0.00,,10.10,1511 over adjusted capacity (0 over tracks),,63192,67,9.0,r03_slvt_share.rst
+r04,2026-12-22,9248689,final,4.09,0.00,3.66,12.01,,0,63249,67,8.9,r03_slvt_share.rst
+r05,2026-12-22,6686822,final,6.90,0.00,6.90,12.04,936 over adjusted capacity (0 over tracks),0,62420,66,11.2,r05_power_grid.rst
+r06,2026-12-22,6686822 with a west-edge M9 pair,final,5.38,0.00,5.38,12.24,,0,,,,r05_power_grid.rst
+r07,2026-12-22,6686822 with a west-edge M9 pair and single-cut stacks,final,5.68,0.00,5.68,11.87,2227 over adjusted capacity (0 over tracks),510735,62529,66,,r05_power_grid.rst
+r08,2026-12-22,859251a,placement,18.23,0.00,18.23,,,,,,,r05_power_grid.rst
+r08,2026-12-22,859251a,final,5.05,0.00,3.11,12.11,764 over adjusted capacity (0 over tracks),0,62520,66,9.2,r05_power_grid.rst
