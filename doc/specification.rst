@@ -339,7 +339,9 @@ The pass-through has no reset, so ``vid_out`` equals ``vid_in`` of two
 Floorplan
 ---------
 
-The block is a rectangle of 376.434 x 251.640 um with its long side east-west.
+The block is a rectangle of 378.162 x 252.720 um with its long side east-west,
+and its core of 376.434 x 251.640 um sits inside a margin of 0.864 um west and
+east and 0.540 um north and south.
 The 32 macros stand in two rows along the north and south edges, with their
 pin edges facing narrow channels, and the rest of the logic fills the band
 between the two rows. Sizes below follow from the flow settings. Figures said
@@ -354,7 +356,7 @@ The die is sized from the synthesized netlist, which has 13,620.6 um2 of
 standard cells. A ``fakeram_256x128`` is 16.72 x 84.00 um in its LEF view, so
 the 32 macros take 44,943.4 um2. The synthesis summary lists 44,030.1 um2 for
 them, which is their Liberty area, and the floorplan does not use it. The core
-is the whole die, sized for 62% utilization at 3:2.
+is sized for 62% utilization at 3:2, and the die adds the margin below.
 
 ==========================  ==========================================  =====================
 Step                        Arithmetic                                  Result
@@ -365,13 +367,23 @@ Width                       sqrt(1.5 x 94,458.1) = 376.41 um, in        376.434 
                             whole sites of 0.054 um (6,971)
 Height                      376.434 / 1.5 / 0.27 = 929 rows, raised     251.640 um
                             to 932 rows
-Die                         376.434 x 251.640                           94,725.9 um2
+Core                        376.434 x 251.640                           94,725.9 um2
 Utilization                 58,564.0 / 94,725.9                         61.8%
+Die                         (376.434 + 2 x 0.864) x                     95,570.3 um2
+                            (251.640 + 2 x 0.540)
 ==========================  ==========================================  =====================
 
 The three extra rows put the pins of the north row on the same M4 tracks (48 nm
 pitch) as those of the flipped south row, so that every macro pin is on track.
-The die is therefore 1.496:1 rather than exactly 3:2. Scan flops, taps, clock
+The core is therefore 1.496:1 rather than exactly 3:2, and so is the die.
+
+The margin holds the power grid's stacked vias on the rails of the outermost
+rows. With the core as the whole die, as up to run r10, most of those stacks
+would have stood out of the die, so the flow left them out or cut them to a
+single cut, and the top row's VSS rail was fed from far away: it dropped
+17.2 mV, 2.45% (run r08). The margin is two rows high, and 16 sites (24 M3
+pitches) wide so that the die keeps the core's ratio and the cells keep their
+phase to the tracks. The M9 straps run through it to the die's edge. Scan flops, taps, clock
 trees and repair then add area, and the measured utilization grows as below.
 It must stay within 2 points of the 62% target at the floorplan.
 
@@ -400,7 +412,7 @@ the x axis, so the read-data end of every macro faces the middle band.
 
 =====  =====================  ===================  =====================
 Slot   Row banks              x in the quarter     Orientation
-       (north, south)                              (north, south)
+       (north, south)         (from its west end)  (north, south)
 =====  =====================  ===================  =====================
 0      0, 4                   0.000 um             MY, R180
 1      1, 5                   30.334 um            R0, MX
@@ -408,17 +420,17 @@ Slot   Row banks              x in the quarter     Orientation
 3      3, 7                   77.388 um            R0, MX
 =====  =====================  ===================  =====================
 
-The channels of a quarter run from 16.720 to 30.334 um and from 63.774 to
-77.388 um. The macro of row bank ``b`` and column bank ``c`` is placed by its
+The quarters start at the core's west edge, x = 0.864 um, and the channels of
+a quarter run from 16.720 to 30.334 um and from 63.774 to 77.388 um of it. The macro of row bank ``b`` and column bank ``c`` is placed by its
 instance name, ``u_rowbuf.g_row[b].g_col[c].u_bank.u_sram.u_macro``, and no
 standard cell may come within 1 um of a macro.
 
 =================  ====================  ==============================================
 Region             y (um)                Contents
 =================  ====================  ==============================================
-North macro row    167.640 to 251.640    16 macros, 8 pin channels of 13.614 um
-Middle band        84.000 to 167.640     the rest of the logic, the west and east pins
-South macro row    0.000 to 84.000       16 macros, 8 pin channels of 13.614 um
+North macro row    168.180 to 252.180    16 macros, 8 pin channels of 13.614 um
+Middle band        84.540 to 168.180     the rest of the logic, the west and east pins
+South macro row    0.540 to 84.540       16 macros, 8 pin channels of 13.614 um
 =================  ====================  ==============================================
 
 The middle band is 251.640 - 2 x 84.000 = 83.640 um tall. The bank slices are
@@ -438,20 +450,20 @@ Each interface is on the edge that :doc:`interface` gives for it.
 ==========  ===========================================  ======  ==========================
 Edge        Pins                                         Layer   Place
 ==========  ===========================================  ======  ==========================
-West        ``core_clk``, ``core_rst_n``, ``hclk``,      M4, M6  y 88.000 to 163.640 um
+West        ``core_clk``, ``core_rst_n``, ``hclk``,      M4, M6  y 88.540 to 164.180 um
             ``hresetn``, pixel input, gyroscope,
             AHB-Lite, ``scan_en``, ``scan_mode``
-West        ``scan_in[i]``                               M6      y 90.38 to 161.30 um
-East        pixel output                                 M4, M6  y 88.000 to 163.640 um
+West        ``scan_in[i]``                               M6      y 90.90 to 161.81 um
+East        pixel output                                 M4, M6  y 88.540 to 164.180 um
 East        ``scan_out[i]``                              M6      level with ``scan_in[i]``
-North       ``vid_in`` in bit order west to east         M7      1.39 um apart, x 4.69
-            (``data[0]`` to ``data[255]``, ``tag[0]``            to 371.73 um
+North       ``vid_in`` in bit order west to east         M7      1.39 um apart, x 5.58
+            (``data[0]`` to ``data[255]``, ``tag[0]``            to 372.62 um
             to ``tag[7]``, ``valid``)
 South       ``vid_out``, each below its ``vid_in``       M7      as ``vid_in``
 ==========  ===========================================  ======  ==========================
 
 The west and east pins keep 4 um off the macro rows, and the 265 video bits
-share the width less 4 um at each end.
+share the core's width less 4 um at each end.
 
 Routing layers and taps
 ~~~~~~~~~~~~~~~~~~~~~~~

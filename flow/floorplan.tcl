@@ -39,26 +39,34 @@ set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
 set m4_offset [expr {fmod($macro_height - $pin_y, $m4_pitch)}]
 set height_phase [expr {fmod($m4_offset - $pin_y + $macro_height, $m4_pitch)}]
 
-# Die sized for the target utilization at 3:2, in whole rows, and with the height phase that keeps
+# Core sized for the target utilization at 3:2, in whole rows, and with the height phase that keeps
 # the north row on those tracks too.
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set die_width [expr {sqrt($core_area * $aspect)}]
-set die_width [expr {round($die_width / $site_width) * $site_width}]
-set rows [expr {int(round($die_width / $aspect / $row_height))}]
+set core_width [expr {sqrt($core_area * $aspect)}]
+set core_width [expr {round($core_width / $site_width) * $site_width}]
+set rows [expr {int(round($core_width / $aspect / $row_height))}]
 while {abs(fmod($rows * $row_height - $height_phase + $m4_pitch / 2.0, $m4_pitch) - $m4_pitch / 2.0) > 0.5 / $dbu} {
     incr rows
 }
-set die_height [expr {round($rows * $row_height * $dbu) / double($dbu)}]
-set m4_offset [expr {round($m4_offset * $dbu) / double($dbu)}]
-set channel [expr {floor(($die_width - 16 * $macro_width) / 8.0 * $dbu / 2) * 2.0 / $dbu}]
-set band [expr {$die_height - 2 * $macro_height}]
+set core_height [expr {round($rows * $row_height * $dbu) / double($dbu)}]
+set channel [expr {floor(($core_width - 16 * $macro_width) / 8.0 * $dbu / 2) * 2.0 / $dbu}]
+set band [expr {$core_height - 2 * $macro_height}]
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.1f x %.3f um (%.1f um2)" \
-    $cell_area $macro_area $die_width $die_height [expr {$die_width * $die_height}]]
+# The core sits inside a margin of the die, so that the rails of the outer rows get whole stacked
+# vias: at the die's edge most of them would stand out of it. The die keeps the core's ratio, and
+# the M4 tracks follow the south row's pins.
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+set core_right [expr {$core_margin_x + $core_width}]
+set core_top [expr {$core_margin_y + $core_height}]
+set m4_offset [expr {round(fmod($core_margin_y + $m4_offset, $m4_pitch) * $dbu) / double($dbu)}]
+
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.1f um2), die %.3f x %.3f um" \
+    $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height]
 puts [format "floorplan: utilization %.1f%%, pin channels %.2f um, middle band %.2f um" \
-    [expr {100.0 * ($cell_area + $macro_area) / ($die_width * $die_height)}] $channel $band]
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $channel $band]
 
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] -site $site
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list $core_margin_x $core_margin_y $core_right $core_top] -site $site
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # make_tracks adds a pattern to the platform's, which left M4 tracks 24 nm apart and pins shorted
 # at the edge: the platform's M4 grid goes first.
@@ -76,13 +84,13 @@ foreach inst $macros {
         error "macro $name is not named by row and column bank"
     }
     set slot [expr {$row_bank % 4}]
-    set x [expr {$column_bank * $quarter + ($slot / 2) * (2 * $macro_width + $channel) + ($slot % 2) * ($macro_width + $channel)}]
+    set x [expr {$core_margin_x + $column_bank * $quarter + ($slot / 2) * (2 * $macro_width + $channel) + ($slot % 2) * ($macro_width + $channel)}]
     set west [expr {$slot % 2 == 0}]
     if {$row_bank < 4} {
-        set y [expr {$die_height - $macro_height}]
+        set y [expr {$core_top - $macro_height}]
         set orient [expr {$west ? "MY" : "R0"}]
     } else {
-        set y 0.0
+        set y $core_margin_y
         set orient [expr {$west ? "R180" : "MX"}]
     }
     place_macro -macro_name $name -location [list [format %.3f $x] [format %.3f $y]] -orientation $orient -exact
@@ -96,10 +104,10 @@ for {set i 0} {$i < 8} {incr i} { lappend video_bits "tag\[$i\]" }
 lappend video_bits valid
 set m7_pitch 0.064
 set m7_offset 0.016
-set step [expr {($die_width - 2 * $pin_margin) / [llength $video_bits]}]
+set step [expr {($core_width - 2 * $pin_margin) / [llength $video_bits]}]
 set index 0
 foreach bit $video_bits {
-    set x [expr {$pin_margin + ($index + 0.5) * $step}]
+    set x [expr {$core_margin_x + $pin_margin + ($index + 0.5) * $step}]
     set x [expr {round(($x - $m7_offset) / $m7_pitch) * $m7_pitch + $m7_offset}]
     place_pin -pin_name "vid_in_$bit" -layer $pin_layer_vertical -location [list $x $die_height] -force_to_die_boundary
     place_pin -pin_name "vid_out_$bit" -layer $pin_layer_vertical -location [list $x 0] -force_to_die_boundary
@@ -107,8 +115,8 @@ foreach bit $video_bits {
 }
 
 # Scan ports spread over the band, chain i at the same height on both sides.
-set low [expr {$macro_height + $pin_margin}]
-set high [expr {$die_height - $macro_height - $pin_margin}]
+set low [expr {$core_margin_y + $macro_height + $pin_margin}]
+set high [expr {$core_top - $macro_height - $pin_margin}]
 set m6_pitch 0.064
 set m6_offset 0.016
 for {set i 0} {$i < $scan_chains} {incr i} {

@@ -16,7 +16,12 @@ set m9_offset [expr {fmod($macro_width + $channel / 2.0 - $strap_set / 2.0, $m9_
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing -pitch $m9_pitch -offset $m9_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing -pitch $m9_pitch -offset $m9_offset -extend_to_boundary
+# The regular pattern leaves the west ends of the VDD rails 5.9 um beyond the first VDD strap, and
+# the clock input buffers there dropped 14.3 mV (run r11): one more VDD strap, from the core's west
+# edge to 1.2 um in, feeds them. In the east the last VDD strap ends 4.7 um from the edge and a VSS
+# strap 1.2 um. An offset of 0.9 um or more left this strap out of the grid without a message.
+add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $channel_pitch -offset $m9_west_offset -number_of_straps 1 -nets VDD -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 # Few cuts across keep each stacked via's pads on M3 to M8 within the 0.64 um that the M6 and M7
 # width rules allow; the full strap width gave 1.6 um pads, and single cuts broke the end-of-line

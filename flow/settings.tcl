@@ -9,6 +9,10 @@ set site_width 0.054
 set macro_master fakeram_256x128
 set macro_halo 1.0
 set m4_pitch 0.048
+# Die margin around the core, which holds the stacked vias of the outer rows' rails: two rows, and
+# in x 16 sites (24 M3 pitches), which keeps the die at 3:2.
+set core_margin_x 0.864
+set core_margin_y 0.54
 
 # pins
 set pin_layers_horizontal {M4 M6}
@@ -36,6 +40,7 @@ set stack_cuts 6
 set m9_pairs_per_channel_pitch 8
 set m9_strap_width 1.2
 set m9_strap_spacing 1.2
+set m9_west_offset 0.6
 
 # placement
 set place_density 0.60

@@ -66,7 +66,14 @@ def read_def(path):
         nets[one[1].replace("\\", "")] = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", one[2])]
     section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
     special = set(re.findall(r"(?:ROUTED|NEW) (M\d+|Pad)", section[1])) if section else set()
-    return die, components, pins, nets, special
+    # core: the rows' extent from their origins, site counts and steps; the top row's height is added by the caller
+    rows = [(float(x), float(y), int(count) * float(step)) for x, y, count, step in
+            re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \w+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M)]
+    if not rows:
+        sys.exit(f"check_floorplan: no rows in {path}")
+    core = (min(x for x, _, _ in rows) / scale, min(y for _, y, _ in rows) / scale,
+            max(x + w for x, _, w in rows) / scale, max(y for _, y, _ in rows) / scale)
+    return die, core, components, pins, nets, special
 
 
 class Checks:
@@ -90,12 +97,19 @@ def main():
     setup = settings(args.settings)
     limits = tomllib.loads(Path(args.limits).read_text())
     cells = lef_cells(args.lef)
-    (x0, y0, x1, y1), components, pins, nets, special = read_def(args.layout)
+    (x0, y0, x1, y1), (c0, r0, c1, r1), components, pins, nets, special = read_def(args.layout)
+    r1 += float(setup["row_height"])
     width, height = x1 - x0, y1 - y0
     check = Checks()
 
-    # die and utilization
+    # die, core and utilization
     check.expect(abs(width / height - float(setup["aspect"])) < 0.01, "die is 3:2, long side east-west", f"{width:.2f} x {height:.2f} um")
+    margins = (c0 - x0, r0 - y0, x1 - c1, y1 - r1)
+    check.expect(all(abs(m - float(setup["core_margin_" + axis])) < 1e-3 for m, axis in zip(margins, "xyxy")),
+                 "core inside the die's margin", " ".join(f"{m:.3f}" for m in margins))
+    die = (x0, y0, x1, y1)
+    x0, y0, x1, y1 = c0, r0, c1, r1
+    width, height = x1 - x0, y1 - y0
     unknown = sorted({master for master, *_ in components.values() if master not in cells})
     check.expect(not unknown, "every master has a LEF view", ", ".join(unknown[:5]))
     area = lambda master: cells[master][0] * cells[master][1] if master in cells else 0.0
@@ -122,7 +136,7 @@ def main():
         check.expect(orient in (ORIENT_NORTH if north else ORIENT_SOUTH), f"{name} orientation {orient}")
         # channels are snapped to 2 nm, which leaves up to 16 nm over at the east end
         quarter, slack = width / 4, 0.02
-        check.expect(column_bank * quarter - slack <= x and x + macro_width <= (column_bank + 1) * quarter + slack,
+        check.expect(x0 + column_bank * quarter - slack <= x and x + macro_width <= x0 + (column_bank + 1) * quarter + slack,
                      f"{name} in quarter {column_bank}", f"x {x:.3f}")
         _, _, _, shapes, _ = cells[master]
         pin_x_east = orient in ("FN", "S")
@@ -150,8 +164,9 @@ def main():
                 break
     check.expect(not intruders, f"no cell within {halo} um of a macro", ", ".join(intruders[:3]))
 
-    # pins
+    # pins, on the die's edges
     wrong = []
+    x0, y0, x1, y1 = die
     for name, (layer, x, y, _) in pins.items():
         if x is None:
             wrong.append(f"{name} unplaced")
