@@ -651,16 +651,22 @@ M5       macro straps           0.12 um     2.4 um                    over the m
 M8       straps                 1.6 um,     10 um                     over the macros only
                                 1.6 um
                                 apart
-M9       strap pairs            1.2 um,     5.882 um                  whole die, 63 pairs
-                                1.2 um
-                                apart
+M9       strap pairs            1.2 um,     5.882 um                  whole die, 63 pairs and
+                                1.2 um                                one more VSS strap in the
+                                apart                                 east
+M9       west VDD strap         1.2 um      one                       core's west edge
 =======  =====================  ==========  ========================  ==========================
 
 The M9 pitch is an eighth of the channel pitch, (2 x 16.72 + 13.614) / 8 =
 5.882 um, so a strap pair falls over every pin channel, every macro's middle
 and every seam between two macros, and one more between each of these. The M8
 straps stay over the macros, because the core rails reach M9 through stacked
-vias that an M8 strap of the other net would cut off.
+vias that an M8 strap of the other net would cut off. The regular pattern
+starts 4.1 um from the core's west edge with a VSS strap, which left the west
+ends of the VDD rails 5.9 um beyond the first VDD strap, where the
+``core_clk`` input buffer stands. One more VDD strap from the core's west edge
+to 1.2 um in feeds them (runs r11 and r12). The M9 straps run through the
+die's margin to its edge, so that the stacks on the outermost rails are whole.
 
 Each stacked via from a rail to M9 has six cuts across at a pitch of
 0.114 um, the widest of the layers it passes (V8), since the default pitch
@@ -674,13 +680,14 @@ flow sets one for its own analysis.
 The chip grid must feed every M9 strap at points no more than 50 um apart
 (:doc:`integration`, section Power). The sign-off configuration lists them as
 the supply sources, on every M9 strap at y = 25, 75, 125, 175 and 225 um,
-50 um apart from 25 um above the south edge: 315 points on ``VDD`` and 320 on
-``VSS``.
+50 um apart from 25 um above the south edge: 320 points on each rail.
 
 The specification's limit on static IR drop is 2% per rail, for the block
 alone from those points down to the cells and macros. The analysis takes each
 macro at 2.5 mW, 80 mW for the 32, and the cells at the activity of the bench's
 workload run. The chip's drop above the feed points comes on top and belongs
-to the chip budget. In run r08 the drop was 1.80% on ``VDD`` and 2.45% on
-``VSS``, so ``VSS`` misses the limit. The worst points lie in the top rows of
-the north pin channels, and the miss stays open.
+to the chip budget. In run r08, with the core as the whole die, the drop was
+1.80% on ``VDD`` and 2.45% on ``VSS`` at the north edge. With the margin and
+the west strap, run r12 dropped 1.90% on ``VDD`` (at a macro clock buffer in
+the south-west pin channel) and 1.93% on ``VSS`` (at a west port's input
+buffer), within the limit by 0.7 and 0.5 mV.

@@ -72,3 +72,8 @@ worst point, 12.6 mV, is in the same place. The macros draw 205.7 of the
 266.8 mW in the power analysis, through their own M4 supply pins and the macro grid, so
 the next step is a denser macro grid (M5 and M8 straps) around the channel
 tops. The miss stands in the pending list with this figure.
+
+The cause proved to be the die's edge rather than the macro grid: the rails
+of the outermost rows had lost most of their stacked vias. Runs r10 to r12
+(``r09_die_margin.rst``) moved the core inside a margin of the die and added a
+VDD strap at the west edge, and r12 passed the drop on both rails.

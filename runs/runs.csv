@@ -15,3 +15,8 @@ r06,2026-12-22,6686822 with a west-edge M9 pair,final,5.38,0.00,5.38,12.24,,0,,,
 r07,2026-12-22,6686822 with a west-edge M9 pair and single-cut stacks,final,5.68,0.00,5.68,11.87,2227 over adjusted capacity (0 over tracks),510735,62529,66,,r05_power_grid.rst
 r08,2026-12-22,859251a,placement,18.23,0.00,18.23,,,,,,,r05_power_grid.rst
 r08,2026-12-22,859251a,final,5.05,0.00,3.11,12.11,764 over adjusted capacity (0 over tracks),0,62520,66,9.2,r05_power_grid.rst
+r09,2026-12-22,542e427,final,7.49,0.00,7.49,12.24,,0,,,,r09_die_margin.rst
+r10,2026-12-22,542e427 with soft blockages over the edge rows,final,5.12,0.00,5.12,12.25,,0,,,,r09_die_margin.rst
+r11,2026-12-22,b004cd6 without the west VDD strap,final,6.78,0.00,6.78,11.79,,0,62583,66,9.8,r09_die_margin.rst
+r12,2026-12-22,b004cd6,placement,-11.00,-20.06,-11.00,,,,,,,r09_die_margin.rst
+r12,2026-12-22,b004cd6,final,8.16,0.00,8.16,12.00,,0,62397,66,10.9,r09_die_margin.rst
