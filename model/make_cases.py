@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Writes the testbench vectors under tests/cases/ from the reference model."""
 
+import functools
+import itertools
 import math
 import os
 import sys
@@ -52,7 +54,8 @@ class Stream:
             _, stamp, rates = self.samples.pop(0)
             self.events.append((sfa.EV_GYRO, sfa.pack_gyro(rates, stamp)))
 
-    def row(self, pixels, row_time, period, sof=False, ref=False, sol=True):
+    def row(self, pixels, row_time, period, sof=False, ref=False, sol=True, pause=0):
+        """pause: idle cycles after the row's first word."""
         # junk goes only into fields that the block ignores
         samples = pixels.astype(np.uint16)
         if self.junk_nibble:
@@ -68,10 +71,13 @@ class Stream:
                 word_time, word_ref = int(junk[j]), bool(junk[j] & 1)
             self.events.append((sfa.EV_PIXEL, word, first and sol, first and sof,
                                 word_ref, word_time))
+            if first and pause:
+                self.idle(pause)
 
-    def subframe(self, image, start, period, ref):
+    def subframe(self, image, start, period, ref, pause=0):
         for v in range(image.shape[0]):
-            self.row(image[v], start + v * period, period, sof=v == 0, ref=ref and v == 0)
+            self.row(image[v], start + v * period, period, sof=v == 0, ref=ref and v == 0,
+                     pause=pause if v == 0 else 0)
         return start + image.shape[0] * period
 
     def close(self, pixels, row_time, ref):
@@ -333,8 +339,39 @@ def case_roll():
             samples, ts = turn(ts, angle, hold)
             stream.queue_samples(samples)
             t = stream.subframe(image, ts + 2_000, period, ref=False)
+
+    # Frames 3 and 4 are pure rolls with omega zero, so W is exactly 2^30 and
+    # y falls by an exact step per column, which puts every fourth column on
+    # the same fraction of a row. IFY, about twice its consistent value, makes
+    # y rise by two rows per output row, and cx, cy and IFY, picked by trial,
+    # make that fraction zero, so that one lane lands exactly on row yhi = 19
+    # with a later lane at y0 = 17. Each reference subframe pauses after its
+    # first word, which ends the frame before, so that the frame before
+    # drains with no input.
+    # frame 3: -0.25 rad with fy = 2 fx, half a row per column; lane 0 on
+    # row 19 in every output row and lane 3 at 17.5
+    half_row = sfa.Config.from_pixels(1024, 2048, 1262, 480, ify=277_094_006)
+    # frame 4: -0.5 rad with fy = 4 fx, two rows per column; the lanes take
+    # row 19 in turn, one per output row, and but for lane 3 the next lane is
+    # at 17.0
+    two_rows = sfa.Config.from_pixels(512, 2048, 600, 41, ify=306_772_629)
+    stream.configure(half_row)
+
+    # omega zero before the first reference, so that it starts from theta zero
+    ts = t + 1_000
+    stream.queue_samples([(ts, ts, (0, 0, 0))])
+    for index, (config, angle) in enumerate(((half_row, -0.25), (two_rows, -0.5))):
+        if index:
+            stream.configure(config)
+        t = stream.subframe(scene(rng, 4, 2.3 + index, hot_spots=2), t + 3_000, period, ref=True,
+                            pause=9_000)
+        samples, ts = turn(ts, angle, (0, 0, 0))
+        stream.queue_samples(samples)
+        t = stream.subframe(scene(rng, rows, 3.1 + index, hot_spots=12), ts + 2_000, period,
+                            ref=False)
     stream.close(scene(rng, 1, 6.0)[0], t + 3_000, ref=True)
-    return stream, sfa.Aligner(), {"frames": 2, "config": edge, "config2": middle}
+    return stream, sfa.Aligner(), {"frames": 4, "config": edge, "config2": middle,
+                                   "config3": half_row, "config4": two_rows}
 
 
 def case_resync():
@@ -427,9 +464,12 @@ def fits_lane0_flat_lane1(lanes, j, k):
     return fits_lane0_flat(lanes, j, k, partners=(1,))
 
 
-def fits_without_clamped(lanes, j, k):
-    """As the spec, but a lane two rows below a lane on row yhi never fits."""
-    if lanes[k][1] == lanes[j][1] - 2:
+def fits_without_clamped(lanes, j, k, pairs=None):
+    """As the spec, but a lane two rows below a lane on row yhi never fits.
+
+    pairs limits the rule to the given lane pairs (j, k).
+    """
+    if (pairs is None or (j, k) in pairs) and lanes[k][1] == lanes[j][1] - 2:
         return False
     return fits_spec(lanes, j, k)
 
@@ -468,6 +508,8 @@ def group_counts(subframes):
     """Groups whose issue depends on the rules that the roll case aims at."""
     counts = dict.fromkeys(("lane0_step", "lane0_step_lane1", "clamped_row", "row_end_split",
                             "lane1_early"), 0)
+    pairs = list(itertools.combinations(range(sfa.LANES), 2))
+    counts["clamped_cycle"] = dict.fromkeys(pairs, 0)
     for sf in subframes:
         for cycles, groups in row_groups(sf):
             for group, lanes, spec in groups:
@@ -477,6 +519,10 @@ def group_counts(subframes):
                     counts["lane0_step_lane1"] += 1
                 if schedule(lanes, fits_without_clamped) != spec:
                     counts["clamped_row"] += 1
+                    for pair in pairs:
+                        apart = schedule(lanes, functools.partial(fits_without_clamped, pairs={pair}))
+                        if apart[-1] != spec[-1]:
+                            counts["clamped_cycle"][pair] += 1
                 if group == len(cycles) - 1 and spec[-1] > 0:
                     counts["row_end_split"] += 1
                     if spec[1] < spec[-1]:
@@ -520,7 +566,10 @@ def summary(name, stream, model, info, folder):
         f"issue cycles {totals['issue_cycles']} for {sum(sf.pixels.size for sf in subframes) // 4} groups",
         f"  groups split at a lane two rows below a stepping lane 0 {groups['lane0_step']} "
         f"(at lane 1 {groups['lane0_step_lane1']}), "
-        f"joined only because the upper lane is on row yhi {groups['clamped_row']}, "
+        f"joined only because the upper lane is on row yhi {groups['clamped_row']} "
+        "(an issue cycle shorter, by lanes: "
+        + ", ".join(f"{j} and {k} {n}" for (j, k), n in groups["clamped_cycle"].items())
+        + "), "
         f"row ends split {groups['row_end_split']} (lane 1 before the last cycle "
         f"{groups['lane1_early']})",
         "  per subframe: " + "; ".join(
@@ -528,8 +577,9 @@ def summary(name, stream, model, info, folder):
             for sf in subframes),
         f"  config {info['config'].describe()}",
     ]
-    if "config2" in info:
-        lines.append(f"  second config {info['config2'].describe()}")
+    for key, order in (("config2", "second"), ("config3", "third"), ("config4", "fourth")):
+        if key in info:
+            lines.append(f"  {order} config {info[key].describe()}")
     lines.append("  sizes " + ", ".join(f"{f} {size / 1e6:.2f} MB" for f, size in sizes.items()))
     print("\n".join(lines))
 

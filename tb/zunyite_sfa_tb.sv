@@ -12,6 +12,10 @@ module zunyite_sfa_tb;
   localparam int BIST_LIMIT_CYCLES = 5_400;
   localparam real MIN_PIXELS_PER_CYCLE = 3.5;
   localparam int HOLDOUT_STALL_CYCLES = 300;
+  // A word reaches the port 13 cycles after G1a takes its last lane, a group
+  // takes at most LANES issue cycles, and the write queue is no longer full
+  // two cycles after the last input word.
+  localparam int ISSUE_QUIET_CYCLES = 32;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
@@ -165,6 +169,10 @@ module zunyite_sfa_tb;
   int out_take_cycle = -1;
   bit out_ready_dropped = 1'b0;
   bit issue_check = 1'b0;
+  int issue_exact_words = 0;
+  int issue_bound_words = 0;
+  int last_input_cycle = -1;
+  int last_ready_low_cycle = -1;
   bit marker_resets = 1'b0;
   bit out_valid_seen = 1'b0;
   bit out_stalled = 1'b0;
@@ -291,12 +299,26 @@ module zunyite_sfa_tb;
     end
 
     // G1a issues one group a cycle at most, so with pix_out_ready held high a
-    // word cannot follow the one before it sooner than its group's issue cycles
-    if (issue_check && out_take_cycle >= 0 && !out_ready_dropped &&
-        core_cycle - out_take_cycle < int'(issue_cycles[out_index]))
-      fail($sformatf("%s: %s taken %0d cycles after the word before, but its group takes %0d issue cycles",
-                     case_name, position_text(out_index), core_cycle - out_take_cycle,
-                     issue_cycles[out_index]));
+    // word cannot follow the one before it sooner than its group's issue cycles.
+    // Within a row, with no input word and pix_out_ready high since before the
+    // previous group was issued, no write conflict or output stall can intervene,
+    // and the word must follow after exactly its group's issue cycles.
+    if (issue_check && out_take_cycle >= 0) begin
+      if (!want[64] && last_input_cycle < out_take_cycle - ISSUE_QUIET_CYCLES &&
+          last_ready_low_cycle < out_take_cycle - ISSUE_QUIET_CYCLES) begin
+        issue_exact_words++;
+        if (core_cycle - out_take_cycle != int'(issue_cycles[out_index]))
+          fail($sformatf("%s: %s taken %0d cycles after the word before with no input and pix_out_ready high, but its group takes exactly %0d issue cycles",
+                         case_name, position_text(out_index), core_cycle - out_take_cycle,
+                         issue_cycles[out_index]));
+      end else if (!out_ready_dropped) begin
+        issue_bound_words++;
+        if (core_cycle - out_take_cycle < int'(issue_cycles[out_index]))
+          fail($sformatf("%s: %s taken %0d cycles after the word before, but its group takes %0d issue cycles",
+                         case_name, position_text(out_index), core_cycle - out_take_cycle,
+                         issue_cycles[out_index]));
+      end
+    end
     out_take_cycle = core_cycle;
     out_ready_dropped = 1'b0;
 
@@ -335,7 +357,9 @@ module zunyite_sfa_tb;
     if (!pix_out_ready) begin
       ready_low_cycles++;
       out_ready_dropped = 1'b1;
+      last_ready_low_cycle = core_cycle;
     end
+    if (pix_in_valid && pix_in_ready === 1'b1) last_input_cycle = core_cycle;
 
     if (monitor_on && !finishing) begin
       out_word = {pix_out_ref, pix_out_sof, pix_out_sol, pix_out_data};
@@ -667,6 +691,11 @@ module zunyite_sfa_tb;
     repeat (1500) @(negedge core_clk);
     $display("case %s: %0d of %0d words checked, %0d mismatching", case_name, out_index,
              expected_count, out_mismatches);
+    if (issue_check) begin
+      $display("case %s: issue spacing exact for %0d words, bounded for %0d", case_name,
+               issue_exact_words, issue_bound_words);
+      if (issue_exact_words == 0) fail("no word was taken with no input and pix_out_ready high");
+    end
   endtask
 
   // start-up
