@@ -369,7 +369,7 @@ Height                      376.434 / 1.5 / 0.27 = 929 rows, raised     251.640 
                             to 932 rows
 Core                        376.434 x 251.640                           94,725.9 um2
 Utilization                 58,564.0 / 94,725.9                         61.8%
-Die                         (376.434 + 2 x 0.864) x                     95,570.3 um2
+Die                         (376.434 + 2 x 0.864) x                     95,569.1 um2
                             (251.640 + 2 x 0.540)
 ==========================  ==========================================  =====================
 
@@ -688,6 +688,6 @@ macro at 2.5 mW, 80 mW for the 32, and the cells at the activity of the bench's
 workload run. The chip's drop above the feed points comes on top and belongs
 to the chip budget. In run r08, with the core as the whole die, the drop was
 1.80% on ``VDD`` and 2.45% on ``VSS`` at the north edge. With the margin and
-the west strap, run r12 dropped 1.90% on ``VDD`` (at a macro clock buffer in
-the south-west pin channel) and 1.93% on ``VSS`` (at a west port's input
-buffer), within the limit by 0.7 and 0.5 mV.
+the west strap, runs r12 and r13 dropped 1.90% on ``VDD`` (at a macro clock
+buffer in the south-west pin channel) and 1.93% on ``VSS`` (at the west edge
+of the middle band), within the limit by 0.7 and 0.5 mV.

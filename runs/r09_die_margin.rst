@@ -1,7 +1,7 @@
 Scan-enable buffers, edge rows and the die margin
 =================================================
 
-Runs r09 to r12. Each ran the flow at full size from synthesis to GDS with
+Runs r09 to r13. Each ran the flow at full size from synthesis to GDS with
 eight threads. The slacks are the flow's own (``func`` and ``bist`` at SS for
 setup, FF for hold), and the drop figures are sign-off's, from
 ``signoff run ... --only power,ir`` on the routed layout.
@@ -81,8 +81,40 @@ utilization, routed                               66.1%        65.9%
          fail pending/drop/VSS: nothing fails under the pending row zunyite_sfa:ir:drop/VSS: remove the row
 
 Both rails passed: VDD 13.30 mV (1.90%) at ``clkbuf_macro_2827837`` (76.6,
-4.1 um) and VSS 13.51 mV (1.93%) at ``input21807`` (1.0, 129.1 um). The only
-failure was the pending row that r08 had left, which was removed. Both rails
+4.1 um, a macro clock buffer in the south-west pin channel) and VSS 13.51 mV
+(1.93%) at ``input21807`` (1.0, 129.1 um, a west port's input buffer). The
+only failure was the pending row that r08 had left, which was removed.
+
+The layout was then built once more from the same commit, because make saw a
+flow script newer than the floorplan after an edit to a comment. That build
+gave the same slacks and areas, and the whole sign-off run r12 ran on it. It
+read the same drop, 13.3 mV on VDD and 13.5 mV on VSS, at cells of other
+names in the same places (``clkbuf_macro_1627825`` at 76.41, 4.05 um and
+``hold36322`` at 0.999, 129.06 um). Both rails
 are within 0.7 mV of the 14 mV limit, so a change of the grid, the feed points or
 the workload's activity needs this check again. The IR drop rests on the
 typical-only Liberty view of ``fakeram_256x128`` and is an estimate.
+
+r13: the same layout on a new machine
+-------------------------------------
+
+r13 built the layout again from commit ``9ebdfc5``, whose flow scripts and
+settings are those of ``b004cd6``, on a freshly installed machine with eight
+threads. Every stage gave the figures of r12: placement at -11.00 ps, final
++8.16 ps setup and +12.00 ps hold, no router violation, 62,397 um2 and 10.9%
+SLVT. The whole sign-off run r13 (``signoff run signoff/zunyite_sfa.toml -j 8
+-D layout=... --record``) ended as follows, in 99 minutes, most of them in the
+timing runs at SS:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 826 s
+   PASS  lvs          7 of 7 items passed, 1842 s
+   PASS  drc          3 of 3 items passed, 1845 s
+   PASS  ir           2 of 2 items passed, 2398 s
+   PASS  slack        66 of 66 items passed, 2361 s
+   SIGNOFF PASS zunyite_sfa: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal those of r12 (setup +9.2 ps, hold +11.9 ps, 267.39 mW). The
+project's own checks and the layout equivalence proof passed on the same
+layout.

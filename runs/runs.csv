@@ -20,3 +20,5 @@ r10,2026-12-22,542e427 with soft blockages over the edge rows,final,5.12,0.00,5.
 r11,2026-12-22,b004cd6 without the west VDD strap,final,6.78,0.00,6.78,11.79,,0,62583,66,9.8,r09_die_margin.rst
 r12,2026-12-22,b004cd6,placement,-11.00,-20.06,-11.00,,,,,,,r09_die_margin.rst
 r12,2026-12-22,b004cd6,final,8.16,0.00,8.16,12.00,,0,62397,66,10.9,r09_die_margin.rst
+r13,2026-12-22,9ebdfc5,placement,-11.00,-20.06,-11.00,,,,,,,r09_die_margin.rst
+r13,2026-12-22,9ebdfc5,final,8.16,0.00,8.16,12.00,,0,62397,66,10.9,r09_die_margin.rst
