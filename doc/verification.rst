@@ -70,11 +70,17 @@ so the vectors always match the model.
        subframe, then set C written without ``APPLY``, which must never reach
        the core.
    * - roll
-     - 28,195
-     - 28,160
+     - 43,583
+     - 43,520
      - Two frames of a 4-row reference and two rolled 20-row subframes, first
        with x zoomed 3.3 times, then with fy twice fx, so that groups span up
-       to six places and take several issue cycles.
+       to six places and take several issue cycles. Then two frames of a
+       reference and one 20-row subframe under a pure roll of -0.25 and
+       -0.5 rad, with ``IFY`` set so that one lane falls exactly on row
+       ``yhi`` and a later lane two rows below it, where the clamp lets
+       them join (lanes 0 and 3 in 20 groups, 0 and 1, 1 and 2, 2 and 3 in
+       5 each). Each of these references pauses 9,000 cycles after its first
+       word, so that the frame before drains with no input.
    * - after_reset
      - 29,485
      - 26,880
@@ -147,8 +153,11 @@ those of ``design.json``, which sign-off and CI run.
      - R10
    * - ``roll``
      - roll case
-     - output bit-exact, and with ``pix_out_ready`` high no word is taken
-       sooner after the one before than its group's G1a issue cycles
+     - output bit-exact. Within a row, with no input word accepted and
+       ``pix_out_ready`` high for 32 cycles before the previous word was
+       taken, a word follows the one before after exactly its group's G1a
+       issue cycles (23,900 words); elsewhere, with ``pix_out_ready`` high,
+       no sooner. The run fails if no word gets the exact check.
      - the specification, section Gather
    * - ``core_reset``
      - workload case to 40% of its events, ``FX`` written without ``APPLY``,
@@ -180,7 +189,8 @@ those of ``design.json``, which sign-off and CI run.
 
 R5 is also covered by the run record Trial synthesis and the lane count. R6
 and R7 are layout findings, covered by sign-off timing and by the SLVT share
-and clock checks below. In the whole sign-off runs r02 and r08 all ten runs
+and clock checks below. In the whole sign-off runs r02, r08, r12 and r13,
+and in the function run r14 with the present roll case, all ten runs
 passed, on the RTL and, from three random start states and from all ones, on
 the synthesized and final netlists. The workload run gave 3.90 pixels per
 cycle, and the BIST run took 5,146 core cycles from the start to the done
@@ -247,44 +257,64 @@ flipped or stuck bit of an operator, condition, constant or register, or a lost
 reset, and requires the runs to catch 26 of 30 drawn over the whole design and
 14 of 20 more in control logic. CI runs both.
 
-In the whole sign-off run r08 (commit 859251a) the ten runs covered 99.2% of
-the lines (1,164 of 1,173) and 98.0% of the branches (537 of 548). The points
-never reached are mostly clamp and saturation arms, default branches and the
-scan bypass of the reset synchroniser. The bench caught 27 of the 30 drawn
-mutants (90%) and 19 of the 20 in control logic (95%). Four survived, and no
-test has been added for them yet:
+In the whole sign-off runs r08 (commit ``859251a``) and r13 (commit
+``9ebdfc5``) the ten runs covered 99.2% of the lines (1,164 of 1,173) and
+98.0% of the branches (537 of 548). The points never reached are mostly clamp
+and saturation arms, default branches and the scan bypass of the reset
+synchroniser. In both runs the bench caught 27 of the 30 drawn mutants (90%)
+and 19 of the 20 in control logic (95%), and four survived: 3, 25, 28 and 92.
+
+Mutant 28 made the gather never join two lanes whose rows are two apart
+downwards when the upper lane sits on the clamped row ``yhi``
+(``sfa_gather.sv``, the ``distance == -2`` term of the place test). The
+output stays bit-exact and only the issue cycles grow, which the roll run
+then checked only as a lower bound, and its frames never gave that distance.
+The roll case now has two pure-roll frames that give it, and the roll run
+checks the spacing exactly where nothing else can delay a word (section
+Top-level testbench). In the function run r14 (commit ``8912920``) the
+roll run caught mutant 28, and the bench caught 28 of 30 (93.3%)
+and 19 of 20 in control logic (95%). Before that, the new check
+was seen to fail on an ``issue.hex`` with one group's cycles lowered from 2
+to 1.
+
+Three mutants still survive. Sign-off's proof of equivalence did not decide
+them within its time, so they stand as survivors. From the RTL we read each as
+unable to change any port in any cycle. These readings are not proofs. As
+further evidence, the RTL with each mutant, from all registers at zero, gave
+the same values on every output port in every cycle of all ten runs as the
+unchanged RTL, while mutant 28 did not.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 42 50
+   :widths: 8 36 56
 
    * - Mutant
      - Change
      - Reading
    * - 3
-     - The read clock gate of one bank always enabled, so its G3 register
-       loads in every cycle.
-     - G4 takes a bank's G3 data only in the cycle after that bank was read,
-       so the extra loads should not reach the ports. This is a reading of the
-       RTL, not a proof.
+     - The read clock gate of bank [2][2] always enabled, so its G3
+       register loads in every cycle.
+     - G3 of a bank is used only in the cycle after the edge that loaded it
+       with that bank's read: the gather's macro select and the BIST's
+       compare both look at it then, and a bank being written is never in
+       the select. In every cycle in which G3 is used, the extra loads hold
+       the same value.
    * - 25
-     - The integrator pushes a subframe entry even when the two-entry queue is
-       full.
-     - The queue fills only if two subframes start while the builder still
-       works on an older one. No case does this; short subframes (8 rows, as
-       in the edges case) under a held output would.
-   * - 28
-     - The gather never joins two lanes whose rows are two apart downwards
-       (``distance == -2``).
-     - Output stays bit-exact, only the issue cycles change. Only the roll
-       case checks issue cycles, and its roll never gives this distance. A
-       roll of the other sense would.
+     - The integrator pushes a subframe entry even when the two-entry queue
+       is full.
+     - A start of frame is accepted only while the integrator's ready holds,
+       which needs the queue not full and no start pending. The full flag is
+       updated at the edge of a push, and the pending start clears only after
+       it, so a push never meets a full queue. Coverage shows the full arm
+       never reached.
    * - 92
-     - A lane loads its row parameters in every cycle but the row start,
+     - Lane 0 loads its row parameters in every cycle but the row start,
        instead of at the row start.
-     - The parameters are held for the whole row, so the values match except
-       in the row's first cycle. Why that cycle is not used has not been
-       worked out.
+     - The row parameters change only when the row buffer advances, after a
+       subframe's last row has been issued, and the next row start comes at
+       least three cycles later. Lane 0's base then differs only in that gap,
+       when its request is not valid, and the gather never takes a lane
+       without a valid request.
 
 Gate-level and own checks
 -------------------------
@@ -367,12 +397,12 @@ and ``checks-bad`` runs them all.
 
 The four-state check found the output flags unknown while ``pix_out_valid``
 was low, which is why the output packer's tag register now has a reset. On the
-routed layout of run r08 every check passed: 16 chains shifted with 41,452
+routed layout of run r13 every check passed: 16 chains shifted with 41,452
 ``scan_out`` bits compared, control outputs known after reset, BIST passing in
 5,148 core cycles and the planted fault found in macro 22, ``vid_out`` two
 cycles behind ``vid_in`` for 5,332 cycles, no test cell on the read path,
-9.2% SLVT and 66.0% utilization. CI runs each check and its damaged input on
-the routed design; the clean-clone CI run at commit 71b6c97 passed them all.
+10.9% SLVT and 65.9% utilization. CI runs each check and its damaged input on
+the routed design.
 
 Equivalence
 -----------
@@ -391,13 +421,13 @@ also outside them, since scan is held off. Sign-off's crossings check covers
 the synchroniser and handshake structure, and the scan checks above cover the
 chains. The settings are in Tools, section Equivalence.
 
-The synthesized netlist was proved equal to the RTL in 28.5 s, and the
-final netlist of run r08 equal to the synthesized one; both damaged copies
+The synthesized netlist was proved equal to the RTL in 37 s, and the
+final netlist of run r13 equal to the synthesized one; both damaged copies
 were found different (exit status 1). Sign-off's own equiv and rtl checks
-passed in runs r02 and r08, also with ``scan_en`` and ``scan_mode`` at 0 and
-without comparing ``scan_out``. Its rtl check rests 320 of 66,755 compare
-points on random cycles rather than a proof, in lane registers such as
-``s3_deviation_q``.
+passed in runs r02, r08, r12 and r13, also with ``scan_en`` and ``scan_mode``
+at 0 and without comparing ``scan_out``. In r13 its rtl check rested 2,100 of
+66,755 compare points on 20,000 random cycles rather than a proof, in lane
+registers such as ``i1_cross_q`` (320 points in r08).
 
 Not verified
 ------------
@@ -413,9 +443,8 @@ Not verified
   planted only in the unit bench.
 - The macros are simulated with the project's plain-write model of
   ``fakeram_256x128`` (R4), not with a model of a real memory.
-- The static drop on VSS is 2.45%, over the 2% limit (run r08), and stays
-  open.
-- Four mutants of the current draw survive without a test that catches them
+- Mutants 3, 25 and 92 of the current draw survive. They are read as unable
+  to change a port, with simulation as evidence, but no proof was completed
   (section Coverage and mutants).
 
 Test vector format
