@@ -55,7 +55,7 @@ The design is signed off: the whole sign-off run r13, on the layout built
 from commit `9ebdfc5` in an empty build folder, ended in SIGNOFF PASS (28 checks passed, six not applicable
 to this block), and the project's own checks and both equivalence proofs
 passed on the same layout. Run r12, the same layout on the machine before,
-also passed. Since r13 only the testbench, its vectors and CI's job counts
+also passed. Since r13 only the testbench, its vectors and the documents
 changed; the function checks ran again on them as run r14.
 
 Closed: the full-size RTL, reference model and testbench; LANES = 4 from the
@@ -76,9 +76,11 @@ Open:
   but sign-off's proof did not decide them and no test can catch them if the
   reading holds. The verification document, section Coverage and mutants,
   gives the reasoning.
-- CI aims at 30 minutes. Its last clean run, on commit `9ebdfc5`, took 51
-  minutes (3,055 s). The function and layout checks now take more jobs, so
-  that the six timing runs go side by side, which has not been timed yet.
+- CI aims at 30 minutes. A clean run took 51 minutes (3,055 s) on commit
+  `9ebdfc5`. With seven jobs for the function checks and six for the layout
+  checks it took 56 minutes (3,381 s) on commit `c54e937`, of which the
+  layout checks took 39 (routing 2,345 s, slack 1,753 s), so the jobs are
+  back at four. The routing and slack checks set CI's length.
 - Power, IR drop and timing through the macros rest on the typical-only
   Liberty view of `fakeram_256x128`, so they are estimates. Both rails'
   drop is within 0.7 mV of the 14 mV limit.
