@@ -41,7 +41,7 @@ gave the same slacks and areas as run r12. The runs are listed in
 | Outline | 3:2, long side east-west, 62% at the start | die 378.162 x 252.720 um (1.496), core 376.434 x 251.640 um, 61.8% as sized, 65.9% routed | r13, `9ebdfc5` |
 | Layers | signals M1 to M7, power M8 and M9 | routing check passed, no signal above M7 | r13, `9ebdfc5` |
 | SLVT | at most 25% of cells | 10.9% | r13, `9ebdfc5` |
-| IR drop | 2% per rail | VDD 1.90%, VSS 1.93% (estimates, see below) | r13, `9ebdfc5` |
+| IR drop | 2% per rail, 2.5 mW per macro | VDD 1.90%, VSS 1.93% (estimates, see below) | r13, `9ebdfc5` |
 | Slew, capacitance | Liberty and SDC limits | electrical check passed (19 of 19 items) | r13, `9ebdfc5` |
 | Power | (no limit) | 267.4 mW on the workload at TT, 205.7 mW of it in the macros' Liberty (estimate) | r13, `9ebdfc5` |
 | DRC, LVS | no error beyond a stock block's | 0 violations in the 198 of 988 windows that the deck samples; LVS passed (metal traced to pins, no device extraction on ASAP7) | r13, `9ebdfc5` |
@@ -52,8 +52,8 @@ gave the same slacks and areas as run r12. The runs are listed in
 ## Status
 
 The design is signed off: the whole sign-off run r13, on the layout built
-from commit `9ebdfc5` in an empty build folder, ended in SIGNOFF PASS (28 checks passed, six not applicable
-to this block), and the project's own checks and both equivalence proofs
+from commit `9ebdfc5` in an empty build folder, ended in SIGNOFF PASS (28
+checks passed, six not applicable to this block), and the project's own checks and both equivalence proofs
 passed on the same layout. Run r12, the same layout on the machine before,
 also passed. Since r13 only the testbench, its vectors and the documents
 changed; the function checks ran again on them as run r14.
