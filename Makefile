@@ -93,6 +93,11 @@ SIGNOFF_CONFIG := signoff/zunyite_sfa.toml
 SIGNOFF_JOBS ?= 4
 CI_DIR := build/ci
 
+# Beside the flow's eight threads the function group takes seven jobs, and the layout group six, so
+# that the six timing runs (three modes at two corners) go side by side.
+CI_FUNCTION_JOBS ?= 7
+CI_LAYOUT_JOBS ?= 6
+
 .PHONY: ci ci-model ci-function ci-flow ci-early ci-layout ci-equiv ci-checks
 
 ci:
@@ -109,7 +114,7 @@ ci-model:
 
 # bench, coverage and mutants on the RTL, with the locked limits compared
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # the flow at full size through detailed routing, the final database and GDS
 ci-flow:
@@ -122,7 +127,7 @@ ci-early:
 # the routed design: legal placement and macros, whole supplies, routing without DRC faults or opens,
 # and slack in every mode at both corners, where only rows of signoff/pending may fail
 ci-layout:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only placement,macros,grid,routing,antenna,slack --out build/signoff/ci_layout
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_LAYOUT_JOBS) --only placement,macros,grid,routing,antenna,slack --out build/signoff/ci_layout
 
 # the synthesized netlist against the RTL, and the flow's last netlist against the synthesized one
 ci-equiv:
