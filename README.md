@@ -76,11 +76,12 @@ Open:
   but sign-off's proof did not decide them and no test can catch them if the
   reading holds. The verification document, section Coverage and mutants,
   gives the reasoning.
-- CI aims at 30 minutes. A clean run took 51 minutes (3,055 s) on commit
-  `9ebdfc5`. With seven jobs for the function checks and six for the layout
-  checks it took 56 minutes (3,381 s) on commit `c54e937`, of which the
-  layout checks took 39 (routing 2,345 s, slack 1,753 s), so the jobs are
-  back at four. The routing and slack checks set CI's length.
+- CI aims at 30 minutes. On this machine a clean run took 56 minutes
+  (3,381 s) with seven jobs for the function checks and six for the layout
+  checks (commit `c54e937`), and 60 minutes (3,583 s) with four for both
+  (commit `2406865`). The layout checks' routing and slack runs set the
+  length: routing ended after 2,345 s and 2,619 s of the layout checks. CI
+  now uses seven and six jobs.
 - Power, IR drop and timing through the macros rest on the typical-only
   Liberty view of `fakeram_256x128`, so they are estimates. Both rails'
   drop is within 0.7 mV of the 14 mV limit.
