@@ -81,7 +81,8 @@ Open:
   checks (commit `c54e937`), and 60 minutes (3,583 s) with four for both
   (commit `2406865`). The layout checks' routing and slack runs set the
   length: routing ended after 2,345 s and 2,619 s of the layout checks. CI
-  now uses seven and six jobs.
+  now uses seven and six jobs, and its last clean run, on commit `cdec34e`,
+  passed in 52 minutes (3,127 s).
 - Power, IR drop and timing through the macros rest on the typical-only
   Liberty view of `fakeram_256x128`, so they are estimates. Both rails'
   drop is within 0.7 mV of the 14 mV limit.
