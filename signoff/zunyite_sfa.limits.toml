@@ -82,3 +82,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 3.5
+
+# outline fixed at RTL freeze: 378.162 x 252.720 um, 3:2 with the long side east-west
+[[goal]]
+figure = "die_area_um2"
+min = 95560.0
+max = 95570.0
