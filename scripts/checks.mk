@@ -5,7 +5,6 @@ include tools/checks_sim.mk
 CHECKS_DIR := build/checks
 CHECKS_BAD_DIR := $(CHECKS_DIR)/bad
 CHECK_THREADS ?= 4
-CHECK_PNR = $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS)
 
 # what is checked: the placed design for now, 6_final later
 CHECK_STAGE ?= 2_place

@@ -1,5 +1,9 @@
-# Simulator command lines of the checks in scripts/checks.mk: Poppy compiles and runs in one step,
-# in four states unless a part is named for two.
+# Tool command lines of the checks in scripts/checks.mk
+
+# laypnr writes the netlists and reports that the checks read
+CHECK_PNR = $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS)
+
+# Poppy compiles and runs in one step, in four states unless a part is named for two.
 
 POPPY ?= poppy
 CHECK_SIM_THREADS ?= 4
