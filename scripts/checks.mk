@@ -29,6 +29,9 @@ UTILIZATION_TARGET ?= 0.62
 UTILIZATION_TOLERANCE ?= 0.02
 CLOCK_SKEW_LIMIT ?=
 CLOCK_PORT_LIMIT ?=
+CLOCK_GATING_LANES ?= 0.94
+CLOCK_GATING_GATHER ?= 0.67
+CLOCK_GATING_ROWBUF ?= 0.72
 
 # BIST fault run: one cell stuck at 1 in macro BIST_FAULT_MACRO (4 * row bank + column bank)
 BIST_FAULT_MACRO ?= 22
@@ -55,15 +58,15 @@ check_expect_failure = status=$$?; cat $(1); if [ $$status -ne 0 ] && grep -q '^
 	echo "PASS $@: the check failed on the damaged input"; else echo "FAIL $@: the check did not fail"; exit 1; fi
 
 .PHONY: checks checks-bad check-scan-shift check-scan-chains check-xprop check-bist-gates check-bist-clean \
-	check-bist-fault check-read-path check-vt-share check-utilization check-clocks \
-	check-scan-shift-bad check-scan-chains-bad check-xprop-bad check-bist-gates-bad check-read-path-bad \
-	check-vt-share-bad check-utilization-bad check-clocks-bad
+	check-bist-fault check-read-path check-macro-inputs check-clock-gating check-vt-share check-utilization \
+	check-clocks check-scan-shift-bad check-scan-chains-bad check-xprop-bad check-bist-gates-bad check-read-path-bad \
+	check-macro-inputs-bad check-clock-gating-bad check-vt-share-bad check-utilization-bad check-clocks-bad
 
-checks: check-scan-shift check-scan-chains check-xprop check-bist-gates check-read-path check-vt-share \
-	check-utilization check-clocks
+checks: check-scan-shift check-scan-chains check-xprop check-bist-gates check-read-path check-macro-inputs \
+	check-vt-share check-utilization check-clocks check-clock-gating
 
 checks-bad: check-scan-shift-bad check-scan-chains-bad check-xprop-bad check-bist-gates-bad check-read-path-bad \
-	check-vt-share-bad check-utilization-bad check-clocks-bad
+	check-macro-inputs-bad check-clock-gating-bad check-vt-share-bad check-utilization-bad check-clocks-bad
 
 # The checks take the layout as it stands and never rebuild a stage of the flow, so files of build/pnr
 # are no prerequisites here. The netlist is written again whenever its layout is newer.
@@ -127,11 +130,31 @@ check-read-path: $(CHECK_NETLIST)
 	@python3 -B scripts/check_read_path.py --netlist $(CHECK_NETLIST) --lef $(CHECK_LEFS) > $(CHECK_LOG)_read_path.log 2>&1; \
 		$(call check_verdict,$(CHECK_LOG)_read_path.log,read path)
 
+# at most one level of test logic between the functional logic and each macro input
+check-macro-inputs: $(CHECK_NETLIST)
+	@python3 -B scripts/check_macro_inputs.py --netlist $(CHECK_NETLIST) --lef $(CHECK_LEFS) > $(CHECK_LOG)_macro_inputs.log 2>&1; \
+		status=$$?; grep -v -E '^(PASS|FAIL) ' $(CHECK_LOG)_macro_inputs.log; \
+		(exit $$status); $(call check_verdict,$(CHECK_LOG)_macro_inputs.log,macro inputs)
+
+# Share of the flip-flops behind a clock gate, per group. The row-buffer control is the row buffer
+# without its bank slices and macro write data, together with the entries of the row-time ring.
+CLOCK_GATING_GROUPS ?= --group 'lanes=^g_lane\[\d+\]\.u_lane\.' --group 'gather=^u_gather\.' \
+	--group 'rowbuf_control=^(u_rowbuf\.(?!g_row\[|even_q\[|wd_g1b_q\[|wd_g2_q\[)|u_homography\.ring_)'
+
+check-clock-gating: $(CHECK_NETLIST)
+	@python3 -B scripts/check_clock_gating.py --netlist $(CHECK_NETLIST) --lef $(CHECK_LEFS) $(CLOCK_GATING_GROUPS) \
+		--floor lanes=$(CLOCK_GATING_LANES) --floor gather=$(CLOCK_GATING_GATHER) \
+		--floor rowbuf_control=$(CLOCK_GATING_ROWBUF) > $(CHECK_LOG)_clock_gating.log 2>&1; \
+		status=$$?; test $$status -ne 0 || grep -v -E '^(PASS|FAIL) ' $(CHECK_LOG)_clock_gating.log; \
+		(exit $$status); $(call check_verdict,$(CHECK_LOG)_clock_gating.log,clock gating)
+
 check-vt-share:
 	@mkdir -p $(CHECKS_DIR)
 	@python3 -B scripts/check_vt_share.py $(VT_DESIGN) --lef $(CHECK_LEFS) --limit $(SLVT_LIMIT) > $(CHECK_LOG)_vt_share.log 2>&1; \
 		status=$$?; cat $(CHECK_LOG)_vt_share.log; test $$status -eq 0
 
+# The core is fixed, so the netlist is held to it: its cells, with scan flops at their plain size, and
+# macros must fill 62% of the core within 2 points, or the outline is derived again.
 check-utilization:
 	@mkdir -p $(CHECKS_DIR)
 	@python3 -B scripts/check_utilization.py --floorplan $(FLOORPLAN_DEF) --stage $(CHECK_DEF) --lef $(CHECK_LEFS) \
@@ -162,6 +185,18 @@ $(CHECKS_BAD_DIR)/read_path.v: $(CHECK_NETLIST) scripts/damage_netlist.py
 		--swap-pins 'u_rowbuf.g_row[6].g_col[3].u_bank.rd_data[100]' D SI \
 		--gate 'u_gather.tap_q[5]' D 'u_mbist.running_q:QN'
 
+# One level more on an address bit, which already passes the BIST mux in front of its register. The pin
+# is in the first slice, so that its violation is among the lines the check prints.
+$(CHECKS_BAD_DIR)/macro_inputs.v: $(CHECK_NETLIST) scripts/damage_netlist.py
+	mkdir -p $(CHECKS_BAD_DIR)
+	python3 -B scripts/damage_netlist.py $< $@ \
+		--gate 'u_rowbuf.g_row[0].g_col[0].u_bank.u_sram.u_macro' 'addr_in[3]' scan_en
+
+# every clock gate bypassed, its flops on the free clock
+$(CHECKS_BAD_DIR)/clock_gating.v: $(CHECK_NETLIST) scripts/damage_netlist.py
+	mkdir -p $(CHECKS_BAD_DIR)
+	python3 -B scripts/damage_netlist.py $< $@ --bypass-gates .
+
 $(CHECKS_BAD_DIR)/video.v: $(CHECK_NETLIST) scripts/damage_netlist.py
 	mkdir -p $(CHECKS_BAD_DIR)
 	python3 -B scripts/damage_netlist.py $< $@ --swap-nets 'u_passthru.stage2_q[3]' D 'u_passthru.stage2_q[4]' D
@@ -173,7 +208,8 @@ $(CHECKS_BAD_DIR)/rtl/sfa_mbist.sv: rtl/sfa_mbist.sv
 	! cmp -s $< $@
 
 else
-$(CHECKS_BAD_DIR)/chains.v $(CHECKS_BAD_DIR)/read_path.v $(CHECKS_BAD_DIR)/video.v $(CHECKS_BAD_DIR)/rtl/sfa_mbist.sv: ;
+$(CHECKS_BAD_DIR)/chains.v $(CHECKS_BAD_DIR)/read_path.v $(CHECKS_BAD_DIR)/macro_inputs.v $(CHECKS_BAD_DIR)/clock_gating.v \
+	$(CHECKS_BAD_DIR)/video.v $(CHECKS_BAD_DIR)/rtl/sfa_mbist.sv: ;
 endif
 
 check-scan-shift-bad: $(CHECKS_BAD_DIR)/chains.v
@@ -199,6 +235,17 @@ check-bist-gates-bad: $(CHECKS_BAD_DIR)/video.v
 check-read-path-bad: $(CHECKS_BAD_DIR)/read_path.v
 	@$(CHECK_SUBMAKE) check-read-path CHECK_NETLIST=$< CHECK_TAG=bad > $(CHECKS_BAD_DIR)/read_path.out 2>&1; \
 		$(call check_expect_failure,$(CHECKS_BAD_DIR)/read_path.out,read path)
+
+check-macro-inputs-bad: $(CHECKS_BAD_DIR)/macro_inputs.v
+	@$(CHECK_SUBMAKE) check-macro-inputs CHECK_NETLIST=$< CHECK_TAG=bad > $(CHECKS_BAD_DIR)/macro_inputs.out 2>&1; \
+		status=$$?; grep -q 'g_row\[0\]\.g_col\[0\]\.u_bank\.u_sram\.u_macro/addr_in\[3\]: 2 test levels: damage_gate_0 ' \
+		$(CHECKS_DIR)/bad_macro_inputs.log || { cat $(CHECKS_BAD_DIR)/macro_inputs.out; \
+		echo "FAIL $@: the planted level is not reported"; exit 1; }; \
+		(exit $$status); $(call check_expect_failure,$(CHECKS_BAD_DIR)/macro_inputs.out,macro inputs)
+
+check-clock-gating-bad: $(CHECKS_BAD_DIR)/clock_gating.v
+	@$(CHECK_SUBMAKE) check-clock-gating CHECK_NETLIST=$< CHECK_TAG=bad > $(CHECKS_BAD_DIR)/clock_gating.out 2>&1; \
+		$(call check_expect_failure,$(CHECKS_BAD_DIR)/clock_gating.out,clock gating)
 
 # every RVT cell turned SLVT
 check-vt-share-bad:

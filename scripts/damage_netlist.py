@@ -28,10 +28,53 @@ def listed_instance(listing, position):
 
 
 def pin_span(text, start, end, pin):
+    """Span of the net on a pin, or on one bit of a bus pin (addr_in[3]) joined by a concatenation.
+    An escaped name keeps its closing space."""
     match = re.compile(r"\.\s*" + re.escape(pin) + r"\s*\(\s*([^()]*?)\s*\)").search(text, start, end)
+    bit = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
+    if not match and bit:
+        return bus_bit_span(text, start, end, bit[1], int(bit[2]))
     if not match:
         sys.exit(f"damage: no pin {pin} at {text[start:start + 80]}")
-    return match.start(1), match.end(1)
+    return match.start(1), match.end(1) + (text[match.start(1)] == "\\")
+
+
+def bus_bit_span(text, start, end, pin, bit):
+    match = re.compile(r"\.\s*" + re.escape(pin) + r"\s*\(\s*\{([^(){}]*)\}\s*\)").search(text, start, end)
+    if not match:
+        sys.exit(f"damage: no bus pin {pin} at {text[start:start + 80]}")
+    bits = list(re.finditer(r"\\\S+\s|[^,\s]+", match[1]))
+    if any(":" in element[0] for element in bits):
+        sys.exit(f"damage: bus pin {pin} joins part-selects")
+    if bit >= len(bits):
+        sys.exit(f"damage: bus pin {pin} has {len(bits)} bits")
+    element = bits[len(bits) - 1 - bit]
+    return match.start(1) + element.start(), match.start(1) + element.end()
+
+
+def bypass_gates(text, pattern, cell):
+    """Drive the clock net behind every clock gate named by the pattern from the gate's own clock, and
+    leave the gate's output open."""
+    count = 0
+    statement = re.compile(r"^[ \t]*(ICG\w+) (\\\S+ |\S+)\s*\(.*?\);", re.M | re.S)
+    at = 0
+    while True:
+        match = statement.search(text, at)
+        if not match:
+            break
+        at = match.end()
+        if not re.search(pattern, match[2].strip().lstrip("\\")):
+            continue
+        clock = pin_span(text, match.start(), match.end(), "CLK")
+        gated = pin_span(text, match.start(), match.end(), "GCLK")
+        clock_net, gated_net = text[clock[0]:clock[1]], text[gated[0]:gated[1]]
+        buffer = f"\n {cell} damage_bypass_{count} (.A({clock_net} ),\n    .Y({gated_net} ));"
+        text = text[:gated[0]] + f"damage_open_{count}" + text[gated[1]:match.end()] + buffer + text[match.end():]
+        at = match.end() + len(buffer)
+        count += 1
+    if not count:
+        sys.exit(f"damage: no clock gate matches {pattern}")
+    return text, count
 
 
 def main():
@@ -47,7 +90,10 @@ def main():
     parser.add_argument("--swap-scan-inputs", nargs=2, metavar=("CHAIN:ELEMENT", "CHAIN:ELEMENT"),
                         help="exchange the SI nets of two chain elements of the listing")
     parser.add_argument("--listing", help="chain listing for --swap-scan-inputs")
+    parser.add_argument("--bypass-gates", metavar="REGEX",
+                        help="clock the flops behind every clock gate whose name matches from the ungated clock")
     parser.add_argument("--cell", default="AND2x2_ASAP7_75t_R")
+    parser.add_argument("--buffer", default="BUFx4_ASAP7_75t_R")
     args = parser.parse_args()
     text = open(args.netlist).read()
 
@@ -63,7 +109,7 @@ def main():
         net = text[first:last]
         gated = f"damage_net_{index}"
         text = text[:first] + gated + text[last:]
-        added.append(f" wire {gated};\n {args.cell} damage_gate_{index} (.A({net}),\n    .B({port}),\n    .Y({gated}));\n")
+        added.append(f" wire {gated};\n {args.cell} damage_gate_{index} (.A({net} ),\n    .B({port} ),\n    .Y({gated}));\n")
 
     for instance, pin_a, pin_b in args.swap_pins:
         start, end = find_instance(text, instance)
@@ -86,11 +132,17 @@ def main():
         for (first, last), net in sorted([(a, net_b), (b, net_a)], reverse=True):
             text = text[:first] + net + text[last:]
 
+    bypassed = 0
+    if args.bypass_gates:
+        text, bypassed = bypass_gates(text, args.bypass_gates, args.buffer)
+        added.extend(f" wire damage_open_{index};\n" for index in range(bypassed))
+
     if added:
         at = text.rindex("endmodule")
         text = text[:at] + "".join(added) + text[at:]
     open(args.output, "w").write(text)
-    print(f"damage: wrote {args.output} with {len(args.gate)} gates and {len(args.swap_pins) + len(args.swap_nets)} swaps")
+    print(f"damage: wrote {args.output} with {len(args.gate)} gates, {len(args.swap_pins) + len(args.swap_nets)} swaps "
+          f"and {bypassed} clock gates bypassed")
 
 
 if __name__ == "__main__":

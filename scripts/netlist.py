@@ -10,6 +10,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_\w+$")
 PLAIN_FLOP = re.compile(r"^DFF\w*_ASAP7_75t_\w+$")
 LATCH = re.compile(r"^D[HL]Lx\d+_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
+BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)\w*_ASAP7_75t_\w+$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*$")
 FLAVOUR = re.compile(r"_ASAP7_75t_(SL|L|R|SRAM)$")
 
@@ -85,6 +86,11 @@ class Master:
     @property
     def is_sequential(self):
         return self.is_block or any(pattern.match(self.name) for pattern in (SCAN_FLOP, PLAIN_FLOP, LATCH, CLOCK_GATE))
+
+    @property
+    def is_flop(self):
+        """Edge-triggered cells of any kind: a clock pin, and neither latch, clock gate nor macro."""
+        return "CLK" in self.pins and not (self.is_block or LATCH.match(self.name) or CLOCK_GATE.match(self.name))
 
     def direction(self, pin):
         """Direction of a pin or of a bit of a bus pin (rd_out[3])."""
