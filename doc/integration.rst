@@ -12,7 +12,7 @@ Clocks and resets
 =============  ===========  ===========================================================
 Clock          Period       Source
 =============  ===========  ===========================================================
-``core_clk``   709.2 ps     core PLL, enters at the middle of the west edge
+``core_clk``   709.2 ps     core PLL, enters at the south end of the west pins
 ``hclk``       2,857 ps     fabric clock, asynchronous to ``core_clk``
 both in shift  10 ns        tester, through the chip's scan clock mux
 =============  ===========  ===========================================================
@@ -72,7 +72,10 @@ Hand-off views
 
 ``make handoff`` writes the GDS, the final netlist, the SPEF at each corner,
 the SDC of each mode, the LEF abstract and the Liberty timing models at SS and
-FF. The abstract keeps the pin order of the neighbours: west pins in the order
-of :doc:`interface`, ``vid_in`` in bit order from west to east on the north
-edge, and each ``vid_out`` pin directly below its ``vid_in`` pin on the south
-edge.
+FF. The abstract keeps the pin order that the neighbours are built for. On the
+west and east edges the ports follow the order of :doc:`interface` from south
+to north, grouped by interface, with each bus from bit 0 at its south end, on
+M4 tracks that stay the same from one netlist to the next (the specification's
+pin table gives them). The scan ports are on M6 between them. ``vid_in`` is in
+bit order from west to east on the north edge, and each ``vid_out`` pin is
+directly below its ``vid_in`` pin on the south edge.

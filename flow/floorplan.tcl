@@ -34,39 +34,31 @@ set macro_height [expr {[$macro_lib getHeight] / double($dbu)}]
 set pin_box [[lindex [[lindex [[$macro_lib findMTerm {rd_out[0]}] getMPins] 0] getGeometry] 0] getBox]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
 
-# M4 tracks that the flipped south row's pins sit on, and a die height that puts the north row's
-# pins on the same tracks.
-set m4_offset [expr {fmod($macro_height - $pin_y, $m4_pitch)}]
-set height_phase [expr {fmod($m4_offset - $pin_y + $macro_height, $m4_pitch)}]
-
-# Core sized for the target utilization at 3:2, in whole rows, and with the height phase that keeps
-# the north row on those tracks too.
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {sqrt($core_area * $aspect)}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set rows [expr {int(round($core_width / $aspect / $row_height))}]
-while {abs(fmod($rows * $row_height - $height_phase + $m4_pitch / 2.0, $m4_pitch) - $m4_pitch / 2.0) > 0.5 / $dbu} {
-    incr rows
-}
-set core_height [expr {round($rows * $row_height * $dbu) / double($dbu)}]
+# Die and core as fixed in the settings
+set die_width [lindex $die_area 2]
+set die_height [lindex $die_area 3]
+lassign $core_area core_margin_x core_margin_y core_right core_top
+set core_width [expr {$core_right - $core_margin_x}]
+set core_height [expr {$core_top - $core_margin_y}]
 set channel [expr {floor(($core_width - 16 * $macro_width) / 8.0 * $dbu / 2) * 2.0 / $dbu}]
 set band [expr {$core_height - 2 * $macro_height}]
 
-# The core sits inside a margin of the die, so that the rails of the outer rows get whole stacked
-# vias: at the die's edge most of them would stand out of it. The die keeps the core's ratio, and
-# the M4 tracks follow the south row's pins.
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
-set core_right [expr {$core_margin_x + $core_width}]
-set core_top [expr {$core_margin_y + $core_height}]
+# M4 tracks that the flipped south row's pins sit on. The core height must put the north row's pins
+# on the same tracks, which the outline was chosen for.
+set m4_offset [expr {fmod($macro_height - $pin_y, $m4_pitch)}]
+set height_phase [expr {fmod($m4_offset - $pin_y + $macro_height, $m4_pitch)}]
+if {abs(fmod($core_height - $height_phase + $m4_pitch / 2.0, $m4_pitch) - $m4_pitch / 2.0) > 0.5 / $dbu} {
+    error "core height $core_height um puts the north macro row off the M4 tracks"
+}
 set m4_offset [expr {round(fmod($core_margin_y + $m4_offset, $m4_pitch) * $dbu) / double($dbu)}]
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.1f um2), die %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height]
-puts [format "floorplan: utilization %.1f%%, pin channels %.2f um, middle band %.2f um" \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $channel $band]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.1f um2), die %.3f x %.3f um (%.1f um2)" \
+    $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height \
+    [expr {$die_width * $die_height}]]
+puts [format "floorplan: utilization %.1f%% (target %.0f%%), pin channels %.2f um, middle band %.2f um" \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {100.0 * $utilization}] $channel $band]
 
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list $core_margin_x $core_margin_y $core_right $core_top] -site $site
+initialize_floorplan -die_area $die_area -core_area $core_area -site $site
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # make_tracks adds a pattern to the platform's, which left M4 tracks 24 nm apart and pins shorted
 # at the edge: the platform's M4 grid goes first.
@@ -122,26 +114,63 @@ set m6_offset 0.016
 for {set i 0} {$i < $scan_chains} {incr i} {
     set y [expr {$low + ($i + 0.5) * ($high - $low) / $scan_chains}]
     set y [expr {round(($y - $m6_offset) / $m6_pitch) * $m6_pitch + $m6_offset}]
-    place_pin -pin_name "scan_in\[$i\]" -layer M6 -location [list 0 $y] -force_to_die_boundary
-    place_pin -pin_name "scan_out\[$i\]" -layer M6 -location [list $die_width $y] -force_to_die_boundary
+    place_pin -pin_name "scan_in\[$i\]" -layer $pin_layer_scan -location [list 0 $y] -force_to_die_boundary
+    place_pin -pin_name "scan_out\[$i\]" -layer $pin_layer_scan -location [list $die_width $y] -force_to_die_boundary
 }
 
-# Other pins on the west and east edges of the middle band.
-set west_pins {}
-set east_pins {}
-foreach term [$block getBTerms] {
-    set name [$term getName]
-    if {[string match vid_* $name] || [string match scan_in* $name] || [string match scan_out* $name]} continue
-    if {[string match pix_out_* $name]} {
-        lappend east_pins $name
-    } else {
-        lappend west_pins $name
+# West and east pins
+# Each side's ports go in the listed order from south to north, each bus in bit order from bit 0,
+# on every n-th M4 track of the band's pin range with the set centred in it. The neighbours on both
+# sides need this order, which the pin placer would not keep from one netlist to the next.
+proc port_bits {block ports} {
+    set names {}
+    foreach port $ports {
+        if {[$block findBTerm $port] ne "NULL"} {
+            lappend names $port
+            continue
+        }
+        for {set bit 0} {[$block findBTerm "$port\[$bit\]"] ne "NULL"} {incr bit} {
+            lappend names "$port\[$bit\]"
+        }
+        if {$bit == 0} {
+            error "no port $port"
+        }
     }
+    return $names
 }
-set range [format "%.3f-%.3f" $low $high]
-set_io_pin_constraint -pin_names $west_pins -region left:$range
-set_io_pin_constraint -pin_names $east_pins -region right:$range
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layer_vertical
+
+proc place_in_order {block names layer_name x low high} {
+    set dbu [$block getDefUnits]
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+    set tracks {}
+    foreach y [lsort -integer -unique [$grid getGridY]] {
+        if {$y >= round($low * $dbu) && $y <= round($high * $dbu)} {
+            lappend tracks $y
+        }
+    }
+    set step [expr {[llength $tracks] / [llength $names]}]
+    if {$step < 1} {
+        error "[llength $names] pins do not fit on [llength $tracks] $layer_name tracks"
+    }
+    set first [expr {([llength $tracks] - $step * ([llength $names] - 1) - 1) / 2}]
+    set index $first
+    foreach name $names {
+        place_pin -pin_name $name -layer $layer_name -location [list $x [expr {[lindex $tracks $index] / double($dbu)}]] \
+            -force_to_die_boundary
+        incr index $step
+    }
+    puts [format "pins: %d on %s every %d tracks, y %.3f to %.3f um" [llength $names] $layer_name $step \
+        [expr {[lindex $tracks $first] / double($dbu)}] [expr {[lindex $tracks [expr {$index - $step}]] / double($dbu)}]]
+}
+
+set west_pins [port_bits $block $west_ports]
+set east_pins [port_bits $block $east_ports]
+set listed [expr {[llength $west_pins] + [llength $east_pins] + 2 * [llength $video_bits] + 2 * $scan_chains}]
+if {$listed != [llength [$block getBTerms]]} {
+    error "$listed ports placed by the pin lists, [llength [$block getBTerms]] in the netlist"
+}
+place_in_order $block $west_pins $pin_layer_horizontal 0 $low $high
+place_in_order $block $east_pins $pin_layer_horizontal $die_width $low $high
 
 # taps, scan flops, grid
 tapcell -distance $tap_distance -tapcell_master $tap_master -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -1,23 +1,30 @@
 # Floorplan, grid, placement and scan settings of zunyite_sfa (um unless stated)
 
 # floorplan
+# The outline was fixed at RTL freeze and stays put when the netlist changes, so the utilization
+# that results is reported instead. The core lies inside a margin of two rows, and in x 16 sites
+# (24 M3 pitches), which holds the stacked vias of the outer rows' rails.
+set die_area {0 0 378.162 252.720}
+set core_area {0.864 0.540 377.298 252.180}
 set utilization 0.62
-set aspect 1.5
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
 set macro_master fakeram_256x128
 set macro_halo 1.0
 set m4_pitch 0.048
-# Die margin around the core, which holds the stacked vias of the outer rows' rails: two rows, and
-# in x 16 sites (24 M3 pitches), which keeps the die at 3:2.
-set core_margin_x 0.864
-set core_margin_y 0.54
 
 # pins
-set pin_layers_horizontal {M4 M6}
+set pin_layer_horizontal M4
+set pin_layer_scan M6
 set pin_layer_vertical M7
 set pin_margin 4.0
+set west_ports {core_clk core_rst_n hclk hresetn
+    pix_in_valid pix_in_ready pix_in_data pix_in_sol pix_in_sof pix_in_ref pix_in_time
+    gyro_valid gyro_ready gyro_data
+    ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready ahb_hreadyout ahb_hresp ahb_hrdata
+    scan_en scan_mode}
+set east_ports {pix_out_valid pix_out_ready pix_out_data pix_out_sol pix_out_sof pix_out_ref}
 
 # layers
 set signal_layers M2-M7
@@ -60,6 +67,7 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 20
 set clock_max_slew 40
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set clock_gate_master ICGx1_ASAP7_75t_R
 set setup_margin 5
 set hold_margin 10
 

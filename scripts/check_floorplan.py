@@ -10,6 +10,15 @@ from pathlib import Path
 
 WEST = ("core_clk", "core_rst_n", "hclk", "hresetn", "pix_in_", "gyro_", "ahb_", "scan_en", "scan_mode", "scan_in")
 EAST = ("pix_out_", "scan_out")
+# west and east pins from south to north, buses from bit 0, on one layer
+WEST_ORDER = ("core_clk", "core_rst_n", "hclk", "hresetn",
+              "pix_in_valid", "pix_in_ready", "pix_in_data", "pix_in_sol", "pix_in_sof", "pix_in_ref", "pix_in_time",
+              "gyro_valid", "gyro_ready", "gyro_data",
+              "ahb_hsel", "ahb_haddr", "ahb_htrans", "ahb_hwrite", "ahb_hsize", "ahb_hwdata", "ahb_hready", "ahb_hreadyout",
+              "ahb_hresp", "ahb_hrdata", "scan_en", "scan_mode")
+EAST_ORDER = ("pix_out_valid", "pix_out_ready", "pix_out_data", "pix_out_sol", "pix_out_sof", "pix_out_ref")
+ORDER_LAYER = "M4"
+SCAN_LAYER = "M6"
 ORIENT_NORTH = {"N", "FN"}
 ORIENT_SOUTH = {"S", "FS"}
 
@@ -39,6 +48,29 @@ def lef_cells(paths):
                     shapes[pin[1]] = (rect[1], *map(float, rect.groups()[1:]))
             cells[name] = (width, height, pins, shapes, "CLASS BLOCK" in body)
     return cells
+
+
+def track_ys(path, layer):
+    """y of every horizontal track of a layer, in DEF units."""
+    text = Path(path).read_text()
+    ys = set()
+    for start, count, step in re.findall(rf"^TRACKS Y (-?\d+) DO (\d+) STEP (\d+) LAYER {layer} ;", text, re.M):
+        ys.update(int(start) + i * int(step) for i in range(int(count)))
+    return ys
+
+
+def in_order(pins, ports):
+    """Pin names of the listed ports, each bus from bit 0; the names of missing ports or bits go in a second list."""
+    names, missing = [], []
+    for port in ports:
+        if port in pins:
+            names.append(port)
+            continue
+        bits = sorted(int(found[1]) for name in pins if (found := re.fullmatch(re.escape(port) + r"\[(\d+)\]", name)))
+        if bits != list(range(len(bits))) or not bits:
+            missing.append(port)
+        names += [f"{port}[{bit}]" for bit in bits]
+    return names, missing
 
 
 def read_def(path):
@@ -103,10 +135,12 @@ def main():
     check = Checks()
 
     # die, core and utilization
-    check.expect(abs(width / height - float(setup["aspect"])) < 0.01, "die is 3:2, long side east-west", f"{width:.2f} x {height:.2f} um")
-    margins = (c0 - x0, r0 - y0, x1 - c1, y1 - r1)
-    check.expect(all(abs(m - float(setup["core_margin_" + axis])) < 1e-3 for m, axis in zip(margins, "xyxy")),
-                 "core inside the die's margin", " ".join(f"{m:.3f}" for m in margins))
+    fixed_die = [float(value) for value in setup["die_area"].split()]
+    fixed_core = [float(value) for value in setup["core_area"].split()]
+    check.expect(all(abs(a - b) < 1e-3 for a, b in zip((x0, y0, x1, y1), fixed_die)), "die as fixed in the settings",
+                 f"{width:.3f} x {height:.3f} um, {width * height:.1f} um2")
+    check.expect(all(abs(a - b) < 1e-3 for a, b in zip((c0, r0, c1, r1), fixed_core)), "core as fixed in the settings",
+                 f"{c0:.3f} {r0:.3f} {c1:.3f} {r1:.3f}")
     die = (x0, y0, x1, y1)
     x0, y0, x1, y1 = c0, r0, c1, r1
     width, height = x1 - x0, y1 - y0
@@ -189,6 +223,34 @@ def main():
     order = [f"data[{i}]" for i in range(256)] + [f"tag[{i}]" for i in range(8)] + ["valid"]
     xs = [pins[f"vid_in_{bit}"][1] for bit in order if f"vid_in_{bit}" in pins]
     check.expect(len(xs) == 265 and all(a < b for a, b in zip(xs, xs[1:])), "vid_in pins in bit order west to east")
+
+    # west and east pin order
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", Path(args.layout).read_text())[1])
+    tracks = {layer: track_ys(args.layout, layer) for layer in (ORDER_LAYER, SCAN_LAYER)}
+    for side, ports, edge in (("west", WEST_ORDER, x0), ("east", EAST_ORDER, x1)):
+        wanted, missing = in_order(pins, ports)
+        check.expect(not missing, f"{side} ports all present", ", ".join(missing))
+        placed = sorted((pin[2], name) for name, pin in pins.items()
+                        if pin[1] is not None and abs(pin[1] - edge) <= 1.0 and not name.startswith(("scan_in", "scan_out")))
+        found = [name for _, name in placed]
+        first = next((i for i, (a, b) in enumerate(zip(found, wanted)) if a != b), None)
+        if first is None and len(found) != len(wanted):
+            first = min(len(found), len(wanted))
+        detail = f"{len(found)} pins, {found[0]} to {found[-1]}" if found else "no pins"
+        if first is not None:
+            got = found[first] if first < len(found) else "nothing"
+            detail = f"position {first} from the south holds {got}, not {wanted[first] if first < len(wanted) else 'nothing'}"
+        check.expect(first is None, f"{side} pins in the specification's order from south to north", detail)
+        off = [name for name in wanted if name in pins and pins[name][0] != ORDER_LAYER]
+        check.expect(not off, f"{side} ordered pins on {ORDER_LAYER}", ", ".join(off[:4]))
+        side_pins = [(name, pin) for name, pin in pins.items() if pin[1] is not None and abs(pin[1] - edge) <= 1.0]
+        astray = [name for name, (layer, _, y, _) in side_pins if round(y * scale) not in tracks.get(layer, ())]
+        check.expect(not astray, f"{side} pins on their layer's tracks", ", ".join(astray[:4]))
+        shared = defaultdict(list)
+        for name, (layer, _, y, _) in side_pins:
+            shared[(layer, round(y * scale))].append(name)
+        doubled = ["/".join(names) for names in shared.values() if len(names) > 1]
+        check.expect(not doubled, f"{side} pins each on a track of their own", ", ".join(doubled[:4]))
 
     # layers
     top = limits["routing"]["top_layer"]

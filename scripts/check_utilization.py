@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Utilization of the core at the floorplan against its target, and at a later stage."""
+"""Utilization of the fixed core by the netlist as sized, against its target, and the utilization at a later stage."""
 
 import argparse
 import re
@@ -50,7 +50,7 @@ def main():
     parser.add_argument("--stage", help="DEF of a later stage, reported")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--target", type=float, default=0.62)
-    parser.add_argument("--tolerance", type=float, default=0.02, help="allowed distance from the target at the floorplan")
+    parser.add_argument("--tolerance", type=float, default=0.02, help="allowed distance from the target, as sized at the floorplan")
     args = parser.parse_args()
 
     try:
@@ -64,24 +64,27 @@ def main():
         return 1
 
     print(f"{'':10} {'core um2':>10} {'cells':>9} {'taps':>7} {'macros':>9} {'scan growth':>11} {'utilization':>11} {'as sized':>8}")
-    figures = {}
+    figures, sizes = {}, {}
     for label, path, core, areas in results:
         held = (areas["cells"] + areas["taps"] + areas["macros"]) / core
         sized = (areas["cells"] - areas["scan"] + areas["macros"]) / core
-        figures[label] = held
+        figures[label], sizes[label] = held, sized
         print(f"{label:10} {core:10.1f} {areas['cells']:9.1f} {areas['taps']:7.1f} {areas['macros']:9.1f} "
               f"{areas['scan']:11.1f} {100 * held:10.1f}% {100 * sized:7.1f}%   {path}")
     print("utilization: cells, taps and macros over the core, fillers left out; as sized: without taps, and with "
           "scan flops at the size of the plain flops that the floorplan was sized for")
 
-    distance = figures["floorplan"] - args.target
+    # The outline is fixed, so the bound is on the netlist: as sized, it must fill the core to within
+    # the tolerance of the target that the outline was derived for.
+    distance = sizes["floorplan"] - args.target
+    held = f", {100 * figures['floorplan']:.1f}% with scan flops and taps"
     stage = f", {100 * figures['stage']:.1f}% at {args.stage}" if "stage" in figures else ""
     if abs(distance) > args.tolerance:
-        print(f"FAIL utilization: {100 * figures['floorplan']:.1f}% at the floorplan, more than "
-              f"{100 * args.tolerance:.0f} points from the {100 * args.target:.0f}% target{stage}")
+        print(f"FAIL utilization: {100 * sizes['floorplan']:.1f}% as sized at the floorplan, more than "
+              f"{100 * args.tolerance:.0f} points from the {100 * args.target:.0f}% target{held}{stage}")
         return 1
-    print(f"PASS utilization: {100 * figures['floorplan']:.1f}% at the floorplan, within {100 * args.tolerance:.0f} "
-          f"points of the {100 * args.target:.0f}% target{stage}")
+    print(f"PASS utilization: {100 * sizes['floorplan']:.1f}% as sized at the floorplan, within {100 * args.tolerance:.0f} "
+          f"points of the {100 * args.target:.0f}% target{held}{stage}")
     return 0
 
 
