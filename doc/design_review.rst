@@ -152,3 +152,98 @@ Second reading
      - An accepted start sets ``busy`` and clears ``done``, ``pass`` and the
        fail bits in the fabric domain at once.
      - ``test=bist``
+
+Clock gating
+------------
+
+The clock gates on the lanes, the gather, the row buffer's sequencer and the
+row-time ring (specification, section Clock gating) changed the design after
+RTL freeze, so the change was read the same way before its RTL was written:
+two readers who had only the specification and the change worked the cases
+below through it. They found no enable that misses a load. Cases G1 to G5 are
+their findings, and G6 to G10 are the cases they worked without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 28 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The ring entries take ``pix_in_time`` from the port, so 1,372 port
+       registers sit behind 28 gates, and the gate's delay would come off the
+       port budgets and the input hold unless the tree balances it.
+     - moderate
+     - The tree builder takes each gate as a node of the tree and balances
+       its registers with the rest. The ring registers count as port
+       registers in every arrival and skew figure.
+     - Sign-off ``ports`` (port-register skew) and ``slack`` at SS and FF;
+       ``make check-clocks``
+   * - G2
+     - Gated registers launch into free-running ones (a lane's head into the
+       G1a flags) and free-running registers feed gated ones over short
+       paths, so a gate's delay costs setup on one side and hold on the
+       other.
+     - moderate
+     - The gates are placed at the centre of their registers before the
+       tree is built, and setup and hold are repaired across them at both
+       corners.
+     - Sign-off ``slack`` in every mode at SS and FF on the routed layout
+   * - G3
+     - The testbench compares values with the reference model, not the cycle
+       in which they appear, so a gate that delays a load by a cycle could
+       pass.
+     - moderate
+     - Every output port is hashed in every cycle, and the ten runs are
+       compared with the RTL before the gates.
+     - ``make port-traces`` (all ten runs, equal hashes)
+   * - G4
+     - The sequencer's gate enable holds ``~rst_n``, which falls
+       asynchronously, like the BIST controller's.
+     - minor
+     - None needed: the reset stays low for two more edges, so the counts
+       clear at the next edge in any case, and the reset's timing is the
+       synchroniser's.
+     - ``test=core_reset``; sign-off ``crossings`` and ``slack``
+   * - G5
+     - A chain that ends on a gated flop makes ``scan_out`` differ from the
+       design without gates in functional cycles.
+     - minor
+     - None needed: ``scan_out`` has no meaning outside test, and the RTL
+       ties it low, so the port comparison is unaffected.
+     - ``make port-traces`` (RTL), ``make check-scan-shift``
+   * - G6
+     - A gather stall across a row start: the G1a choice must hold, and the
+       write must still retire.
+     - none found
+     - The G1a and G1b read gates close with the hold, the write gate stays
+       open on ``wq_valid``.
+     - ``test=backpressure``, ``test=holdout``, ``make port-traces``
+   * - G7
+     - A core reset in the middle of a row, and the first cycles after it.
+     - none found
+     - Gated registers have no reset. Their valid bits do, so every gate
+       closes until new work arrives.
+     - ``test=core_reset``, ``make port-traces``
+   * - G8
+     - BIST entry and exit during traffic.
+     - none found
+     - A start needs an idle aligner, so no gated register loads during the
+       run, and the first row start afterwards reloads the lanes.
+     - ``test=bist``, ``make port-traces``
+   * - G9
+     - Scan shift and capture through gated flops.
+     - none found
+     - ``scan_en`` opens every gate in shift. In capture each enable comes
+       from scan flops.
+     - ``make check-scan-shift`` on the routed netlist
+   * - G10
+     - Full FIFOs, and a pop and a push in one cycle, in the request store,
+       the weight FIFO and the ring.
+     - none found
+     - Each entry's gate opens on its write pointer with the push held in
+       front of the entry.
+     - ``test=backpressure``, ``make port-traces``

@@ -79,6 +79,10 @@ sfa_homography
 ``hom_take``      in     1                pulse: the sequencer took it
 ================  =====  ===============  =========================================
 
+Each of the 28 row-time ring entries is clocked through a gate of its own,
+which opens while the write pointer points at it. ``rt_push`` stays in front of
+the entry, because it follows from the pixel input in the same cycle.
+
 sfa_rowbuf
 ----------
 
@@ -134,7 +138,9 @@ bc_col_word[m%4]``, and writes when ``bc_wr_en`` and ``bc_wr_macro == m``. The
 write data of ``wq_pop`` is registered at the root with the broadcast and again
 with G2, through the single BIST mux. Each slice registers address, chip enable
 and write enable (G2, with the BIST mux in front) and the read data (G3, behind
-a clock gate that opens two cycles after a read).
+a clock gate that opens two cycles after a read). The output sequencer's row
+counts sit behind one more gate, which opens on ``row_start``, ``row_done`` or
+reset. The write queue and the input tracking stay on the free-running clock.
 
 sfa_gather
 ----------
@@ -165,6 +171,12 @@ issues the last request of a row. A lane that is still owed a request but has
 none ready ends the group, and ``bist_active`` is registered in the gather
 before it blocks issue.
 
+The gather has 12 clock gates. The G1a request registers and the tap registers
+have one per lane, and the G1b read registers, the G1b write registers, G2 and
+the macro read stage of the delay line have one each. Every gate opens on the
+valid bits of the lanes entering its stage. The G3 selects stay on the
+free-running clock because they launch the G4 path.
+
 sfa_lane
 --------
 
@@ -187,6 +199,13 @@ Parameters ``LANES`` and ``LANE``. The lane keeps the weights and flags of
 issued requests in a FIFO that the taps pop in order. It gives ``px_valid``
 five cycles after ``tap_valid``, so an issue reaches ``px_valid`` within
 twelve cycles.
+
+The lane's data registers are clocked through 43 gates: the row registers, the
+W accumulator, the X and Y accumulators, the head, one gate per front-end and
+interpolator stage, and one per entry of the request store and of the weight
+FIFO. A stage's gate opens on the valid of the pixel entering it, so a stage
+without a pixel keeps stale values that nothing reads. Valid bits, pointers and
+fills stay on the free-running clock.
 
 sfa_outpack
 -----------

@@ -352,11 +352,19 @@ layout; only the power grid's straps and stacks changed since.
 Die size
 ~~~~~~~~
 
-The die is sized from the synthesized netlist, which has 13,620.6 um2 of
-standard cells. A ``fakeram_256x128`` is 16.72 x 84.00 um in its LEF view, so
-the 32 macros take 44,943.4 um2. The synthesis summary lists 44,030.1 um2 for
-them, which is their Liberty area, and the floorplan does not use it. The core
-is sized for 62% utilization at 3:2, and the die adds the margin below.
+The outline was fixed at RTL freeze, and the flow settings hold it as numbers:
+the die is 378.162 x 252.720 um (95,569.1 um2), and the core is
+376.434 x 251.640 um with its south-west corner at (0.864, 0.540) um. The
+floorplan no longer sizes anything. It prints the utilization that the current
+netlist gives in this core, so a change of the RTL shows up there and not in
+the outline.
+
+The outline was derived from the netlist synthesized at freeze, which had
+13,620.6 um2 of standard cells. A ``fakeram_256x128`` is 16.72 x 84.00 um in its
+LEF view, so the 32 macros take 44,943.4 um2. The synthesis summary lists
+44,030.1 um2 for them, which is their Liberty area, and was not used. The core
+was sized for a starting utilization of 62% at 3:2 and rounded to the placement
+grid, and the die adds the margin below.
 
 ==========================  ==========================================  =====================
 Step                        Arithmetic                                  Result
@@ -383,9 +391,20 @@ would have stood out of the die, so the flow left them out or cut them to a
 single cut, and the top row's VSS rail was fed from far away: it dropped
 17.2 mV, 2.45% (run r08). The margin is two rows high, and 16 sites (24 M3
 pitches) wide so that the die keeps the core's ratio and the cells keep their
-phase to the tracks. The M9 straps run through it to the die's edge. Scan flops, taps, clock
-trees and repair then add area, and the measured utilization grows as below.
-It must stay within 2 points of the 62% target at the floorplan.
+phase to the tracks. The M9 straps run through it to the die's edge.
+
+With the outline fixed, the bound is on the netlist instead. Its standard
+cells, with scan flops counted at the size of the plain flops that synthesis
+gives, and its macros must fill the core to 62% within 2 points, that is
+between 60% and 64% (56,836 to 60,625 um2). Two points are 1,895 um2, or 14%
+of the standard-cell area at freeze. The changes expected after freeze, such as
+added clock gates or a few percent more or fewer cells, move the figure by less
+than a point, because the macros make up three quarters of the area to place.
+A netlist outside the band no longer matches the starting utilization that the
+outline was derived for, and the outline is then derived again from the
+table above rather than carried along. Scan flops, taps, clock trees and
+repair add area after the floorplan, and the measured utilization grows as
+below.
 
 ==================================  ==============  ===========
 Stage                               Area (um2)      Utilization
@@ -445,25 +464,50 @@ middle, the gather with the lane tap registers east of the centre (x 240 to
 Pins
 ~~~~
 
-Each interface is on the edge that :doc:`interface` gives for it.
+Each interface is on the edge that :doc:`interface` gives for it. The west and
+east pins are placed by the floorplan script, not by the pin placer, so that
+their order stays the same from one netlist to the next for the sensor
+receiver, the sensor hub, the fabric and the demodulator. On each of these
+edges the ports follow the order of the port table in :doc:`interface` from
+south to north, grouped by interface, and each bus runs from bit 0 at its south
+end. They sit on M4 tracks, one pin a track, with a fixed number of tracks from
+one pin to the next, and each set is centred in the band's pin range of 88.540
+to 164.180 um. M4 track k lies at y = 0.048 k um. The scan ports keep their M6
+places, on tracks of their own.
 
-==========  ===========================================  ======  ==========================
-Edge        Pins                                         Layer   Place
-==========  ===========================================  ======  ==========================
-West        ``core_clk``, ``core_rst_n``, ``hclk``,      M4, M6  y 88.540 to 164.180 um
-            ``hresetn``, pixel input, gyroscope,
-            AHB-Lite, ``scan_en``, ``scan_mode``
-West        ``scan_in[i]``                               M6      y 90.90 to 161.81 um
-East        pixel output                                 M4, M6  y 88.540 to 164.180 um
-East        ``scan_out[i]``                              M6      level with ``scan_in[i]``
-North       ``vid_in`` in bit order west to east         M7      1.39 um apart, x 5.58
-            (``data[0]`` to ``data[255]``, ``tag[0]``            to 372.62 um
-            to ``tag[7]``, ``valid``)
-South       ``vid_out``, each below its ``vid_in``       M7      as ``vid_in``
-==========  ===========================================  ======  ==========================
+=====  =====================================================  =====  ==============  ======================
+Edge   Pins, from south to north                              Layer  M4 tracks       y (um)
+=====  =====================================================  =====  ==============  ======================
+West   ``core_clk``, ``core_rst_n``, ``hclk``, ``hresetn``    M4     1,867 to 1,882  89.616 to 90.336
+West   pixel input: ``pix_in_valid``, ``pix_in_ready``,       M4     1,887 to 2,467  90.576 to 118.416
+       ``pix_in_data[0]`` to ``[63]``, ``pix_in_sol``,
+       ``pix_in_sof``, ``pix_in_ref``,
+       ``pix_in_time[0]`` to ``[47]``
+West   gyroscope: ``gyro_valid``, ``gyro_ready``,             M4     2,472 to 2,957  118.656 to 141.936
+       ``gyro_data[0]`` to ``[95]``
+West   AHB-Lite: ``ahb_hsel``, ``ahb_haddr[0]`` to ``[11]``,  M4     2,962 to 3,387  142.176 to 162.576
+       ``ahb_htrans[0]`` to ``[1]``, ``ahb_hwrite``,
+       ``ahb_hsize[0]`` to ``[2]``, ``ahb_hwdata[0]`` to
+       ``[31]``, ``ahb_hready``, ``ahb_hreadyout``,
+       ``ahb_hresp``, ``ahb_hrdata[0]`` to ``[31]``
+West   ``scan_en``, ``scan_mode``                             M4     3,392 to 3,397  162.816 to 163.056
+West   ``scan_in[0]`` to ``[15]``                             M6                     90.896 to 161.808
+East   pixel output: ``pix_out_valid``, ``pix_out_ready``,    M4     1,884 to 3,380  90.432 to 162.240
+       ``pix_out_data[0]`` to ``[63]``, ``pix_out_sol``,
+       ``pix_out_sof``, ``pix_out_ref``
+East   ``scan_out[0]`` to ``[15]``                            M6                     level with ``scan_in``
+North  ``vid_in`` in bit order west to east                   M7                     x 5.58 to 372.62,
+       (``data[0]`` to ``data[255]``, ``tag[0]`` to                                  1.39 um apart
+       ``tag[7]``, ``valid``)
+South  ``vid_out``, each below its ``vid_in``                 M7                     as ``vid_in``
+=====  =====================================================  =====  ==============  ======================
 
-The west and east pins keep 4 um off the macro rows, and the 265 video bits
-share the core's width less 4 um at each end.
+The 307 west pins take every fifth M4 track (0.240 um) and the 69 east pins
+every 22nd (1.056 um). The scan ports are spread over the band, chain i at the
+same height on both edges and 4.7 um apart. The band's pin range keeps 4 um
+off the macro rows, and the 265 video bits share the core's width less 4 um at
+each end. The floorplan check reads the placed layout and fails when a west or
+east pin leaves this order, its layer or its track, or shares a track.
 
 Routing layers and taps
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -571,6 +615,304 @@ that driver. The buffer keeps the macro's 25 fF clock pin and up to 50 um of
 wire off the leaf, which would otherwise slow the leaf's registers by up to
 150 ps. In the measured run the macro buffers sit 5.1 to 56.0 um from their
 macros.
+
+Clock gating
+~~~~~~~~~~~~
+
+Apart from the bank read gates, the configuration load and the BIST
+controller, the lanes, the gather, the row buffer's output sequencer and the
+row-time ring clock their data registers through ``sfa_clock_gate``, with the test enable on
+``scan_en``. A gate opens in the cycles in which its registers must load. Its
+enable is built from registers only (valid bits, pointers and flags), never
+from a port or from the gather's choice of the same cycle, so that it settles
+long before the gate's setup at 709.2 ps. Where a load condition contains such
+a late signal (``req_pop``), the gate opens on a wider condition made of
+registers, and the register keeps its hold multiplexer behind the gate. Valid
+bits, pointers and counters with a reset, registers that must follow every
+cycle, and registers on paths from or to a port stay on the free-running
+clock, apart from the entries of the row-time ring. Note that a pipeline
+stage loads with the valid of the pixel entering it, so the gate of stage Sk
+opens on ``valid_q[k-1]``, not on the valid that the stage already holds.
+
+A closed gate keeps a register's old value where the free-running design
+loaded one that nothing reads: a stage with no valid pixel, the free slot of
+the weight FIFO, a lane's head while it holds no request, and the taps of a
+lane that gets none. These registers therefore differ from the free-running
+design in such cycles, and only the ports stay bit-exact, which the testbench
+checks against the reference model. There are 213 gates in all: 43 in each
+lane, 12 in the gather, one in the row buffer and 28 on the row-time ring.
+
+Each lane has the gates below. ``issue`` is ``active_q & ~full_q``, and
+``row_start`` is the AND of the sequencer's ``start_ok_q``, the builder's
+``hom_valid_q`` and the four lanes' ``ready_q``. The flags ``last_q``,
+``sol_q``, ``shift_q`` and ``view_q`` are split by bit, bit ``k`` going with
+stage Sk. A stage is read by the next stage, by the request queue or by the
+output packer, each of which takes it only under its valid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 8 32
+
+   * - Registers (``g_lane[l].u_lane``)
+     - Gate enable
+     - Bits
+     - Why the enable is enough
+   * - ``first_q``, ``ref_frame_q``, ``ylo_q``, ``base_q``, ``span_q``,
+       ``step_x_q``, ``step_y_q``, ``step_w_q``
+     - ``row_start``
+     - 129
+     - They load only at a row start.
+   * - ``w_q``
+     - ``row_start | issue``
+     - 42
+     - Its load condition.
+   * - ``x_q``, ``y_q``
+     - ``row_start | valid_q[5]``
+     - 90
+     - Their load condition.
+   * - S1: ``s1_m_q``, ``s1_r0_q``, flag bit 1
+     - ``issue``
+     - 39
+     - A pixel enters S1 only on an issue.
+   * - S2: ``s2_r0_q``, ``s2_part0_q`` to ``s2_part4_q``, flag bit 2,
+       ``place_q``
+     - ``valid_q[1]``
+     - 117
+     - ``place_q`` depends on ``base_q`` and ``ylo_q`` only. They hold from a
+       row start until the row's last pixel has left S7, and every pixel of
+       the row passes S1 after them.
+   * - S3: ``s3_r0_q``, ``s3_deviation_q``, flag bit 3
+     - ``valid_q[2]``
+     - 32
+     -
+   * - S4: ``s4_r0_q``, ``s4_part0_q`` to ``s4_part2_q``, flag bit 4
+     - ``valid_q[3]``
+     - 83
+     -
+   * - S5: ``s5_r1_q``, flag bit 5
+     - ``valid_q[4]``
+     - 20
+     -
+   * - S6: ``s6_x_part_q``, ``s6_y_part_q``, ``s6_x_top_q``,
+       ``s6_y_top_q``, flag bit 6
+     - ``valid_q[5]``
+     - 277
+     -
+   * - S7: ``s7_x_q``, ``s7_dy_q``, flag bit 7
+     - ``valid_q[6]``
+     - 46
+     - The empty-store bypass also reads S7 with ``valid_q[7]`` low, but then
+       the head stays invalid.
+   * - ``store_q[i]``, a gate per entry
+     - ``valid_q[7] & (store_wr_q == i)``
+     - 11 x 39
+     - Its load condition.
+   * - ``head_q``
+     - ``head_valid_q | valid_q[7] | (store_fill_q != 0)``
+     - 55
+     - The head loads on ``head_free``, which holds ``req_pop``. The gate is
+       open while a pop or a new request can come, and the multiplexer on
+       ``head_free`` stays. Closed, it skips only loads that leave the head
+       invalid.
+   * - ``weight_q[i]``, a gate per entry
+     - ``head_valid_q & (weight_wr_q == i) & ((weight_fill_q != 16) | tap_valid)``
+     - 16 x 20
+     - The copy in the slot at the write pointer is kept only on ``req_pop``,
+       which needs ``head_valid_q``. I1 reads a free slot only while the FIFO
+       is empty, with ``tap_valid`` low.
+   * - I1: ``i1_ax_q``, ``i1_ay_q``, ``i1_q00_q``, ``i1_dx_q``, ``i1_dy_q``,
+       ``i1_cross_q``, bit 1 of ``i_view_q``, ``i_sat_q``, ``i_tag_q``
+     - ``tap_valid``
+     - 73
+     - ``tap_valid`` is the gather's register.
+   * - I2: ``i2_*``, bit 2 of the three flags
+     - ``tap_stage_q[1]``
+     - 108
+     -
+   * - I3: ``i3_*``, bit 3 of the three flags
+     - ``tap_stage_q[2]``
+     - 54
+     -
+   * - I4: ``i4_*``, bit 4 of the three flags
+     - ``tap_stage_q[3]``
+     - 75
+     -
+   * - I5: ``px_data_q``, ``px_tag_q``
+     - ``tap_stage_q[4]``
+     - 19
+     - The output packer takes them only with ``px_valid``.
+
+In the gather, the lane valid bits move down the delay line in every cycle and
+never stall, so a stage that holds a valid lane was loaded in the cycle in
+which that lane entered it. A stage without a valid lane keeps stale codes and
+banks, and these reach only the taps of lanes without ``tap_valid``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 8 32
+
+   * - Registers (``u_gather``)
+     - Gate enable
+     - Bits
+     - Why the enable is enough
+   * - G1a: ``issue_req_q[l]``, a gate per lane
+     - ``req_valid[l] & ~hold``
+     - 4 x 36
+     - G1b reads a lane's request only with ``issue_take_q[l]``, which is set
+       only for a lane with ``req_valid``. ``hold`` is
+       ``|issue_take_q & wq_full``.
+   * - G1b read: ``bc_row_slot``, ``bc_col_word``, ``bc_lane_q``
+     - ``~wq_full & |issue_take_q``
+     - 96
+     - A bank reads, and a lane code moves on, only after a choice with the
+       queue not full. A bank with no read ignores its address.
+   * - G1b write: ``bc_wr_macro``, ``bc_wr_addr``
+     - ``wq_valid``
+     - 13
+     - They are used only with ``bc_wr_en``, the registered ``wq_pop``, which
+       needs ``wq_valid``.
+   * - G2: ``g2_lane_q``, ``g2_row_q``, ``g2_col_q``
+     - ``|bc_lane_valid_q``
+     - 60
+     - A read (``bc_row_en`` set) always has a valid lane.
+   * - Macro read: ``rd_lane_q``, ``rd_row_q``, ``rd_col_q``
+     - ``|g2_lane_valid_q``
+     - 60
+     -
+   * - G4: ``tap_q[l]``, a gate per lane
+     - ``sel_valid_q[l]``
+     - 4 x 48
+     - The lane reads its taps only with ``tap_valid``.
+
+In the row buffer, the output sequencer's row counts and the entries of the
+row-time ring are gated. The row counts have a synchronous reset, so their
+enable includes ``~rst_n``, as the BIST controller's does. ``advance``
+(``row_done & last_q``) and the other load conditions stay in front of the
+registers. A ring entry takes ``pix_in_time`` in the cycle of a stored row
+start, which follows from the port, so its gate opens on the write pointer
+alone and the push stays in front of the entry. Only the entry at the write
+pointer is clocked, and the pointer moves once a row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 8 32
+
+   * - Registers (``u_rowbuf``)
+     - Gate enable
+     - Bits
+     - Why the enable is enough
+   * - ``out_first_q``, ``out_base_q``, ``start_row_q``, ``done_row_q``,
+       ``oldest_q``
+     - ``row_start | row_done | ~rst_n``
+     - 48
+     - They change only on ``advance``, ``row_start`` or ``row_done``.
+   * - ``u_homography``: ``ring_time_q[i]``, ``ring_first_q[i]``, a gate per
+       entry
+     - ``ring_wr_q == i``
+     - 28 x 49
+     - An entry loads only on a push at the write pointer.
+
+Everything else in these groups stays on the free-running clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 8 40
+
+   * - Registers
+     - Bits
+     - Reason
+   * - Lanes: ``valid_q``, ``tap_stage_q``
+     - 4 x 12
+     - Valid bits with a reset.
+   * - Lanes: ``active_q``, ``pixel_q``, ``count_q``, ``full_q``,
+       ``ready_q``, ``head_valid_q``, ``store_wr_q``, ``store_rd_q``,
+       ``store_fill_q``, ``weight_wr_q``, ``weight_rd_q``, ``weight_fill_q``
+     - 4 x 42
+     - Issue control, pointers and fills with a reset, moved by ``req_pop``
+       and ``tap_valid``.
+   * - Gather: ``issued_q``, ``done_q``, ``taken_q``, ``finished_q``,
+       ``row_done``, ``bist_q``, ``issue_take_q``
+     - 22
+     - Group and row bookkeeping with a reset, loaded every cycle.
+   * - Gather: ``bc_row_en``, ``bc_col_en``, ``bc_wr_en``,
+       ``bc_lane_valid_q``, ``g2_lane_valid_q``, ``rd_lane_valid_q``,
+       ``sel_valid_q``, ``tap_valid``
+     - 33
+     - Valid bits and enables with a reset.
+   * - Gather: ``macro_sel_q``, ``pixel_sel_q``, ``channel_sel_q``
+     - 192
+     - The G3 selects launch the G4 path, the slowest of the block. A gate
+       would add its insertion delay on the launch side.
+   * - Row buffer: ``synced_q``, ``open_q``, ``word_q``, ``row_q``,
+       ``row_bank_q``, ``slot_base_q``, ``next_place_q``, ``stored_q``,
+       ``ends_q``, ``ends_count_q``, ``store_q``, ``ready_q``
+     - 115
+     - Port registers. They load on the word accepted in the same cycle, and
+       ``ready_q`` drives ``pix_in_ready``.
+   * - Row buffer: ``head_q``, ``tail_q``, ``head_valid_q``,
+       ``tail_valid_q``
+     - 306
+     - Port registers. The write queue takes ``pix_in_data`` on a push,
+       which follows from the port in the same cycle.
+   * - Row buffer: ``drained_q``, ``complete_q``, ``ylo_q``, ``yhi_q``,
+       ``more_q``, ``settle_q``, ``start_ok_q``, ``last_q``, ``held_q``
+     - 52
+     - Start check and held count, loaded every cycle.
+   * - Builder: ``ring_wr_q``, ``ring_count_q``, ``ring_full_q``,
+       ``ring_empty_q``
+     - 13
+     - Pointer, count and flags with a reset. ``ring_full_q`` reaches
+       ``pix_in_ready``.
+   * - Builder: ``ring_rd_q``
+     - 5
+     - Pointer with a reset, too small for a gate of its own.
+
+No gated register of the lanes or the gather has a reset. The valid bits that
+qualify them do, so after a core reset every one of these gates is closed
+until new work arrives. In shift, ``scan_en`` opens every gate, so the chains
+pass through gated flops like any other. In capture the gates follow their
+functional enables. The tree must balance the gated flops with the
+free-running ones they exchange data with. This matters most for the G1a
+choice, which the gated lane heads launch and free-running flags capture, and
+for the G4 read, whose selects stay free-running and whose taps are gated.
+
+The share of flip-flops behind a gate is checked on the flat netlist, per
+group. A flip-flop is any sequential cell but a latch or a clock gate, and it
+counts as gated when its clock pin is driven from an ``ICGx1_ASAP7_75t_R``
+through buffers and inverters only. The groups are given by instance-name
+prefix, with the escape removed:
+
+- Lanes: ``g_lane[l].u_lane.``
+- Gather: ``u_gather.``
+- Row-buffer control: ``u_rowbuf.`` and ``u_homography.ring_``, less
+  ``u_rowbuf.g_row[`` (the bank slices, whose read data is already gated) and
+  ``u_rowbuf.even_q[``, ``u_rowbuf.wd_g1b_q[`` and ``u_rowbuf.wd_g2_q[`` (the
+  macro write data, which is data and not control)
+
+The register names above must stay as they are, so that the prefixes hold.
+The shares below are counted from the RTL widths, and each floor is the share
+less 3% of it for synthesis, rounded down to a whole percent.
+
+======================  ========================================  ======  =====
+Group                   Gated bits / all bits                     Share   Floor
+======================  ========================================  ======  =====
+Lanes                   4 x 2,008 / 4 x 2,062 = 8,032 / 8,248     97.4%   94%
+Gather                  565 / (565 + 55 + 192) = 565 / 812        69.6%   67%
+Row-buffer control      1,420 / (521 + 1,390) = 1,420 / 1,911     74.3%   72%
+======================  ========================================  ======  =====
+
+The margin covers synthesis, which removes constant and unused bits and may
+copy registers for fanout. The netlist of the design before gating shows the
+first effect. Under the same prefixes it has 7,844 lane flip-flops rather than
+8,248, because lanes 1 to 3 lose the tags that the output packer never reads
+and some product bits are constant, 808 in the gather, where ``issue_req_q``
+loses its ``last`` bits, and 1,911 in the row-buffer control. The registers
+listed as gated come to 7,628, 561 and 1,420 of these, which is 97.2%, 69.4%
+and 74.3%.
+
+The write queue and the input tracking of the row buffer stay free-running.
+They load on the word accepted in the same cycle, in most cycles of a
+streaming row, so no register-built enable would close their gate for long.
 
 Clock arrival
 ~~~~~~~~~~~~~

@@ -277,12 +277,21 @@ and 19 of 20 in control logic (95%). Before that, the new check
 was seen to fail on an ``issue.hex`` with one group's cycles lowered from 2
 to 1.
 
-Three mutants still survive. Sign-off's proof of equivalence did not decide
-them within its time, so they stand as survivors. From the RTL we read each as
-unable to change any port in any cycle. These readings are not proofs. As
-further evidence, the RTL with each mutant, from all registers at zero, gave
-the same values on every output port in every cycle of all ten runs as the
-unchanged RTL, while mutant 28 did not.
+In r14 three mutants survived: 3, 25 and 92. Sign-off's proof of
+equivalence did not decide them within its time. We read each from the RTL as
+unable to change any port, and the invariant that each reading rests on is now
+proved on its unit by k-induction with SymbiYosys (``make formal``, seven
+proofs, in CI). Every proof is also run on a damaged copy of its unit, where it
+must fail (``make formal-bad``), and the bank proof fails on mutant 3 itself
+(``make formal-mutants``). Mutant 92's chain has one link that is read from
+the RTL and not proved, given in the table.
+
+The clock gates changed the RTL, so sign-off drew its mutants again. In the
+function run on the gated RTL (before the whole sign-off run r15) the bench
+caught 28 of 30 (93.3%) and 20 of 20 in control logic. The two survivors are
+mutant 3, the same change as before, and mutant 23, which is r14's mutant 25
+(``sfq_full`` stuck at 0 in the integrator's push). Both are covered by the
+proofs below. The lane mutant 92 was not drawn again.
 
 .. list-table::
    :header-rows: 1
@@ -290,31 +299,65 @@ unchanged RTL, while mutant 28 did not.
 
    * - Mutant
      - Change
-     - Reading
+     - Proof (``make formal``, each failing on a damaged copy of its unit
+       in ``make formal-bad``)
    * - 3
      - The read clock gate of bank [2][2] always enabled, so its G3
        register loads in every cycle.
-     - G3 of a bank is used only in the cycle after the edge that loaded it
-       with that bank's read: the gather's macro select and the BIST's
-       compare both look at it then, and a bank being written is never in
-       the select. In every cycle in which G3 is used, the extra loads hold
-       the same value.
+     - The bank proof shows that the gate of bank [2][2] opens at exactly
+       the edges two cycles after the bank's own read (functional or BIST)
+       and that G3 holds at every other edge. The gather proof shows that a
+       valid tap takes that bank's G3 only in the third cycle after the
+       gather enabled its row and column, that a written bank is never
+       enabled for a read, and that no read is enabled under BIST, given
+       that BIST starts only from an idle gather with no lane request. The
+       BIST proof shows that a run starts only after a cycle with the core
+       idle, which the top level forms from the idle gather and lanes among
+       others, and the lane proof that an idle lane has no request in that
+       cycle or the next. The BIST proof also shows that the compare takes
+       G3 only in the third cycle after a BIST read. Every use of G3 thus
+       follows an edge at which the RTL and the mutant loaded the same read.
+       The bank proof fails on the mutant (``make formal-mutants``).
    * - 25
      - The integrator pushes a subframe entry even when the two-entry queue
        is full.
-     - A start of frame is accepted only while the integrator's ready holds,
-       which needs the queue not full and no start pending. The full flag is
-       updated at the edge of a push, and the pending start clears only after
-       it, so a push never meets a full queue. Coverage shows the full arm
-       never reached.
+     - The integrator proof shows that the integrator is never in its push
+       state with the queue full, given that a start of frame comes only
+       while ``sof_ready`` is high and that the full flag is clear after a
+       reset and rises only in the cycle after a push. The row buffer proof
+       shows the first (``sof_valid`` needs ``pix_in_ready``, which needs
+       ``sof_ready``) and the homography proof the second. The same proof
+       passes on the mutant, where its port check (no ``sfq_push`` while
+       ``sfq_full``) states that the mutant never pushes into a full queue.
    * - 92
      - Lane 0 loads its row parameters in every cycle but the row start,
        instead of at the row start.
-     - The row parameters change only when the row buffer advances, after a
-       subframe's last row has been issued, and the next row start comes at
-       least three cycles later. Lane 0's base then differs only in that gap,
-       when its request is not valid, and the gather never takes a lane
-       without a valid request.
+     - The lane proof shows that lane 0's place stage takes a pixel only
+       while the lane is not ready, and that there the base loaded in every
+       cycle but the row start equals the base loaded at the row start. It
+       assumes that a row starts only on ready, with the base of the cycle
+       before, and that the base changes only while the lane is ready. The
+       row buffer proof shows the start condition: the base changes only in
+       the cycle after an advance, and no row starts in that cycle, so a row
+       starts with the base of the cycle before. That every lane is ready
+       when the base changes (the advance follows the gather's ``row_done``
+       for the subframe's last row) is read from the RTL and not proved.
+
+Clock gates against the ungated RTL
+-----------------------------------
+
+The clock gates must leave every port as it was, in value and in cycle, and
+the bench compares values only. The bench therefore folds every output port
+into a hash in every cycle of each clock and prints it at the end
+(``PORTHASH``). ``make port-traces`` builds the bench on the current RTL and on
+the RTL of commit ``6fd40ea``, the last one without the new gates, runs all ten
+runs on both, and passes only if every run passes and every hash matches. The
+ungated commit is read from the repository's history. Both bad targets change a
+copy of the lane: the first opens stage S3's gate a cycle late, and the bench
+fails; the second makes the request queue count full two entries early, so the
+bench passes and only the hashes differ. On the gated RTL all ten hashes
+matched. The comparison starts both designs from all registers at zero, since
+registers without a reset reach ``pix_out_data`` from a random start.
 
 Gate-level and own checks
 -------------------------
@@ -373,6 +416,23 @@ and ``checks-bad`` runs them all.
        registers, and every ``rd_out`` bit reaching its own G3 bit.
      - a G3 input gated with ``scan_mode``, a G3 flop's D and SI swapped, and
        a tap register input gated with the BIST run flag
+   * - ``check-macro-inputs``
+     - netlist
+     - Every input pin of the 32 macros except ``clk`` traced through its
+       slice register (G2) and that register's D input back to registers,
+       ports, ties and the core reset behind its scan bypass. On no path
+       may more than one cell (not a buffer or inverter) have another input
+       driven by ``scan_en``, ``scan_mode`` or a BIST register, directly or
+       through logic fed only by these, ties and the core reset. Paths from
+       the core reset are counted and printed but not judged (see below).
+     - one address bit gated with ``scan_en`` in front of the macro
+   * - ``check-clock-gating``
+     - netlist
+     - Flip-flops clocked through buffers and inverters from a clock gate,
+       as a share of each group, against the floors of the specification
+       (section Clock gating): lanes at least 94%, gather 67% and row-buffer
+       control 72%. Latches and clock gates are not counted.
+     - every clock gate bypassed by a buffer
    * - ``check-vt-share``
      - layout
      - SLVT at most 25% of the logic cells.
@@ -394,6 +454,16 @@ and ``checks-bad`` runs them all.
        chains connected in the listed order with a lockup latch at every
        change of clock.
      - one macro of the north row flipped
+
+The macro-input check finds one test level on the functional paths of every
+pin: the BIST mux in front of the slice register. Paths from the core reset
+are not judged, because the reset carries no data and synthesis merges it with
+the BIST select. On the r13 netlist those paths reach ``ce_in`` and ``we_in``
+through three cells with a BIST side input (the reset ANDed with the BIST run
+flag and with the BIST enable, in terms shared by all 32 slices, then the
+slice's own mux), which the check prints. Counted with every input that depends
+on test logic, the address would also show two levels, because synthesis
+spread the BIST select over two cells.
 
 The four-state check found the output flags unknown while ``pix_out_valid``
 was low, which is why the output packer's tag register now has a reset. On the

@@ -22,6 +22,29 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# Each clock gate goes to the centre of the registers that it clocks, so that its branch starts
+# beside them and the builder balances it as one short subtree. The enable register lies near them
+# too, since it is the stage's own valid.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match $clock_gate_master [[$inst getMaster] getName]]} continue
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$term getIoType] ne "INPUT"} continue
+        set box [[$term getInst] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+        incr loads
+    }
+    if {$loads == 0} { error "clock gate [$inst getName] drives no register" }
+    $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+    incr moved
+}
+detailed_placement
+puts "cts: $moved clock gates moved to the centre of their registers"
+
 # The tree grows from a root at the die centre, so that the registers by the clock pin on the west
 # edge get no earlier clock than the rest.
 set die [$block getDieArea]

@@ -10,6 +10,7 @@ module sfa_gather
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
 
   input  logic [LANES-1:0]                    req_valid,
   input  tap_req_t [LANES-1:0]                req,
@@ -32,7 +33,10 @@ module sfa_gather
 
   input  logic [MACROS-1:0][127:0]            rd_data,
   output logic [LANES-1:0]                    tap_valid,
+  // A gated clock per lane, which Verilator takes for multiple drivers
+  // verilator lint_off MULTIDRIVEN
   output logic [LANES-1:0][3:0][11:0]         tap_q,
+  // verilator lint_on MULTIDRIVEN
 
   output logic                                row_done,
   input  logic                                bist_active,
@@ -88,7 +92,9 @@ module sfa_gather
   logic [LANES-1:0] finished;
   logic             bist_q;
   logic [LANES-1:0] issue_take_q;
+  // verilator lint_off MULTIDRIVEN
   tap_req_t [LANES-1:0] issue_req_q;
+  // verilator lint_on MULTIDRIVEN
 
   logic [LANES-1:0] view;
   logic [LANES-1:0] last;
@@ -178,9 +184,20 @@ module sfa_gather
       issue_take_q <= take;
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold)
-      issue_req_q <= req;
+  // G1a requests, a gate per lane
+  logic [LANES-1:0] request_clk;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_request
+    sfa_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (req_valid[l] & ~hold),
+      .scan_en (scan_en),
+      .gclk    (request_clk[l])
+    );
+
+    always_ff @(posedge request_clk[l]) begin
+      issue_req_q[l] <= req[l];
+    end
   end
 
   // G1b: rows and words of the chosen lanes
@@ -240,9 +257,30 @@ module sfa_gather
     end
   end
 
-  always_ff @(posedge clk) begin
+  // G1b read and write registers
+  logic read_clk;
+  logic write_clk;
+
+  sfa_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (~wq_full & |issue_take_q),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  sfa_clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (wq_valid),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     bc_row_slot <= row_slot;
     bc_col_word <= col_word;
+  end
+
+  always_ff @(posedge write_clk) begin
     bc_wr_macro <= wq_macro;
     bc_wr_addr <= wq_addr;
   end
@@ -270,26 +308,47 @@ module sfa_gather
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each stage of the delay line loads only when a lane enters it. A stage
+  // without a valid lane keeps stale codes and banks, which reach only the
+  // taps of lanes without tap_valid.
+  logic [ROW_BANKS-1:0] g2_row_q;
+  logic [ROW_BANKS-1:0] rd_row_q;
+  logic [COL_BANKS-1:0] g2_col_q;
+  logic [COL_BANKS-1:0] rd_col_q;
+  logic                 g2_clk;
+  logic                 rd_clk;
+
+  always_ff @(posedge read_clk) begin
     for (int l = 0; l < LANES; l++) begin
       bc_lane_q[l].x0 <= issue_req_q[l].x0[3:0];
       bc_lane_q[l].x1 <= issue_req_q[l].x1[3:0];
       bc_lane_q[l].channel0 <= issue_req_q[l].p0[1:0];
       bc_lane_q[l].channel1 <= issue_req_q[l].p1[1:0];
     end
-    g2_lane_q <= bc_lane_q;
-    rd_lane_q <= g2_lane_q;
   end
 
-  // delay line, the group's row and column banks
-  logic [ROW_BANKS-1:0] g2_row_q;
-  logic [ROW_BANKS-1:0] rd_row_q;
-  logic [COL_BANKS-1:0] g2_col_q;
-  logic [COL_BANKS-1:0] rd_col_q;
+  sfa_clock_gate u_g2_gate (
+    .clk     (clk),
+    .enable  (|bc_lane_valid_q),
+    .scan_en (scan_en),
+    .gclk    (g2_clk)
+  );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge g2_clk) begin
+    g2_lane_q <= bc_lane_q;
     g2_row_q <= bc_row_en;
     g2_col_q <= bc_col_en;
+  end
+
+  sfa_clock_gate u_rd_gate (
+    .clk     (clk),
+    .enable  (|g2_lane_valid_q),
+    .scan_en (scan_en),
+    .gclk    (rd_clk)
+  );
+
+  always_ff @(posedge rd_clk) begin
+    rd_lane_q <= g2_lane_q;
     rd_row_q <= g2_row_q;
     rd_col_q <= g2_col_q;
   end
@@ -393,8 +452,21 @@ module sfa_gather
       tap_valid <= sel_valid_q;
   end
 
-  always_ff @(posedge clk) begin
-    tap_q <= tap_d;
+  // The G3 selects stay on the free-running clock, so the tap gates add no
+  // insertion delay on the launch side of G4.
+  logic [LANES-1:0] tap_clk;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_tap
+    sfa_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (sel_valid_q[l]),
+      .scan_en (scan_en),
+      .gclk    (tap_clk[l])
+    );
+
+    always_ff @(posedge tap_clk[l]) begin
+      tap_q[l] <= tap_d[l];
+    end
   end
 
   // nothing in flight and no row partly issued

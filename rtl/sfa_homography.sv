@@ -8,6 +8,7 @@ module sfa_homography
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        sfq_push,
   input  sf_entry_t   sfq_entry,
@@ -63,8 +64,12 @@ module sfa_homography
   // row-time ring
   localparam int PTR_W = $clog2(RING_DEPTH);
 
+  // Each entry loads on a gated clock of its own, which Verilator takes for
+  // multiple drivers.
+  // verilator lint_off MULTIDRIVEN
   logic [47:0] ring_time_q [RING_DEPTH];
   logic        ring_first_q [RING_DEPTH];
+  // verilator lint_on MULTIDRIVEN
   logic [PTR_W-1:0] ring_wr_q;
   logic [PTR_W-1:0] ring_rd_q;
   logic [PTR_W:0]   ring_count_q;
@@ -72,11 +77,24 @@ module sfa_homography
   logic ring_full_q;
   logic ring_empty_q;
   logic ring_pop;
+  logic [RING_DEPTH-1:0] ring_clk;
 
-  always_ff @(posedge clk) begin
-    if (rt_push) begin
-      ring_time_q[ring_wr_q] <= rt_time;
-      ring_first_q[ring_wr_q] <= rt_first;
+  // Only the entry at the write pointer is clocked. rt_push follows from the
+  // input port in the same cycle, so it stays in front of the entry and the
+  // gate opens on the pointer alone.
+  for (genvar i = 0; i < RING_DEPTH; i++) begin : g_ring
+    sfa_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (ring_wr_q == PTR_W'(i)),
+      .scan_en (scan_en),
+      .gclk    (ring_clk[i])
+    );
+
+    always_ff @(posedge ring_clk[i]) begin
+      if (rt_push) begin
+        ring_time_q[i] <= rt_time;
+        ring_first_q[i] <= rt_first;
+      end
     end
   end
 

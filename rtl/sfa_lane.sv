@@ -18,6 +18,7 @@ module sfa_lane
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             row_start,
   input  row_param_t       row_param,
   output logic             ready,
@@ -126,6 +127,10 @@ module sfa_lane
   logic signed [44:0]        y_q;
   logic signed [41:0]        w_q;
 
+  logic                      row_clk;
+  logic                      w_clk;
+  logic                      xy_clk;
+
   logic signed [44:0]        x_origin;
   logic signed [44:0]        y_origin;
   logic signed [41:0]        w_origin;
@@ -166,6 +171,13 @@ module sfa_lane
   logic signed [24:0]        s6_y_top_q;
   logic [20:0]               s7_x_q;
   logic signed [21:0]        s7_dy_q;
+  logic                      s1_clk;
+  logic                      s2_clk;
+  logic                      s3_clk;
+  logic                      s4_clk;
+  logic                      s5_clk;
+  logic                      s6_clk;
+  logic                      s7_clk;
 
   logic                      w_inview;
   logic [17:0]               mantissa;
@@ -185,7 +197,11 @@ module sfa_lane
   head_entry_t               push_head;
 
   // request queue
+  // Each entry of the store and the weight FIFO loads on a gated clock of its
+  // own, which Verilator takes for multiple drivers.
+  // verilator lint_off MULTIDRIVEN
   queue_entry_t              store_q [STORE_DEPTH];
+  // verilator lint_on MULTIDRIVEN
   logic [STORE_W-1:0]        store_wr_q;
   logic [STORE_W-1:0]        store_rd_q;
   logic [COUNT_W-1:0]        store_fill_q;
@@ -194,13 +210,18 @@ module sfa_lane
   logic                      head_free;
   logic                      store_empty;
   logic                      store_push;
+  logic [STORE_DEPTH-1:0]    store_clk;
+  logic                      head_clk;
 
   // weight FIFO
+  // verilator lint_off MULTIDRIVEN
   weight_entry_t             weight_q [WEIGHT_DEPTH];
+  // verilator lint_on MULTIDRIVEN
   logic [WEIGHT_W-1:0]       weight_wr_q;
   logic [WEIGHT_W-1:0]       weight_rd_q;
   logic [WEIGHT_W:0]         weight_fill_q;
   weight_entry_t             weight_head;
+  logic [WEIGHT_DEPTH-1:0]   weight_clk;
 
   // interpolator, stages 1 to 5
   logic [5:1]                tap_stage_q;
@@ -228,6 +249,11 @@ module sfa_lane
   logic signed [24:0]        i4_high_q;
   logic [15:0]               px_data_q;
   out_tag_t                  px_tag_q;
+  logic                      i1_clk;
+  logic                      i2_clk;
+  logic                      i3_clk;
+  logic                      i4_clk;
+  logic                      i5_clk;
 
   logic                      tap_sat;
   logic signed [21:0]        h0_sum;
@@ -242,39 +268,52 @@ module sfa_lane
   assign h10_wide = 35'(signed'(row_param.hom.h10));
   assign h20_wide = 35'(signed'(row_param.hom.h20));
 
-  always_ff @(posedge clk) begin
-    if (row_start) begin
-      first_q <= row_param.hom.first;
-      ref_frame_q <= row_param.hom.ref_frame;
-      ylo_q <= row_param.ylo;
-      base_q <= row_param.base;
-      span_q <= 6'(row_param.yhi - row_param.ylo);
-      step_x_q <= h00_wide * LANES;
-      step_y_q <= h10_wide * LANES;
-      step_w_q <= h20_wide * LANES;
-    end
-  end
+  sfa_clock_gate u_row_gate (
+    .clk     (clk),
+    .enable  (row_start),
+    .scan_en (scan_en),
+    .gclk    (row_clk)
+  );
 
-  // Place of row ylo, settled one cycle after the row start and long before
-  // the first pixel reaches the place stage.
-  always_ff @(posedge clk) begin
-    place_q <= mod_places(10'(base_q) + ylo_q);
+  always_ff @(posedge row_clk) begin
+    first_q <= row_param.hom.first;
+    ref_frame_q <= row_param.hom.ref_frame;
+    ylo_q <= row_param.ylo;
+    base_q <= row_param.base;
+    span_q <= 6'(row_param.yhi - row_param.ylo);
+    step_x_q <= h00_wide * LANES;
+    step_y_q <= h10_wide * LANES;
+    step_w_q <= h20_wide * LANES;
   end
 
   // accumulators
-  always_ff @(posedge clk) begin
+  sfa_clock_gate u_w_gate (
+    .clk     (clk),
+    .enable  (row_start || issue),
+    .scan_en (scan_en),
+    .gclk    (w_clk)
+  );
+
+  always_ff @(posedge w_clk) begin
     if (row_start) begin
       w_q <= w_origin;
-    end else if (issue) begin
+    end else begin
       w_q <= w_q + 42'(step_w_q);
     end
   end
 
-  always_ff @(posedge clk) begin
+  sfa_clock_gate u_xy_gate (
+    .clk     (clk),
+    .enable  (row_start || valid_q[5]),
+    .scan_en (scan_en),
+    .gclk    (xy_clk)
+  );
+
+  always_ff @(posedge xy_clk) begin
     if (row_start) begin
       x_q <= x_origin;
       y_q <= y_origin;
-    end else if (valid_q[5]) begin
+    end else begin
       x_q <= x_q + 45'(step_x_q);
       y_q <= y_q + 45'(step_y_q);
     end
@@ -328,27 +367,42 @@ module sfa_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    last_q <= {last_q[6:1], issue_last};
-    sol_q <= {sol_q[6:1], pixel_q == '0};
-    shift_q <= {shift_q[5:1], !w_q[30]};
-    view_q[1] <= w_inview;
-    view_q[5:2] <= view_q[4:1];
-    view_q[6] <= view_q[5] && source_inrange;
-    view_q[7] <= view_q[6];
-  end
-
   // S1: W view, normalisation, seed
   assign w_inview = (w_q[41:31] == '0) && (w_q[30:29] != 2'b00);
   assign mantissa = w_q[30] ? w_q[30:13] : w_q[29:12];
 
-  always_ff @(posedge clk) begin
+  sfa_clock_gate u_s1_gate (
+    .clk     (clk),
+    .enable  (issue),
+    .scan_en (scan_en),
+    .gclk    (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    last_q[1] <= issue_last;
+    sol_q[1] <= (pixel_q == '0);
+    shift_q[1] <= !w_q[30];
+    view_q[1] <= w_inview;
     s1_m_q <= mantissa;
     s1_r0_q <= SEED[mantissa[16:10]];
   end
 
   // S2: m * r0 in five slices, each cut to the bits that reach p[10:0]
-  always_ff @(posedge clk) begin
+  sfa_clock_gate u_s2_gate (
+    .clk     (clk),
+    .enable  (valid_q[1]),
+    .scan_en (scan_en),
+    .gclk    (s2_clk)
+  );
+
+  // The place of row ylo loads with every pixel. Base and ylo hold from the
+  // row start until the row's last pixel has left S7.
+  always_ff @(posedge s2_clk) begin
+    last_q[2] <= last_q[1];
+    sol_q[2] <= sol_q[1];
+    shift_q[2] <= shift_q[1];
+    view_q[2] <= view_q[1];
+    place_q <= mod_places(10'(base_q) + ylo_q);
     s2_r0_q <= s1_r0_q;
     s2_part0_q <= s1_m_q[3:0] * s1_r0_q;
     s2_part1_q <= s1_m_q[7:4] * s1_r0_q;
@@ -362,13 +416,35 @@ module sfa_lane
   assign seed_product = 28'(s2_part0_q) + 28'({s2_part1_q, 4'd0}) + 28'({s2_part2_q, 8'd0})
                       + 28'({s2_part3_q, 12'd0}) + {s2_part4_q, 16'd0};
 
-  always_ff @(posedge clk) begin
+  sfa_clock_gate u_s3_gate (
+    .clk     (clk),
+    .enable  (valid_q[2]),
+    .scan_en (scan_en),
+    .gclk    (s3_clk)
+  );
+
+  always_ff @(posedge s3_clk) begin
+    last_q[3] <= last_q[2];
+    sol_q[3] <= sol_q[2];
+    shift_q[3] <= shift_q[2];
+    view_q[3] <= view_q[2];
     s3_r0_q <= s2_r0_q;
     s3_deviation_q <= signed'(seed_product[27:17]);
   end
 
   // S4: r0 * (p - 2^17) in three slices
-  always_ff @(posedge clk) begin
+  sfa_clock_gate u_s4_gate (
+    .clk     (clk),
+    .enable  (valid_q[3]),
+    .scan_en (scan_en),
+    .gclk    (s4_clk)
+  );
+
+  always_ff @(posedge s4_clk) begin
+    last_q[4] <= last_q[3];
+    sol_q[4] <= sol_q[3];
+    shift_q[4] <= shift_q[3];
+    view_q[4] <= view_q[3];
     s4_r0_q <= s3_r0_q;
     s4_part0_q <= s3_r0_q * s3_deviation_q[3:0];
     s4_part1_q <= s3_r0_q * s3_deviation_q[7:4];
@@ -379,7 +455,18 @@ module sfa_lane
   assign refined = signed'({2'b0, s4_r0_q, 17'd0}) - 36'(s4_part0_q) - 36'({s4_part1_q, 4'd0})
                  - 36'(signed'({s4_part2_q, 8'd0}));
 
-  always_ff @(posedge clk) begin
+  sfa_clock_gate u_s5_gate (
+    .clk     (clk),
+    .enable  (valid_q[4]),
+    .scan_en (scan_en),
+    .gclk    (s5_clk)
+  );
+
+  always_ff @(posedge s5_clk) begin
+    last_q[5] <= last_q[4];
+    sol_q[5] <= sol_q[4];
+    shift_q[5] <= shift_q[4];
+    view_q[5] <= view_q[4];
     s5_r1_q <= refined[32:17];
   end
 
@@ -391,7 +478,18 @@ module sfa_lane
   assign source_inrange = (x_q[44:40] == '0) && (y_q[44:40] == '0);
   assign ylo_scaled = shift_q[5] ? 13'({ylo_q, 2'd0}) : {ylo_q, 3'd0};
 
-  always_ff @(posedge clk) begin
+  sfa_clock_gate u_s6_gate (
+    .clk     (clk),
+    .enable  (valid_q[5]),
+    .scan_en (scan_en),
+    .gclk    (s6_clk)
+  );
+
+  always_ff @(posedge s6_clk) begin
+    last_q[6] <= last_q[5];
+    sol_q[6] <= sol_q[5];
+    shift_q[6] <= shift_q[5];
+    view_q[6] <= view_q[5] && source_inrange;
     for (int n = 0; n < 4; n++) begin
       s6_x_part_q[n] <= x_q[39:16] * s5_r1_q[4*n +: 4];
       s6_y_part_q[n] <= y_q[39:16] * s5_r1_q[4*n +: 4];
@@ -406,7 +504,17 @@ module sfa_lane
   assign y_sum = 42'(s6_y_part_q[0]) + 42'({s6_y_part_q[1], 4'd0}) + 42'({s6_y_part_q[2], 8'd0})
                + 42'({s6_y_part_q[3], 12'd0}) + 42'(signed'({s6_y_top_q, 16'd0}));
 
-  always_ff @(posedge clk) begin
+  sfa_clock_gate u_s7_gate (
+    .clk     (clk),
+    .enable  (valid_q[6]),
+    .scan_en (scan_en),
+    .gclk    (s7_clk)
+  );
+
+  always_ff @(posedge s7_clk) begin
+    last_q[7] <= last_q[6];
+    sol_q[7] <= sol_q[6];
+    view_q[7] <= view_q[6];
     s7_x_q <= shift_q[6] ? x_sum[40:20] : 21'(x_sum[40:21]);
     s7_dy_q <= shift_q[6] ? y_sum[41:20] : {y_sum[41], y_sum[41:21]};
   end
@@ -473,10 +581,29 @@ module sfa_lane
   // Every new pixel is written at the write pointer, which only moves when the
   // head did not take it, so req_pop steers no data enable. The store keeps
   // x0, p0 and one bit for p1, and x1 and p1 are rebuilt as the head loads.
-  always_ff @(posedge clk) begin
-    if (valid_q[7]) begin
-      store_q[store_wr_q] <= push_entry;
+  for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_store
+    sfa_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (valid_q[7] && (store_wr_q == STORE_W'(i))),
+      .scan_en (scan_en),
+      .gclk    (store_clk[i])
+    );
+
+    always_ff @(posedge store_clk[i]) begin
+      store_q[i] <= push_entry;
     end
+  end
+
+  // The head gate stays open while a pop or a new pixel can come. req_pop
+  // arrives late, so head_free keeps its multiplexer behind the gate.
+  sfa_clock_gate u_head_gate (
+    .clk     (clk),
+    .enable  (head_valid_q || valid_q[7] || !store_empty),
+    .scan_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (head_free) begin
       head_q <= store_empty ? push_head : expand(store_q[store_rd_q]);
     end
@@ -503,12 +630,19 @@ module sfa_lane
     end
   end
 
-  // The head is copied to the free slot in every cycle and kept by moving the
-  // pointer on a pop. A full FIFO takes the copy only into the slot that a tap
-  // frees in the same cycle.
-  always_ff @(posedge clk) begin
-    if ((weight_fill_q != (WEIGHT_W + 1)'(WEIGHT_DEPTH)) || tap_valid) begin
-      weight_q[weight_wr_q] <= '{view: head_q.req.view, ax: head_q.ax, ay: head_q.ay, tag: head_q.tag};
+  // A valid head is copied to the free slot in every cycle and kept by moving
+  // the pointer on a pop. A full FIFO takes the copy only into the slot that a
+  // tap frees in the same cycle.
+  for (genvar i = 0; i < WEIGHT_DEPTH; i++) begin : g_weight
+    sfa_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (head_valid_q && (weight_wr_q == WEIGHT_W'(i)) && ((weight_fill_q != (WEIGHT_W + 1)'(WEIGHT_DEPTH)) || tap_valid)),
+      .scan_en (scan_en),
+      .gclk    (weight_clk[i])
+    );
+
+    always_ff @(posedge weight_clk[i]) begin
+      weight_q[i] <= '{view: head_q.req.view, ax: head_q.ax, ay: head_q.ay, tag: head_q.tag};
     end
   end
 
@@ -523,19 +657,23 @@ module sfa_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    i_view_q <= {i_view_q[3:1], weight_head.view};
-    i_sat_q <= {i_sat_q[3:1], tap_sat};
-    i_tag_q <= {i_tag_q[3:1], weight_head.tag};
-  end
-
   // I1: tap differences and saturation
   assign tap_sat = (tap_q[0] == 12'hFFF)
                 || ((weight_head.ax != 8'd0) && (tap_q[1] == 12'hFFF))
                 || ((weight_head.ay != 8'd0) && (tap_q[2] == 12'hFFF))
                 || ((weight_head.ax != 8'd0) && (weight_head.ay != 8'd0) && (tap_q[3] == 12'hFFF));
 
-  always_ff @(posedge clk) begin
+  sfa_clock_gate u_i1_gate (
+    .clk     (clk),
+    .enable  (tap_valid),
+    .scan_en (scan_en),
+    .gclk    (i1_clk)
+  );
+
+  always_ff @(posedge i1_clk) begin
+    i_view_q[1] <= weight_head.view;
+    i_sat_q[1] <= tap_sat;
+    i_tag_q[1] <= weight_head.tag;
     i1_ax_q <= weight_head.ax;
     i1_ay_q <= weight_head.ay;
     i1_q00_q <= tap_q[0];
@@ -545,7 +683,17 @@ module sfa_lane
   end
 
   // I2: (q01 - q00) * ax and the cross term * ax in two slices each
-  always_ff @(posedge clk) begin
+  sfa_clock_gate u_i2_gate (
+    .clk     (clk),
+    .enable  (tap_stage_q[1]),
+    .scan_en (scan_en),
+    .gclk    (i2_clk)
+  );
+
+  always_ff @(posedge i2_clk) begin
+    i_view_q[2] <= i_view_q[1];
+    i_sat_q[2] <= i_sat_q[1];
+    i_tag_q[2] <= i_tag_q[1];
     i2_ay_q <= i1_ay_q;
     i2_q00_q <= i1_q00_q;
     i2_dy_q <= i1_dy_q;
@@ -559,14 +707,34 @@ module sfa_lane
   assign h0_sum = signed'(22'({i2_q00_q, 8'd0})) + 22'(i2_dx_low_q) + 22'(signed'({i2_dx_high_q, 4'd0}));
   assign dh_sum = 22'(signed'({i2_dy_q, 8'd0})) + 22'(i2_cross_low_q) + 22'(signed'({i2_cross_high_q, 4'd0}));
 
-  always_ff @(posedge clk) begin
+  sfa_clock_gate u_i3_gate (
+    .clk     (clk),
+    .enable  (tap_stage_q[2]),
+    .scan_en (scan_en),
+    .gclk    (i3_clk)
+  );
+
+  always_ff @(posedge i3_clk) begin
+    i_view_q[3] <= i_view_q[2];
+    i_sat_q[3] <= i_sat_q[2];
+    i_tag_q[3] <= i_tag_q[2];
     i3_ay_q <= i2_ay_q;
     i3_h0_q <= h0_sum[19:0];
     i3_dh_q <= dh_sum[20:0];
   end
 
   // I4: (h1 - h0) * ay in two slices
-  always_ff @(posedge clk) begin
+  sfa_clock_gate u_i4_gate (
+    .clk     (clk),
+    .enable  (tap_stage_q[3]),
+    .scan_en (scan_en),
+    .gclk    (i4_clk)
+  );
+
+  always_ff @(posedge i4_clk) begin
+    i_view_q[4] <= i_view_q[3];
+    i_sat_q[4] <= i_sat_q[3];
+    i_tag_q[4] <= i_tag_q[3];
     i4_h0_q <= i3_h0_q;
     i4_low_q <= i3_dh_q * signed'({1'b0, i3_ay_q[3:0]});
     i4_high_q <= i3_dh_q * signed'({1'b0, i3_ay_q[7:4]});
@@ -575,7 +743,14 @@ module sfa_lane
   // I5: S + 8192, rounded value and flags
   assign s_sum = signed'(30'({i4_h0_q, 8'd0})) + 30'(i4_low_q) + 30'(signed'({i4_high_q, 4'd0})) + 30'sd8192;
 
-  always_ff @(posedge clk) begin
+  sfa_clock_gate u_i5_gate (
+    .clk     (clk),
+    .enable  (tap_stage_q[4]),
+    .scan_en (scan_en),
+    .gclk    (i5_clk)
+  );
+
+  always_ff @(posedge i5_clk) begin
     px_tag_q <= i_tag_q[4];
     px_data_q <= i_view_q[4] ? {1'b0, i_sat_q[4], s_sum[27:14]} : 16'h8000;
   end

@@ -301,21 +301,39 @@ module sfa_rowbuf
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      last_q <= 1'b0;
+    end else if (advance) begin
+      last_q <= 1'b0;
+    end else begin
+      last_q <= known & (done_row_q + 10'(row_done) == head_end.last_row);
+    end
+  end
+
+  // The row counts change only on a row start or a row end. The gate also
+  // opens in reset, so that the synchronous reset reaches them.
+  logic count_clk;
+
+  sfa_clock_gate u_count_gate (
+    .clk     (clk),
+    .enable  (row_start | row_done | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!rst_n) begin
       out_first_q <= '0;
       out_base_q <= '0;
       start_row_q <= '0;
       done_row_q <= '0;
       oldest_q <= '0;
-      last_q <= 1'b0;
     end else if (advance) begin
       out_first_q <= next_first;
       out_base_q <= head_end.next_base;
       start_row_q <= '0;
       done_row_q <= '0;
       oldest_q <= next_first;
-      last_q <= 1'b0;
     end else begin
-      last_q <= known & (done_row_q + 10'(row_done) == head_end.last_row);
       if (row_start) begin
         start_row_q <= start_row_q + 10'd1;
       end

@@ -140,6 +140,7 @@ module zunyite_sfa
   sfa_homography u_homography (
     .clk       (core_clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .sfq_push  (sfq_push),
     .sfq_entry (sfq_entry),
     .sfq_full  (sfq_full),
@@ -242,6 +243,7 @@ module zunyite_sfa
   ) u_gather (
     .clk         (core_clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .req_valid   (req_valid),
     .req         (req),
     .req_pop     (req_pop),
@@ -280,6 +282,7 @@ module zunyite_sfa
     ) u_lane (
       .clk       (core_clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .row_start (row_start),
       .row_param (row_param),
       .ready     (lane_ready[l]),

@@ -191,6 +191,31 @@ module zunyite_sfa_tb;
   int video_changes = 0;
   int ready_low_cycles = 0;
 
+  // Port trace: every output port folded into a 64-bit hash in every cycle of
+  // its clock. Two builds of the design with the same cycle behaviour print
+  // the same PORTHASH line. Each clock has a hash of its own, so that edges of
+  // both clocks at one instant fold in any order.
+  longint unsigned core_port_hash = 64'hCBF2_9CE4_8422_2325;
+  longint unsigned hclk_port_hash = 64'hCBF2_9CE4_8422_2325;
+
+  function automatic longint unsigned fold_ports(input longint unsigned hash, input logic [383:0] ports);
+    for (int i = 0; i < 6; i++) begin
+      hash = (hash ^ ports[64*i +: 64]) * 64'h0000_0100_0000_01B3;
+      hash = hash ^ (hash >> 29);
+    end
+    return hash;
+  endfunction
+
+  always @(posedge core_clk) begin
+    core_port_hash = fold_ports(core_port_hash, 384'({pix_in_ready, gyro_ready, pix_out_valid, pix_out_data,
+                                                      pix_out_sol, pix_out_sof, pix_out_ref, vid_out_valid,
+                                                      vid_out_tag, vid_out_data, scan_out}));
+  end
+
+  always @(posedge hclk) begin
+    hclk_port_hash = fold_ports(hclk_port_hash, 384'({ahb_hreadyout, ahb_hresp, ahb_hrdata}));
+  end
+
   // reporting
   task automatic fail(input string message);
     error_count++;
@@ -203,6 +228,7 @@ module zunyite_sfa_tb;
     // the stimulus itself must have varied
     if (video_changes * 2 < core_cycle) fail("vid_in did not change in most cycles");
     finishing = 1'b1;
+    $display("PORTHASH %h at core cycle %0d", fold_ports(core_port_hash, 384'(hclk_port_hash)), core_cycle);
     $display("FIGURE cycles %0d", core_cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");

@@ -45,6 +45,7 @@ module sfa_gather_tb;
   sfa_gather #(.LANES(LANES)) dut (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .req_valid   (req_valid),
     .req         (req),
     .req_pop     (req_pop),

@@ -40,6 +40,7 @@ module tb;
   sfa_homography dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .sfq_push  (sfq_push),
     .sfq_entry (sfq_entry),
     .sfq_full  (sfq_full),

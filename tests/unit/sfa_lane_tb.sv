@@ -300,6 +300,7 @@ module sfa_lane_tb;
       ) u_lane (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(1'b0),
         .row_start(row_start),
         .row_param(row_param),
         .ready(ready),
