@@ -59,6 +59,8 @@ include tools/tools.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include tools/units.mk
+include tests/formal/formal.mk
+include tests/port_traces.mk
 
 # picture of the placed layout
 $(PNR_DIR)/place.png: $(PNR_DIR)/2_place.def flow/picture.tcl
@@ -75,35 +77,49 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def flow/gds.py
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(HANDOFF_DIR)
 
-# floorplan and scan targets of the placed design, and a copy with a flipped macro that must fail
+# floorplan and scan targets of the placed design, and copies with a flipped macro and with two
+# swapped pins that must fail
 LEF_FILES := $(CELL_LEFS)
-.PHONY: check-floorplan check-floorplan-bad
+SWAPPED_PINS := pix_in_data[7] pix_in_data[8]
+.PHONY: check-floorplan check-floorplan-bad check-floorplan-order-bad
 check-floorplan: $(PNR_DIR)/2_place.def
 	python3 scripts/check_floorplan.py --def $< --chains $(PNR_DIR)/scan_chains.txt --lef $(LEF_FILES)
 
-check-floorplan-bad: $(PNR_DIR)/2_place.def
+check-floorplan-bad: $(PNR_DIR)/2_place.def check-floorplan-order-bad
 	sed -E '0,/u_macro fakeram_256x128 \+ FIXED \( ([0-9]+) ([0-9]+) \) N ;/s//u_macro fakeram_256x128 + FIXED ( \1 \2 ) FS ;/' $< > $(PNR_DIR)/bad.def
 	! python3 scripts/check_floorplan.py --def $(PNR_DIR)/bad.def --chains $(PNR_DIR)/scan_chains.txt --lef $(LEF_FILES)
 
+check-floorplan-order-bad: $(PNR_DIR)/2_place.def
+	awk -v first='$(word 1,$(SWAPPED_PINS))' -v second='$(word 2,$(SWAPPED_PINS))' \
+		'/^PINS / { pins = 1 } /^END PINS/ { pins = 0 } pins && $$1 == "-" { name = $$2 } \
+		{ placed = pins && $$1 == "+" && ($$2 == "PLACED" || $$2 == "FIXED") } NR == FNR { if (placed) at[name] = $$0; next } \
+		placed && name == first { $$0 = at[second] } placed && name == second { $$0 = at[first] } { print }' \
+		$< $< > $(PNR_DIR)/swapped.def
+	! cmp -s $< $(PNR_DIR)/swapped.def
+	python3 scripts/check_floorplan.py --def $(PNR_DIR)/swapped.def --chains $(PNR_DIR)/scan_chains.txt --lef $(LEF_FILES) \
+		> $(PNR_DIR)/swapped.log 2>&1; status=$$?; grep '^FAIL' $(PNR_DIR)/swapped.log; \
+		if [ $$status -ne 0 ] && grep -q "^FAIL west pins in the specification's order" $(PNR_DIR)/swapped.log; then \
+		echo "PASS $@: the check failed on the swapped pins"; else echo "FAIL $@: the check did not fail"; exit 1; fi
+
 # ---------------------------------------------------------------------------------------------
 # Continuous integration: the README's test command. The function sign-off and the flow run side by
-# side; the layout checks, equivalence and the project's own checks follow on the routed design,
-# also side by side.
+# side. The flow's own stages stop on unconstrained endpoints, constraints that match nothing, illegal
+# macros, router DRC faults, opens, loose supplies and negative slack. Equivalence, the project's own
+# checks and the stages' stops on damaged inputs then run side by side; the sign-off command's layout
+# groups stay in `make signoff`.
 SIGNOFF_CONFIG := signoff/zunyite_sfa.toml
 SIGNOFF_JOBS ?= 4
 CI_DIR := build/ci
 
-# Beside the flow's eight threads the function group takes seven jobs, and the layout group six, so
-# that the six timing runs (three modes at two corners) go side by side.
+# Beside the flow's eight threads the function group takes seven jobs.
 CI_FUNCTION_JOBS ?= 7
-CI_LAYOUT_JOBS ?= 6
 
-.PHONY: ci ci-model ci-function ci-flow ci-early ci-layout ci-equiv ci-checks
+.PHONY: ci ci-model ci-function ci-flow ci-early ci-equiv ci-checks
 
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
-	$(MAKE) --no-print-directory -j 4 ci-model units ci-early check-floorplan check-floorplan-bad
-	$(MAKE) --no-print-directory -j 3 ci-layout ci-equiv ci-checks
+	$(MAKE) --no-print-directory -j 4 ci-model units formal formal-bad ci-early check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory -j 3 ci-equiv ci-checks stage-checks-bad
 	@echo "ci: all steps passed"
 
 # the model's self-checks, and the bench's vectors generated again unchanged
@@ -116,18 +132,14 @@ ci-model:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
-# the flow at full size through detailed routing, the final database and GDS
+# the flow at full size through detailed routing, the final database and GDS, with the placement and
+# routed timing reports of every mode
 ci-flow:
-	$(MAKE) --no-print-directory -j 1 THREADS=$(THREADS) final gds
+	$(MAKE) --no-print-directory -j 1 THREADS=$(THREADS) place route final gds
 
 # constraints and taps of the placed design in every mode
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PNR_DIR)/2_place.def --out build/signoff/ci_early
-
-# the routed design: legal placement and macros, whole supplies, routing without DRC faults or opens,
-# and slack in every mode at both corners, where only rows of signoff/pending may fail
-ci-layout:
-	signoff run $(SIGNOFF_CONFIG) -j $(CI_LAYOUT_JOBS) --only placement,macros,grid,routing,antenna,slack --out build/signoff/ci_layout
 
 # the synthesized netlist against the RTL, and the flow's last netlist against the synthesized one
 ci-equiv:
@@ -138,6 +150,112 @@ ci-equiv:
 ci-checks:
 	$(MAKE) --no-print-directory -j 1 checks CHECK_STAGE=6_final
 	$(MAKE) --no-print-directory -j 1 checks-bad CHECK_STAGE=6_final
+
+# Stops of the layout stages (flow/stage_checks.tcl), run again by their stage scripts on a saved
+# layout, and each once on a damaged copy, where it must stop its stage with its own FAIL line.
+# Copies go to STAGE_DIR; the saved layout is only read.
+STAGE_LAYOUT ?= $(PNR_DIR)
+STAGE_DIR ?= $(CI_DIR)/stages
+STAGE_INPUT := $(abspath $(STAGE_LAYOUT))
+STAGE_BAD := stage-sdc-bad stage-constrained-bad stage-macros-bad stage-drc-bad stage-routing-bad stage-supplies-bad \
+	stage-slack-bad
+
+# $(call stage_expect_failure,LOG,WHAT): the stage exited non-zero with the line FAIL WHAT
+stage_expect_failure = status=$$?; grep -E '^(PASS|FAIL) ' $(1); if [ $$status -ne 0 ] && grep -q '^FAIL $(2)' $(1); then \
+	echo "PASS $@: the stage stopped on the damaged input"; else echo "FAIL $@: the stage did not stop"; exit 1; fi
+
+# $(call stage_run,DIR,SCRIPT,LOG): a stage script on the layout in DIR, which holds 5_route.odb and
+# 5_route_drc.rpt for the route and final stages
+stage_run = PNR_DIR=$(abspath $(1)) /usr/bin/time -f 'wall %e s' $(CHECK_PNR) $(2) > $(3) 2>&1
+
+.PHONY: stage-checks stage-checks-bad $(STAGE_BAD)
+
+stage-checks:
+	@mkdir -p $(STAGE_DIR)/good
+	@ln -sf $(STAGE_INPUT)/5_route.odb $(STAGE_INPUT)/5_route_drc.rpt $(STAGE_DIR)/good/
+	@result=0; for mode in $(MODES); do \
+		STAGE_ODB=$(STAGE_INPUT)/2_place.odb MODE_SDC=constraints/$$mode.sdc REPORT=$(STAGE_DIR)/good/2_place_$$mode.rpt \
+			$(call stage_run,$(STAGE_DIR)/good,flow/report.tcl,$(STAGE_DIR)/good/2_place_$$mode.log) || result=1; \
+		grep -E '^(PASS|FAIL) |^wall' $(STAGE_DIR)/good/2_place_$$mode.log; done; \
+	$(call stage_run,$(STAGE_DIR)/good,flow/final.tcl,$(STAGE_DIR)/good/6_final.log) || result=1; \
+	grep -E '^(PASS|FAIL) |^wall' $(STAGE_DIR)/good/6_final.log; \
+	for mode in $(MODES); do \
+		STAGE_ODB=$(STAGE_INPUT)/5_route.odb MODE=$$mode REPORT=$(STAGE_DIR)/good/5_route_$$mode.rpt \
+			$(call stage_run,$(STAGE_DIR)/good,flow/extracted_report.tcl,$(STAGE_DIR)/good/5_route_$$mode.log) || result=1; \
+		grep -E '^(PASS|FAIL) |^wall' $(STAGE_DIR)/good/5_route_$$mode.log; done; \
+	exit $$result
+
+stage-checks-bad: $(STAGE_BAD)
+
+# a false path to a pin that does not exist
+stage-sdc-bad:
+	@mkdir -p $(STAGE_DIR)/sdc
+	@{ cat constraints/func.sdc; echo 'set_false_path -to [get_pins u_regs/missing_q/D]'; } > $(STAGE_DIR)/sdc/func.sdc
+	@STAGE_ODB=$(STAGE_INPUT)/2_place.odb MODE_SDC=$(STAGE_DIR)/sdc/func.sdc REPORT=$(STAGE_DIR)/sdc/2_place_func.rpt \
+		$(call stage_run,$(STAGE_DIR)/sdc,flow/report.tcl,$(STAGE_DIR)/sdc/report.log); \
+		$(call stage_expect_failure,$(STAGE_DIR)/sdc/report.log,sdc func)
+
+# the video inputs without their input delay
+stage-constrained-bad:
+	@mkdir -p $(STAGE_DIR)/constrained
+	@grep -v '^set_input_delay .* $$video_inputs$$' constraints/functional.sdc > $(STAGE_DIR)/constrained/functional.sdc
+	@! cmp -s constraints/functional.sdc $(STAGE_DIR)/constrained/functional.sdc
+	@sed 's#constraints/functional.sdc#$(STAGE_DIR)/constrained/functional.sdc#' constraints/func.sdc > $(STAGE_DIR)/constrained/func.sdc
+	@STAGE_ODB=$(STAGE_INPUT)/2_place.odb MODE_SDC=$(STAGE_DIR)/constrained/func.sdc REPORT=$(STAGE_DIR)/constrained/2_place_func.rpt \
+		$(call stage_run,$(STAGE_DIR)/constrained,flow/report.tcl,$(STAGE_DIR)/constrained/report.log); \
+		$(call stage_expect_failure,$(STAGE_DIR)/constrained/report.log,constrained func)
+
+# one macro moved onto its neighbour
+stage-macros-bad:
+	@mkdir -p $(STAGE_DIR)/macros
+	@DAMAGE=macro DAMAGE_IN=$(STAGE_INPUT)/2_place.odb DAMAGE_OUT=$(STAGE_DIR)/macros/2_place.odb \
+		$(CHECK_PNR) scripts/damage_layout.tcl > $(STAGE_DIR)/macros/damage.log 2>&1 || { tail -5 $(STAGE_DIR)/macros/damage.log; exit 1; }
+	@STAGE_ODB=$(STAGE_DIR)/macros/2_place.odb MODE_SDC=constraints/func.sdc REPORT=$(STAGE_DIR)/macros/2_place_func.rpt \
+		$(call stage_run,$(STAGE_DIR)/macros,flow/report.tcl,$(STAGE_DIR)/macros/report.log); \
+		$(call stage_expect_failure,$(STAGE_DIR)/macros/report.log,macros)
+
+# a router report with one short
+stage-drc-bad:
+	@mkdir -p $(STAGE_DIR)/drc
+	@ln -sf $(STAGE_INPUT)/5_route.odb $(STAGE_DIR)/drc/
+	@rm -f $(STAGE_DIR)/drc/5_route_drc.rpt
+	@printf 'violation type: Short\n\tsrcs: net:_000001_ net:_000002_\n\tbbox = ( 10.0000, 10.0000 ) - ( 10.0180, 10.0180 ) on Layer M2\n' \
+		> $(STAGE_DIR)/drc/5_route_drc.rpt
+	@$(call stage_run,$(STAGE_DIR)/drc,flow/final.tcl,$(STAGE_DIR)/drc/6_final.log); \
+		$(call stage_expect_failure,$(STAGE_DIR)/drc/6_final.log,router DRC)
+
+# the wire of one signal net removed
+stage-routing-bad:
+	@mkdir -p $(STAGE_DIR)/routing
+	@DAMAGE=wire DAMAGE_IN=$(STAGE_INPUT)/5_route.odb DAMAGE_OUT=$(STAGE_DIR)/routing/5_route.odb \
+		$(CHECK_PNR) scripts/damage_layout.tcl > $(STAGE_DIR)/routing/damage.log 2>&1 || { tail -5 $(STAGE_DIR)/routing/damage.log; exit 1; }
+	@ln -sf $(STAGE_INPUT)/5_route_drc.rpt $(STAGE_DIR)/routing/
+	@$(call stage_run,$(STAGE_DIR)/routing,flow/final.tcl,$(STAGE_DIR)/routing/6_final.log); \
+		$(call stage_expect_failure,$(STAGE_DIR)/routing/6_final.log,routing)
+
+# one cell's VSS pin off its net
+stage-supplies-bad:
+	@mkdir -p $(STAGE_DIR)/supplies
+	@DAMAGE=supply DAMAGE_IN=$(STAGE_INPUT)/5_route.odb DAMAGE_OUT=$(STAGE_DIR)/supplies/5_route.odb \
+		$(CHECK_PNR) scripts/damage_layout.tcl > $(STAGE_DIR)/supplies/damage.log 2>&1 || { tail -5 $(STAGE_DIR)/supplies/damage.log; exit 1; }
+	@ln -sf $(STAGE_INPUT)/5_route_drc.rpt $(STAGE_DIR)/supplies/
+	@$(call stage_run,$(STAGE_DIR)/supplies,flow/final.tcl,$(STAGE_DIR)/supplies/6_final.log); \
+		$(call stage_expect_failure,$(STAGE_DIR)/supplies/6_final.log,supplies)
+
+# The BIST mode with core_clk cut to 600 ps. The stage reads constraints/MODE.sdc from where it runs,
+# so it runs in a folder of its own with copies of the constraints.
+stage-slack-bad:
+	@rm -rf $(STAGE_DIR)/slack/constraints
+	@mkdir -p $(STAGE_DIR)/slack/constraints
+	@cp constraints/*.sdc $(STAGE_DIR)/slack/constraints/
+	@sed 's/^set core_period .*/set core_period 600.0/' constraints/functional.sdc > $(STAGE_DIR)/slack/constraints/bist_cut.sdc
+	@sed 's#constraints/functional.sdc#constraints/bist_cut.sdc#' constraints/bist.sdc > $(STAGE_DIR)/slack/constraints/bist.sdc
+	@grep -q '^set core_period 600.0$$' $(STAGE_DIR)/slack/constraints/bist_cut.sdc
+	@ln -sfn $(CURDIR)/flow $(STAGE_DIR)/slack/flow
+	@ln -sfn $(CURDIR)/signoff $(STAGE_DIR)/slack/signoff
+	@ln -sf $(STAGE_INPUT)/5_route.odb $(STAGE_INPUT)/5_route_drc.rpt $(STAGE_DIR)/slack/
+	@cd $(STAGE_DIR)/slack && $(call stage_run,$(STAGE_DIR)/slack,flow/final.tcl,6_final.log); \
+		$(call stage_expect_failure,6_final.log,slack setup/bist)
 
 # The whole sign-off: every stage to GDS and the hand-off views, the sign-off command in every mode
 # and group, then the project's own checks on the routed design. It runs outside CI.

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/corners.tcl
+source flow/stage_checks.tcl
 
 read_db $::env(STAGE_ODB)
 set spef [file rootname $::env(REPORT)].spef
@@ -32,3 +33,6 @@ foreach scene [mode_scenes $::env(MODE)] {
 report_check_types -max_slew -max_capacitance -max_fanout >> $report
 set clock_report [file rootname $report]_clock.rpt
 source flow/clock_report.tcl
+
+check_slack [list $::env(MODE)]
+stage_stop [list $report]

@@ -2,8 +2,15 @@
 
 source flow/settings.tcl
 source flow/corners.tcl
+source flow/stage_checks.tcl
 
 read_db $::env(PNR_DIR)/5_route.odb
+
+# the routed layout as the router left it
+check_router_drc $::env(PNR_DIR)/5_route_drc.rpt
+check_routed
+check_supplies
+stage_stop
 
 # written before extraction, which drops the router's patches
 write_db $::env(PNR_DIR)/6_final.odb
@@ -25,3 +32,9 @@ foreach mode {func bist shift} {
 }
 report_scenes final
 report_design_area
+
+set outputs [lmap name {6_final.odb 6_final.def 6_final.v 6_final.spef 6_final_func.sdc 6_final_bist.sdc 6_final_shift.sdc} {
+    file join $::env(PNR_DIR) $name
+}]
+check_slack {func bist shift}
+stage_stop $outputs

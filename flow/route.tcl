@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/corners.tcl
+source flow/stage_checks.tcl
 
 read_db $::env(PNR_DIR)/4_global.odb
 set_dont_use $::env(PNR_DONT_USE)
@@ -26,6 +27,11 @@ global_connect
 
 write_db $::env(PNR_DIR)/5_route.odb
 write_def $::env(PNR_DIR)/5_route.def
+
+check_router_drc $::env(PNR_DIR)/5_route_drc.rpt
+check_routed
+check_supplies
+stage_stop [list $::env(PNR_DIR)/5_route.odb $::env(PNR_DIR)/5_route.def]
 
 # timing on extracted parasitics, both modes at both corners; the SDC's loads come after the
 # parasitics, which are read again to take them in
