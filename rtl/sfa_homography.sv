@@ -67,8 +67,8 @@ module sfa_homography
   // Each entry loads on a gated clock of its own, which Verilator takes for
   // multiple drivers.
   // verilator lint_off MULTIDRIVEN
-  logic [47:0] ring_time_q [RING_DEPTH];
-  logic        ring_first_q [RING_DEPTH];
+  logic [RING_DEPTH-1:0][47:0] ring_time_q;
+  logic [RING_DEPTH-1:0]       ring_first_q;
   // verilator lint_on MULTIDRIVEN
   logic [PTR_W-1:0] ring_wr_q;
   logic [PTR_W-1:0] ring_rd_q;

@@ -200,7 +200,7 @@ module sfa_lane
   // Each entry of the store and the weight FIFO loads on a gated clock of its
   // own, which Verilator takes for multiple drivers.
   // verilator lint_off MULTIDRIVEN
-  queue_entry_t              store_q [STORE_DEPTH];
+  queue_entry_t [STORE_DEPTH-1:0] store_q;
   // verilator lint_on MULTIDRIVEN
   logic [STORE_W-1:0]        store_wr_q;
   logic [STORE_W-1:0]        store_rd_q;
@@ -215,7 +215,7 @@ module sfa_lane
 
   // weight FIFO
   // verilator lint_off MULTIDRIVEN
-  weight_entry_t             weight_q [WEIGHT_DEPTH];
+  weight_entry_t [WEIGHT_DEPTH-1:0] weight_q;
   // verilator lint_on MULTIDRIVEN
   logic [WEIGHT_W-1:0]       weight_wr_q;
   logic [WEIGHT_W-1:0]       weight_rd_q;
