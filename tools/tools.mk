@@ -44,3 +44,16 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(PNR_DIR)/6_final.odb flow/timing_model.tcl
 $(HANDOFF_DIR)/$(TOP).lef: $(PNR_DIR)/6_final.odb flow/abstract.tcl
 	mkdir -p $(HANDOFF_DIR)
 	ABSTRACT=$@ $(PNR) flow/abstract.tcl > $(HANDOFF_DIR)/$(TOP)_lef.log 2>&1
+
+# Read-back of the hand-off views: flat port timing of the layout at each corner, one session at a
+# time, and the wrapper linked from the abstract. Both run on every read-back and rebuild no view
+# or stage, so that they always read the layout and views as they stand.
+.PHONY: handoff-always
+$(HANDOFF_CHECK_DIR)/flat_%.log: tests/handoff/flat_ports.tcl handoff-always
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	CORNER=$* $(PNR) tests/handoff/flat_ports.tcl > $@ 2>&1
+
+$(HANDOFF_CHECK_DIR)/wrapper_link.log: tests/handoff/wrapper.v tests/handoff/wrapper_link.tcl handoff-always
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	ABSTRACT=$(HANDOFF_DIR)/$(TOP).lef MODEL=$(HANDOFF_DIR)/$(TOP)_slow.lib WRAPPER_LIBS="$(filter %_SEQ_RVT_SS_nldm_220123.lib,$(LIB_SLOW))" \
+		$(PNR) tests/handoff/wrapper_link.tcl > $@ 2>&1
