@@ -54,6 +54,62 @@ handoff: $(PNR_DIR)/6_final.gds $(foreach corner,slow fast,$(HANDOFF_DIR)/$(TOP)
 	for corner in slow fast; do cp $(PNR_DIR)/6_final.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; done
 	for mode in $(MODES); do cp $(PNR_DIR)/6_final_$$mode.sdc $(HANDOFF_DIR)/$(TOP)_$$mode.sdc; done
 	cp $(PNR_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(TOP)_scan_chains.txt
+	$(MAKE) --no-print-directory handoff-check
+
+# Read-back of the hand-off views against the routed layout: the abstract's pins and obstructions,
+# the models' ports and their port timing against flat timing at each corner, and a wrapper that
+# the timer and the layout tool load from the views. The flat timing and the link run are in
+# tools/tools.mk. handoff-check-bad gives the check an abstract with one pin moved and a model
+# with one port dropped, and passes only if each fails with its own FAIL line.
+HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)/check
+HANDOFF_PORTS := pix_in_data[0] core_clk pix_in_ready core_clk gyro_data[0] core_clk gyro_ready core_clk \
+	ahb_hwdata[0] hclk ahb_hrdata[0] hclk pix_out_ready core_clk pix_out_data[0] core_clk \
+	vid_in_data[0] core_clk vid_out_data[0] core_clk
+HANDOFF_TOLERANCE ?= 5
+HANDOFF_SHARE ?= 0.02
+HANDOFF_MOVED_PIN := pix_in_data[7]
+HANDOFF_DROPPED_PORT := gyro_ready
+wrapper_libs = $(filter %_SEQ_RVT_$(1)_nldm_220123.lib,$(LIB_SLOW) $(LIB_FAST))
+handoff_views = python3 scripts/check_handoff.py --lef $(1) --def $(PNR_DIR)/6_final.def --netlist $(HANDOFF_DIR)/$(TOP).v \
+	--model $(foreach corner,slow fast,$(corner)=$(2)/$(TOP)_$(corner).lib) \
+	--flat $(foreach corner,slow fast,$(corner)=$(HANDOFF_CHECK_DIR)/flat_$(corner).log) \
+	--tolerance $(HANDOFF_TOLERANCE) --share $(HANDOFF_SHARE)
+export HANDOFF_PORTS
+
+.PHONY: handoff-check handoff-check-bad handoff-wrapper
+
+handoff-check: $(foreach corner,slow fast,$(HANDOFF_CHECK_DIR)/flat_$(corner).log) handoff-wrapper
+	@$(call handoff_views,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_DIR)) > $(HANDOFF_CHECK_DIR)/views.log 2>&1; \
+		$(call check_verdict,$(HANDOFF_CHECK_DIR)/views.log,handoff views)
+
+# the timer on the wrapper at each corner, and the layout tool linking it
+handoff-wrapper: $(HANDOFF_CHECK_DIR)/wrapper_link.log
+	@result=0; for corner in slow fast; do \
+		CORNER=$$corner MODEL=$(HANDOFF_DIR)/$(TOP)_$$corner.lib \
+		WRAPPER_LIBS="$$(test $$corner = slow && echo '$(call wrapper_libs,SS)' || echo '$(call wrapper_libs,FF)')" \
+		sta -no_splash -exit tests/handoff/wrapper_timing.tcl > $(HANDOFF_CHECK_DIR)/wrapper_$$corner.log 2>&1 || result=1; \
+		grep -E '^(PASS|FAIL) |^wrapper ' $(HANDOFF_CHECK_DIR)/wrapper_$$corner.log || { echo "FAIL wrapper $$corner: no verdict"; result=1; }; \
+		done; grep -E '^(PASS|FAIL) ' $< || result=1; exit $$result
+
+handoff-check-bad: $(foreach corner,slow fast,$(HANDOFF_CHECK_DIR)/flat_$(corner).log)
+	@mkdir -p $(HANDOFF_CHECK_DIR)/moved $(HANDOFF_CHECK_DIR)/dropped
+	@awk -v pin='$(HANDOFF_MOVED_PIN)' '$$1 == "PIN" && $$2 == pin { inside = 1 } \
+		inside && $$1 == "RECT" { $$3 += 0.240; $$5 += 0.240; inside = 0 } { print }' \
+		$(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_CHECK_DIR)/moved/$(TOP).lef
+	@! cmp -s $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_CHECK_DIR)/moved/$(TOP).lef
+	@$(call handoff_views,$(HANDOFF_CHECK_DIR)/moved/$(TOP).lef,$(HANDOFF_DIR)) > $(HANDOFF_CHECK_DIR)/moved.log 2>&1; \
+		status=$$?; grep '^FAIL' $(HANDOFF_CHECK_DIR)/moved.log; \
+		if [ $$status -ne 0 ] && grep -q '^FAIL abstract pin shapes match the layout' $(HANDOFF_CHECK_DIR)/moved.log; then \
+		echo "PASS $@: the check failed on the moved pin"; else echo "FAIL $@: the check did not fail on the moved pin"; exit 1; fi
+	@cp $(HANDOFF_DIR)/$(TOP)_fast.lib $(HANDOFF_CHECK_DIR)/dropped/
+	@awk -v port='pin("$(HANDOFF_DROPPED_PORT)")' 'index($$0, port) == 5 { skip = 1; depth = 0 } \
+		skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0) skip = 0; next } { print }' \
+		$(HANDOFF_DIR)/$(TOP)_slow.lib > $(HANDOFF_CHECK_DIR)/dropped/$(TOP)_slow.lib
+	@! cmp -s $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_CHECK_DIR)/dropped/$(TOP)_slow.lib
+	@$(call handoff_views,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_CHECK_DIR)/dropped) > $(HANDOFF_CHECK_DIR)/dropped.log 2>&1; \
+		status=$$?; grep '^FAIL' $(HANDOFF_CHECK_DIR)/dropped.log; \
+		if [ $$status -ne 0 ] && grep -q '^FAIL slow model ports match the netlist' $(HANDOFF_CHECK_DIR)/dropped.log; then \
+		echo "PASS $@: the check failed on the dropped port"; else echo "FAIL $@: the check did not fail on the dropped port"; exit 1; fi
 
 include tools/tools.mk
 include tools/equiv.mk

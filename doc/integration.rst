@@ -63,9 +63,15 @@ Scan has 16 chains, ``scan_in[i]`` to ``scan_out[i]``, shifted at 10 ns with
 ``scan_en`` high and ``scan_mode`` high. ``scan_mode`` bypasses the core reset
 synchroniser so that ``core_rst_n`` is controllable in test. Scan flops have
 only an inverted output, so each chain inverts an odd or even number of times
-as listed with the hand-off views. Memory BIST is run over AHB
-(``BIST_CTRL``, ``BIST_STATUS``, ``BIST_FAIL``) at the functional clocks and
-needs no tester pins.
+as listed with the hand-off views. Memory BIST is run over AHB at the
+functional clocks and needs no tester pins. The registers are in
+:doc:`interface`, section Registers. A run is started by writing 1 to
+``BIST_CTRL``, and ``BIST_STATUS`` is then read until ``busy`` (bit 0) falls.
+A finished run reads 0x6 (``done`` and ``pass``) or 0x2 (``done`` with a
+failed macro), and ``BIST_FAIL`` then has bit m set for each failed macro m. A
+start that the core refuses reads 0x8. On a routed netlist the gate-level
+BIST check read ``done`` 5,148 ``core_clk`` cycles after the start, which is
+3.65 us at the nominal clock.
 
 Hand-off views
 --------------
@@ -79,3 +85,70 @@ M4 tracks that stay the same from one netlist to the next (the specification's
 pin table gives them). The scan ports are on M6 between them. ``vid_in`` is in
 bit order from west to east on the north edge, and each ``vid_out`` pin is
 directly below its ``vid_in`` pin on the south edge.
+
+==========================  ======  ==================================================
+View                        Corner  Made by
+==========================  ======  ==================================================
+GDS                         all     the routed layout merged with the kit's cell GDS
+                                    (``flow/gds.py``), macros as black boxes
+Netlist                     all     the final layout stage (``flow/final.tcl``)
+LEF abstract                all     ``flow/abstract.tcl``, obstructions on M1 to M9
+Liberty model               SS      ``flow/timing_model.tcl``, slow cell libraries
+Liberty model               FF      ``flow/timing_model.tcl``, fast cell libraries
+SPEF                        SS, FF  one extraction of the routed layout, copied for
+                                    both corners
+SDC                         func,   the final layout stage, one file a mode
+                            bist,
+                            shift
+Scan chain list             all     the scan stitch of the placement
+                                    (``flow/scan_stitch.tcl``)
+==========================  ======  ==================================================
+
+The models are written from the routed layout with the functional mode's
+constraints and no driving cell at the ports. Their setup and hold figures
+include the block's own derates but no clock uncertainty, and their clock to
+output delays carry no derate, because the top applies its own (0.95 early and
+1.05 late in our constraints). The models hold the block's clock tree, so the
+top must time them with propagated clocks. With an ideal clock the timer
+takes the tree's delay off again.
+
+The SRAM macro has one typical view for every corner. Its read delay of 218 ps
+and setup of 50 ps are the same at SS and FF, and the block's constraints pad
+its delays by 10% each way (about 22 ps). This rests on the macro view alone:
+the read path from ``rd_out`` to the first register in every lane and the
+BIST, and the setup at the macro inputs. No port arc of the models passes a
+macro, since every port path starts or ends at a register.
+
+``make handoff`` ends with ``make handoff-check``, which reads the views back
+against the routed layout and fails on any mismatch:
+
+- the abstract's pins must equal the final DEF's pins in name, direction,
+  layer and shape, in the order given above, with ``VDD`` and ``VSS`` on M9
+  alone and obstructions over the whole block on M1 to M7,
+- both models must list every port of the final netlist with its direction,
+  and each bus with its width,
+- at each corner the models' setup, hold and clock to output figures of the
+  ports below must agree with flat timing of the routed layout, taken with
+  the final SPEF and the same conditions, within 5 ps or 2% of the flat
+  figure, whichever is larger (clock to output at a 4 fF load),
+- the timer must time one path into and one out of a wrapper that holds the
+  block and a register on each side, at each corner, and the layout tool
+  must link the wrapper from the abstract and the slow model.
+
+===============  =========  ==============================================
+Interface        Clock      Ports compared
+===============  =========  ==============================================
+Pixel input      core_clk   ``pix_in_data[0]``, ``pix_in_ready``
+Gyroscope        core_clk   ``gyro_data[0]``, ``gyro_ready``
+AHB-Lite         hclk       ``ahb_hwdata[0]``, ``ahb_hrdata[0]``
+Pixel output     core_clk   ``pix_out_ready``, ``pix_out_data[0]``
+Video            core_clk   ``vid_in_data[0]``, ``vid_out_data[0]``
+===============  =========  ==============================================
+
+In the last run the largest difference was 4.5 ps, at the early clock to
+output of ``vid_out_data[0]`` at SS. Every setup and hold figure agreed to
+0.1 ps. In the wrapper, where the top's clock reaches the outside registers
+with no delay, the input path missed hold by 154 ps at SS and 136 ps at FF.
+The block needs the data at ``pix_in_data`` to stay valid for about 220 ps
+(SS) after the clock edge at its port, because its own tree is 315 to 370 ps
+deep, so the chip's clock tree must balance the block's insertion delay.
