@@ -15,6 +15,14 @@ global_connect
 
 estimate_parasitics -placement
 buffer_ports
+
+# The nets between the ports and their buffers are kept as they are, so that no later repair takes
+# a port buffer away: in run r16 rebuffering left pix_in_sof driving logic directly. The clock
+# nets get their tree instead.
+foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {[$net getSigType] eq "SIGNAL" && [$net getName] ni {core_clk hclk}} { $net setDoNotTouch 1 }
+}
 repair_design
 detailed_placement
 

@@ -182,9 +182,19 @@ foreach order $ordered {
         foreach inst [lindex $unit 3] { lappend loads [$inst findITerm SE] }
     }
 }
+# The clock gates come last, west to east in bands of the group span, so that each group of them
+# lies close together.
+set gates {}
 foreach term [$enable getITerms] {
-    if {[string match ICG* [[[$term getInst] getMaster] getName]]} { lappend loads $term }
+    if {[string match ICG* [[[$term getInst] getMaster] getName]]} { lappend gates $term }
 }
+set band [expr {round($scan_group_span * [$block getDefUnits])}]
+lappend loads {*}[lsort -command [list apply {{band a b} {
+    lassign [centre [$a getInst]] ax ay
+    lassign [centre [$b getInst]] bx by
+    if {$ax / $band != $bx / $band} { return [expr {$ax / $band - $bx / $band}] }
+    expr {$ay - $by}
+}} $band] $gates]
 while {[llength $loads] > 1} {
     if {$level > 0} {
         # upper levels group by place, west to east
@@ -192,9 +202,27 @@ while {[llength $loads] > 1} {
             expr {[lindex [centre [$a getInst]] 0] - [lindex [centre [$b getInst]] 0]}
         }}} $loads]
     }
+
+    # A group of the first level closes at the fanout, or where the next load lies farther than the
+    # span from the group's first: a chain that runs along the video registers crosses the die, and
+    # one buffer over all of it broke the slew limit at the scan enable pins (run r16).
+    set groups {}
+    set group {}
+    foreach term $loads {
+        if {[llength $group] > 0} {
+            lassign [centre [[lindex $group 0] getInst]] fx fy
+            lassign [centre [$term getInst]] tx ty
+            set far [expr {$level == 0 && abs($tx - $fx) + abs($ty - $fy) > $band}]
+            if {[llength $group] == $scan_fanout || $far} {
+                lappend groups $group
+                set group {}
+            }
+        }
+        lappend group $term
+    }
+    lappend groups $group
     set drivers {}
-    for {set first 0} {$first < [llength $loads]} {incr first $scan_fanout} {
-        set group [lrange $loads $first [expr {$first + $scan_fanout - 1}]]
+    foreach group $groups {
         set name "scan_en_buffer_${level}_[llength $drivers]"
         # Upper levels drive groups that span the die's height, and a small buffer left their
         # loads' slew over the limit after routing.

@@ -59,6 +59,7 @@ set lockup_master DLLx1_ASAP7_75t_R
 set scan_buffer BUFx4_ASAP7_75t_R
 set scan_upper_buffer BUFx12f_ASAP7_75t_R
 set scan_fanout 32
+set scan_group_span 40.0
 set reset_sync_pattern {u_core_rst.*}
 
 # clock tree
@@ -70,6 +71,9 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set clock_gate_master ICGx1_ASAP7_75t_R
 set setup_margin 5
 set hold_margin 10
+# The routed repair judges its rounds on a quick extraction, which read 7.3 ps more setup slack than
+# the final extraction in run r17 (+6.35 against -0.95 ps), so it aims higher.
+set route_setup_margin 15
 
 # routing
 set route_adjustment 0.25
