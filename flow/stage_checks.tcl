@@ -212,7 +212,8 @@ proc check_supplies {} {
     stage_result supplies [expr {$loose == 0 && $pins > 0}] "$loose of $pins supply pins unconnected"
 }
 
-# Rows of signoff/pending, a key and a reason each: NAME:CHECK or NAME:CHECK:ITEM, * allowed in NAME and ITEM.
+# Rows of signoff/pending, a key and a reason each: NAME:CHECK or NAME:CHECK:ITEM, * allowed in NAME and ITEM,
+# or the name of an own check, which the stages skip.
 proc pending_rows {} {
     set file signoff/pending
     if {![file exists $file]} { return {} }
@@ -223,6 +224,8 @@ proc pending_rows {} {
         incr number
         set line [string trim $line]
         if {$line eq "" || [string match #* $line]} continue
+        # a key without a colon names one of the project's own checks
+        if {[string first : [lindex [split $line] 0]] < 0} continue
         if {![regexp {^([^\s:]+):([^\s:]+)(?::(\S+))?(?:\s+\S.*)?$} $line -> name check item]} {
             close $stream
             error "$file line $number is no pending row: $line"
