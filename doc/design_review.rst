@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it and
 worked concrete cases through it. A second reading of the plan added cases S1
-to S6. Each row gives the failing case, its severity, what was done, and the
-test or run that covers it. Bench runs are named by their plusargs
+to S6, and the clock-gating change cases G1 to G10. Each row gives the
+failing case, its severity, what was done, and the test or run that covers
+it. Bench runs are named by their plusargs
 (``test=NAME``) in ``tb/zunyite_sfa_tb.sv``.
 
 Findings

@@ -616,6 +616,13 @@ wire off the leaf, which would otherwise slow the leaf's registers by up to
 150 ps. In the measured run the macro buffers sit 5.1 to 56.0 um from their
 macros.
 
+Before the tree is built, each clock gate is moved to the centre of the
+registers that it clocks, so that its branch starts beside them. The tree
+builder takes a gate as a node of the tree and balances its registers with
+the free-running ones. With the 247 gates of run r16 the tree has 1,991
+buffers, against 1,202 with 34 gates in run r13, and the mean routed
+arrival at SS rose from 329.4 to 349.8 ps.
+
 Clock gating
 ~~~~~~~~~~~~
 

@@ -189,8 +189,8 @@ those of ``design.json``, which sign-off and CI run.
 
 R5 is also covered by the run record Trial synthesis and the lane count. R6
 and R7 are layout findings, covered by sign-off timing and by the SLVT share
-and clock checks below. In the whole sign-off runs r02, r08, r12 and r13,
-and in the function run r14 with the present roll case, all ten runs
+and clock checks below. In the whole sign-off runs r02, r08, r12, r13 and
+r17, and in the function run r14 with the present roll case, all ten runs
 passed, on the RTL and, from three random start states and from all ones, on
 the synthesized and final netlists. The workload run gave 3.90 pixels per
 cycle, and the BIST run took 5,146 core cycles from the start to the done
@@ -287,9 +287,10 @@ must fail (``make formal-bad``), and the bank proof fails on mutant 3 itself
 the RTL and not proved, given in the table.
 
 The clock gates changed the RTL, so sign-off drew its mutants again. In the
-function run on the gated RTL (before the whole sign-off run r15) the bench
-caught 28 of 30 (93.3%) and 20 of 20 in control logic. The two survivors are
-mutant 3, the same change as before, and mutant 23, which is r14's mutant 25
+whole sign-off runs r16 (commit ``c97f6c0``) and r17 the bench caught 28 of 30 (93.3%)
+and 20 of 20 in control logic, and sign-off proved one more drawn mutant
+equivalent (a constant bit of a lane's weight FIFO). The two survivors are
+mutant 3, the same change as before, and mutant 24, which is r14's mutant 25
 (``sfq_full`` stuck at 0 in the integrator's push). Both are covered by the
 proofs below. The lane mutant 92 was not drawn again.
 
@@ -455,10 +456,15 @@ and ``checks-bad`` runs them all.
        change of clock.
      - one macro of the north row flipped
 
-The macro-input check finds one test level on the functional paths of every
-pin: the BIST mux in front of the slice register. Paths from the core reset
+On the r13 and r16 netlists the macro-input check finds one test level on
+the functional paths of every pin: the BIST mux in front of the slice
+register. On r17 it fails: the setup repair after the clock tree rebuilt the
+BIST mux of address bit 3 into an AND2 and an OR2, each with a test side
+input, so ``addr_in[3]``
+of the 16 macros in rows 0 to 3 has two levels. The miss stands in
+``signoff/pending``. Paths from the core reset
 are not judged, because the reset carries no data and synthesis merges it with
-the BIST select. On the r13 netlist those paths reach ``ce_in`` and ``we_in``
+the BIST select. On the r13 and r16 netlists those paths reach ``ce_in`` and ``we_in``
 through three cells with a BIST side input (the reset ANDed with the BIST run
 flag and with the BIST enable, in terms shared by all 32 slices, then the
 slice's own mux), which the check prints. Counted with every input that depends
@@ -467,11 +473,13 @@ spread the BIST select over two cells.
 
 The four-state check found the output flags unknown while ``pix_out_valid``
 was low, which is why the output packer's tag register now has a reset. On the
-routed layout of run r13 every check passed: 16 chains shifted with 41,452
+routed layout of run r17 every check but the macro-input check passed: 16 chains shifted with 41,452
 ``scan_out`` bits compared, control outputs known after reset, BIST passing in
 5,148 core cycles and the planted fault found in macro 22, ``vid_out`` two
 cycles behind ``vid_in`` for 5,332 cycles, no test cell on the read path,
-10.9% SLVT and 65.9% utilization. CI runs each check and its damaged input on
+20.8% SLVT, 61.2% utilization as sized, and
+97.2%, 69.4% and 74.3% of the lanes', gather's and row-buffer control's
+flip-flops behind clock gates. CI runs each check and its damaged input on
 the routed design.
 
 Equivalence
@@ -491,13 +499,14 @@ also outside them, since scan is held off. Sign-off's crossings check covers
 the synchroniser and handshake structure, and the scan checks above cover the
 chains. The settings are in Tools, section Equivalence.
 
-The synthesized netlist was proved equal to the RTL in 37 s, and the
-final netlist of run r13 equal to the synthesized one; both damaged copies
-were found different (exit status 1). Sign-off's own equiv and rtl checks
-passed in runs r02, r08, r12 and r13, also with ``scan_en`` and ``scan_mode``
-at 0 and without comparing ``scan_out``. In r13 its rtl check rested 2,100 of
-66,755 compare points on 20,000 random cycles rather than a proof, in lane
-registers such as ``i1_cross_q`` (320 points in r08).
+The synthesized netlist of the gated RTL was proved equal to the RTL in 33 s,
+and the final netlist of run r16 equal to the synthesized one (r17's: see the
+README); the damaged copies were found different (exit status 1). Sign-off's
+own equiv and rtl checks passed in runs r02, r08, r12, r13 and r17, also with
+``scan_en`` and ``scan_mode`` at 0 and without comparing ``scan_out``. Its rtl
+check rests some compare points on 20,000 random cycles rather than a proof,
+in lane registers such as ``i1_cross_q``: 2,100 of 66,755 in r13 and 299 in
+r16.
 
 Not verified
 ------------

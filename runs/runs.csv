@@ -22,3 +22,10 @@ r12,2026-12-22,b004cd6,placement,-11.00,-20.06,-11.00,,,,,,,r09_die_margin.rst
 r12,2026-12-22,b004cd6,final,8.16,0.00,8.16,12.00,,0,62397,66,10.9,r09_die_margin.rst
 r13,2026-12-22,9ebdfc5,placement,-11.00,-20.06,-11.00,,,,,,,r09_die_margin.rst
 r13,2026-12-22,9ebdfc5,final,8.16,0.00,8.16,12.00,,0,62397,66,10.9,r09_die_margin.rst
+r15,2026-12-23,d8053a3,placement,14.24,0.00,14.24,,,,,,,r15_clock_gating.rst
+r15,2026-12-23,d8053a3,final,5.77,0.00,5.77,12.24,,0,62362,66,13.0,r15_clock_gating.rst
+r16,2026-12-23,c97f6c0,placement,-53.01,-2775.96,-53.01,,,,,,,r15_clock_gating.rst
+r16,2026-12-23,c97f6c0,final,3.05,0.00,2.77,10.17,,0,62728,66,6.3,r15_clock_gating.rst
+r17,2026-12-23,76f11cc,placement,-72.89,-3738.26,-72.89,,,,,,,r15_clock_gating.rst
+r17,2026-12-23,53fde39,final with the routed repair at 5 ps,-0.95,-3.36,-1.11,11.09,,0,,,,r15_clock_gating.rst
+r17,2026-12-23,76f11cc,final,8.12,0.00,8.04,11.07,,0,62495,66,20.8,r15_clock_gating.rst
