@@ -145,10 +145,11 @@ Pixel output     core_clk   ``pix_out_ready``, ``pix_out_data[0]``
 Video            core_clk   ``vid_in_data[0]``, ``vid_out_data[0]``
 ===============  =========  ==============================================
 
-In the last run the largest difference was 4.5 ps, at the early clock to
-output of ``vid_out_data[0]`` at SS. Every setup and hold figure agreed to
-0.1 ps. In the wrapper, where the top's clock reaches the outside registers
-with no delay, the input path missed hold by 154 ps at SS and 136 ps at FF.
-The block needs the data at ``pix_in_data`` to stay valid for about 220 ps
-(SS) after the clock edge at its port, because its own tree is 315 to 370 ps
-deep, so the chip's clock tree must balance the block's insertion delay.
+On the views of run r18 (the layout of commit ``76f11cc``) the largest
+difference was 7.2 ps, at the late clock to output of ``pix_in_ready`` at
+SS, within its 2% (14.7 ps). Every setup and hold figure agreed to 0.1 ps.
+In the wrapper, where the top's clock reaches the outside registers with no
+delay, the input path missed hold by 142 ps at SS and 127 ps at FF. The block
+needs the data at ``pix_in_data`` to stay valid for about 217 ps (SS) after
+the clock edge at its port, because its own tree is 366 to 410 ps deep at
+SS, so the chip's clock tree must balance the block's insertion delay.
