@@ -139,3 +139,44 @@ into two cells, each with a test side input, and the rebuilt logic feeds the
 16 slices of rows 0 to 3. The miss stands in ``signoff/pending``. Keeping repair off the
 slices' BIST mux, for example by marking those cells do-not-touch after
 synthesis, needs a new layout and was not run.
+
+r17's whole sign-off
+--------------------
+
+The whole sign-off run on r17 (``signoff run ... -D layout=build/r17
+--record``, 95 minutes with eight jobs) fixed the two failures of r16, but
+the scan enable tree still breaks the slew limit at SS on 21 pins:
+
+.. code-block:: text
+
+   FAIL  electrical   16 of 19 items passed, 2278 s
+           fail slew/func/SS: 21 pins over; worst rebuffer1557/A 0.3963 ns
+           (at most 0.32), g_lane[3].u_lane.u_s7_gate.u_icg/SE 0.3958 ns
+   PASS  slack        66 of 66 items passed, 2297 s
+   SIGNOFF FAIL zunyite_sfa (not signed off): 27 passed; failed: electrical
+
+The net is one first-level group of the scan enable tree, with nine clock
+gates' test enables in lanes 2 and 3 over 56 x 30 um, which the setup repair
+at placement had put behind an INVx1 (``rebuffer9``). The flow's own repair
+reported no pin over its limits. The miss stands in ``signoff/pending``.
+Making scan enable nets do-not-touch after the tree is built, as the port
+nets now are, is the likely fix; it was not run.
+
+==========================================  =========  =========
+Sign-off figure                             r13        r17
+==========================================  =========  =========
+worst setup slack                           +9.2 ps    +7.9 ps
+worst hold slack (FF)                       +11.9 ps   +10.3 ps
+port-register skew                          17.5 ps    21.1 ps
+clock slew                                  33.6 ps    34.7 ps
+worst IR drop                               1.93%      1.78%
+workload power at TT                        267.4 mW   259.7 mW
+of it in the macros (estimate)              205.7 mW   205.7 mW
+coverage, lines and branches                99.2/98.0  99.3/98.2
+mutants caught, all and control             27/30,     28/30,
+                                            19/20      20/20
+==========================================  =========  =========
+
+The clock gates took 7.7 mW (3%) off the workload power. Nearly all of it is
+outside the macros, whose estimate stays at 205.7 mW, so the logic and clock
+power fell from 61.7 to 54.1 mW.
