@@ -87,9 +87,6 @@ Open:
 - The two pending misses above.
 - Mutant 92's proof (r14's draw) has one link read from the RTL, not proved;
   that mutant was not drawn again on the gated RTL.
-- CI aims at 30 minutes. It no longer runs the sign-off layout groups, which
-  set its length before (3,127 s on commit `cdec34e`); the new CI has not yet
-  been timed on a clean run.
 - Power, IR drop and timing through the macros rest on the typical-only
   Liberty view of `fakeram_256x128`, so they are estimates.
 - The deck samples 198 of the die's 988 DRC windows, and ASAP7 has
@@ -121,6 +118,11 @@ the floorplan, pin-order and scan check, the equivalence proofs, the
 project's own netlist and layout checks, and each check and each stage stop
 once on a damaged input. The sign-off command's layout groups run in
 `make signoff`, not in CI.
+
+A clean run of `.ci/run` on this machine, in a fresh clone of commit
+`3bdfb56` with an empty HOME, passed in 1,235 s (20.6 minutes), within the
+30-minute aim. Before the flow's own stops replaced the sign-off layout
+groups in CI, a clean run took 3,127 s (commit `cdec34e`).
 
 `make signoff` rebuilds everything from the RTL to GDS and the hand-off views
 and runs the whole sign-off, then the own checks and the final equivalence
