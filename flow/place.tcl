@@ -2,11 +2,13 @@
 
 source flow/settings.tcl
 source flow/setup.tcl
+source flow/keep.tcl
 
 read_db $::env(PNR_DIR)/1_floorplan.odb
 read_sdc $::env(SDC_FUNC)
 set_dont_use $::env(PNR_DONT_USE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
+keep_macro_input_muxes [ord::get_db_block]
 
 global_placement -timing_driven -density $place_density
 
@@ -24,6 +26,7 @@ foreach term [[ord::get_db_block] getBTerms] {
     if {[$net getSigType] eq "SIGNAL" && [$net getName] ni {core_clk hclk}} { $net setDoNotTouch 1 }
 }
 repair_design
+keep_scan_enable_tree [ord::get_db_block]
 detailed_placement
 
 estimate_parasitics -placement

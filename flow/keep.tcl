@@ -1,0 +1,59 @@
+# Cells and nets that the timing repairs must leave as they are, marked dont_touch (stored in the
+# database, so the later stages keep them too)
+
+# The BIST mux of every G2 register in front of a macro input (u_bank addr_q, ce_q, we_q and
+# u_rowbuf wd_g2_q) is the one test level that requirement 4 allows there. Setup repair after the
+# clock tree rebuilt the muxes of addr_q[3] in 16 slices into one shared AND2 and OR2 in run r17,
+# two levels on those macro pins. Synthesis gives each register one cell at its D input, with that
+# register as its only load, and that cell is kept here.
+proc keep_macro_input_muxes {block} {
+    set kept 0
+    foreach inst [$block getInsts] {
+        if {![regexp {u_bank\.(addr_q|ce_q|we_q)|u_rowbuf\.wd_g2_q} [$inst getName]]} continue
+        if {![[$inst getMaster] isSequential]} continue
+        set net [[$inst findITerm D] getNet]
+        set driver ""
+        set loads 0
+        foreach term [$net getITerms] {
+            if {[$term getIoType] eq "OUTPUT"} { set driver [$term getInst] } else { incr loads }
+        }
+        if {$driver eq "" || $loads != 1 || [[$driver getMaster] isSequential]} {
+            error "keep: [$inst getName] has no mux of its own at D"
+        }
+        $driver setDoNotTouch 1
+        incr kept
+    }
+    if {$kept != 448} { error "keep: $kept macro input registers found, 448 expected" }
+    puts "keep: the D-input muxes of $kept macro input registers"
+}
+
+# The scan_en tree from the port to the scan enable pins. scan_en is constant in every mode of the
+# flow (0 in func and bist, 1 in shift), so no repair sees the slew on these nets: setup repair at
+# placement downsized their buffers and put an INVx1 in one of them, which left 21 clock-gate test
+# enables over the slew limit at sign-off (run r17). The tree is kept as repair_design has sized it.
+proc keep_scan_enable_tree {block} {
+    set port_net [[$block findBTerm scan_en] getNet]
+    set nets [list $port_net]
+    set cells 0
+    set pins 0
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+        set net [lindex $nets $i]
+        $net setDoNotTouch 1
+        foreach term [$net getITerms] {
+            if {[$term getIoType] ne "INPUT"} continue
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+                $inst setDoNotTouch 1
+                incr cells
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[$term getMTerm] ne "NULL" && [[$term getMTerm] getName] eq "SE"} {
+                incr pins
+            } else {
+                error "keep: scan_en reaches [$inst getName]/[[$term getMTerm] getName] ($master)"
+            }
+        }
+    }
+    puts "keep: scan_en tree of $cells buffers and [llength $nets] nets to $pins scan enable pins"
+    return $pins
+}
