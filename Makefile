@@ -315,9 +315,11 @@ stage-slack-bad:
 
 # The whole sign-off: every stage to GDS and the hand-off views, the sign-off command in every mode
 # and group, then the project's own checks on the routed design. It runs outside CI.
+# SIGNOFF_ARGS=--release applies the release bars, under which nothing may stand open.
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: final gds handoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory checks CHECK_STAGE=6_final
 	$(MAKE) --no-print-directory equiv-layout EQUIV_STAGE=6_final
 
