@@ -206,6 +206,9 @@ while {[llength $loads] > 1} {
     # A group of the first level closes at the fanout, or where the next load lies farther than the
     # span from the group's first: a chain that runs along the video registers crosses the die, and
     # one buffer over all of it broke the slew limit at the scan enable pins (run r16).
+    # Upper levels have fewer loads a buffer: one BUFx12f over 23 others along the die's width left
+    # the far ones at 0.334 ns at SS in run r19, over the 0.32 ns limit.
+    set fanout [expr {$level == 0 ? $scan_fanout : $scan_upper_fanout}]
     set groups {}
     set group {}
     foreach term $loads {
@@ -213,7 +216,7 @@ while {[llength $loads] > 1} {
             lassign [centre [[lindex $group 0] getInst]] fx fy
             lassign [centre [$term getInst]] tx ty
             set far [expr {$level == 0 && abs($tx - $fx) + abs($ty - $fy) > $band}]
-            if {[llength $group] == $scan_fanout || $far} {
+            if {[llength $group] == $fanout || $far} {
                 lappend groups $group
                 set group {}
             }

@@ -59,6 +59,7 @@ set lockup_master DLLx1_ASAP7_75t_R
 set scan_buffer BUFx4_ASAP7_75t_R
 set scan_upper_buffer BUFx12f_ASAP7_75t_R
 set scan_fanout 32
+set scan_upper_fanout 6
 set scan_group_span 40.0
 set reset_sync_pattern {u_core_rst.*}
 
