@@ -138,7 +138,10 @@ bc_col_word[m%4]``, and writes when ``bc_wr_en`` and ``bc_wr_macro == m``. The
 write data of ``wq_pop`` is registered at the root with the broadcast and again
 with G2, through the single BIST mux. Each slice registers address, chip enable
 and write enable (G2, with the BIST mux in front) and the read data (G3, behind
-a clock gate that opens two cycles after a read). The output sequencer's row
+a clock gate that opens two cycles after a read). The layout keeps the cell at
+each G2 register's D input as synthesis built it (do-not-touch from placement
+on), so that timing repair cannot fold the BIST mux into shared logic with a
+second test level, as it did on ``addr_in[3]`` in run r17. The output sequencer's row
 counts sit behind one more gate, which opens on ``row_start``, ``row_done`` or
 reset. The write queue and the input tracking stay on the free-running clock.
 

@@ -553,9 +553,14 @@ chain ends on a first stage. Where a chain passes from ``hclk`` to
 ``core_clk``, a lockup latch (``DLLx1_ASAP7_75t_R``, open while ``hclk`` is
 low) holds the last ``hclk`` bit for half a cycle longer, because the first
 ``core_clk`` flop may be clocked later. A chain never passes the other way.
-``scan_en`` reaches the scan flops and clock gates through a tree of
-``BUFx4_ASAP7_75t_R`` with 32 loads per buffer, three levels deep in the
-measured run.
+``scan_en`` reaches the scan flops and clock gates through a tree built
+with the chains: ``BUFx4_ASAP7_75t_R`` over at most 32 enable pins that lie
+within 40 um of the group's first, then ``BUFx12f_ASAP7_75t_R`` over six
+buffers a level, five levels deep in run r20. ``scan_en`` is constant in every
+mode of the flow, so no timing repair sees these nets' slew: the tree is
+marked do-not-touch once the first electrical repair at placement has sized
+it (2,167 buffers in r20), and its buffers' inputs stay within 0.171 ns at SS
+on the extracted wires of r20 (limit 0.32 ns).
 
 =============================  =============  ==========  ==============
 Chains                         Scan flops     hclk flops  Lockup latches

@@ -461,8 +461,10 @@ the functional paths of every pin: the BIST mux in front of the slice
 register. On r17 it fails: the setup repair after the clock tree rebuilt the
 BIST mux of address bit 3 into an AND2 and an OR2, each with a test side
 input, so ``addr_in[3]``
-of the 16 macros in rows 0 to 3 has two levels. The miss stands in
-``signoff/pending``. Paths from the core reset
+of the 16 macros in rows 0 to 3 has two levels. The flow now keeps the cell
+at each G2 register's D input as synthesis built it (``flow/keep.tcl``), and
+on the layouts of runs r19 and r20 every macro input pin has one level again.
+Paths from the core reset
 are not judged, because the reset carries no data and synthesis merges it with
 the BIST select. On the r13 and r16 netlists those paths reach ``ce_in`` and ``we_in``
 through three cells with a BIST side input (the reset ANDed with the BIST run
@@ -473,11 +475,11 @@ spread the BIST select over two cells.
 
 The four-state check found the output flags unknown while ``pix_out_valid``
 was low, which is why the output packer's tag register now has a reset. On the
-routed layout of run r17 every check but the macro-input check passed: 16 chains shifted with 41,452
+routed layout of run r20 every check passed: 16 chains shifted with 41,452
 ``scan_out`` bits compared, control outputs known after reset, BIST passing in
 5,148 core cycles and the planted fault found in macro 22, ``vid_out`` two
 cycles behind ``vid_in`` for 5,332 cycles, no test cell on the read path,
-20.8% SLVT, 61.2% utilization as sized, and
+11.8% SLVT, 61.2% utilization as sized, one test level on every macro input, and
 97.2%, 69.4% and 74.3% of the lanes', gather's and row-buffer control's
 flip-flops behind clock gates. CI runs each check and its damaged input on
 the routed design.
