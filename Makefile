@@ -315,11 +315,12 @@ stage-slack-bad:
 
 # The whole sign-off: every stage to GDS and the hand-off views, the sign-off command in every mode
 # and group, then the project's own checks on the routed design. It runs outside CI.
-# SIGNOFF_ARGS=--release applies the release bars, under which nothing may stand open.
-SIGNOFF_ARGS ?=
+# By default the run records its figures in runs/signoff.csv. SIGNOFF_ARGS=--release applies the
+# release bars instead: nothing may stand open, and the figures are compared with that record.
+SIGNOFF_ARGS ?= --record
 .PHONY: signoff
 signoff: final gds handoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record $(SIGNOFF_ARGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory checks CHECK_STAGE=6_final
 	$(MAKE) --no-print-directory equiv-layout EQUIV_STAGE=6_final
 
