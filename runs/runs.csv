@@ -29,3 +29,7 @@ r16,2026-12-23,c97f6c0,final,3.05,0.00,2.77,10.17,,0,62728,66,6.3,r15_clock_gati
 r17,2026-12-23,76f11cc,placement,-72.89,-3738.26,-72.89,,,,,,,r15_clock_gating.rst
 r17,2026-12-23,53fde39,final with the routed repair at 5 ps,-0.95,-3.36,-1.11,11.09,,0,,,,r15_clock_gating.rst
 r17,2026-12-23,76f11cc,final,8.12,0.00,8.04,11.07,,0,62495,66,20.8,r15_clock_gating.rst
+r19,2026-12-23,dac57cd,placement,18.99,0.00,,,,,60850,64,,r19_kept_cells.rst
+r19,2026-12-23,dac57cd,final,14.83,0.00,15.22,12.23,,0,62498,66,11.5,r19_kept_cells.rst
+r20,2026-12-23,50e539d,placement,6.41,0.00,,,,,60876,64,,r19_kept_cells.rst
+r20,2026-12-23,50e539d,final,15.74,0.00,15.74,11.91,,0,62722,66,11.8,r19_kept_cells.rst
