@@ -145,11 +145,13 @@ Pixel output     core_clk   ``pix_out_ready``, ``pix_out_data[0]``
 Video            core_clk   ``vid_in_data[0]``, ``vid_out_data[0]``
 ===============  =========  ==============================================
 
-On the views of run r18 (the layout of commit ``76f11cc``) the largest
-difference was 7.2 ps, at the late clock to output of ``pix_in_ready`` at
-SS, within its 2% (14.7 ps). Every setup and hold figure agreed to 0.1 ps.
-In the wrapper, where the top's clock reaches the outside registers with no
-delay, the input path missed hold by 142 ps at SS and 127 ps at FF. The block
-needs the data at ``pix_in_data`` to stay valid for about 217 ps (SS) after
-the clock edge at its port, because its own tree is 366 to 410 ps deep at
-SS, so the chip's clock tree must balance the block's insertion delay.
+On the views of the layout of commit ``e523b98``, built in an empty build
+folder for runs r21 and r22, the largest difference was 10.2 ps, at the late
+clock to output of ``pix_in_ready`` at SS, within its 2% (12.9 ps). Every
+setup and hold figure agreed to 0.1 ps. In the wrapper, where the top's clock
+reaches the outside registers with no delay, the input path missed hold by
+98.6 ps at SS and 103.1 ps at FF. The models ask ``pix_in_data`` to stay
+valid for 186.2 ps (SS) and 142.7 ps (FF) after the clock edge at the port,
+because the block's own ``core_clk`` tree is 338 to 370 ps deep at SS (204 to
+227 ps at FF) on the extracted wires, so the chip's clock tree must balance
+the block's insertion delay.

@@ -189,8 +189,8 @@ those of ``design.json``, which sign-off and CI run.
 
 R5 is also covered by the run record Trial synthesis and the lane count. R6
 and R7 are layout findings, covered by sign-off timing and by the SLVT share
-and clock checks below. In the whole sign-off runs r02, r08, r12, r13 and
-r17, and in the function run r14 with the present roll case, all ten runs
+and clock checks below. In the whole sign-off runs r02, r08, r12, r13,
+r17 and r21, and in the function run r14 with the present roll case, all ten runs
 passed, on the RTL and, from three random start states and from all ones, on
 the synthesized and final netlists. The workload run gave 3.90 pixels per
 cycle, and the BIST run took 5,146 core cycles from the start to the done
@@ -287,7 +287,7 @@ must fail (``make formal-bad``), and the bank proof fails on mutant 3 itself
 the RTL and not proved, given in the table.
 
 The clock gates changed the RTL, so sign-off drew its mutants again. In the
-whole sign-off runs r16 (commit ``c97f6c0``) and r17 the bench caught 28 of 30 (93.3%)
+whole sign-off runs r16 (commit ``c97f6c0``), r17 and r21 the bench caught 28 of 30 (93.3%)
 and 20 of 20 in control logic, and sign-off proved one more drawn mutant
 equivalent (a constant bit of a lane's weight FIFO). The two survivors are
 mutant 3, the same change as before, and mutant 24, which is r14's mutant 25
@@ -475,7 +475,7 @@ spread the BIST select over two cells.
 
 The four-state check found the output flags unknown while ``pix_out_valid``
 was low, which is why the output packer's tag register now has a reset. On the
-routed layout of run r20 every check passed: 16 chains shifted with 41,452
+routed layouts of runs r20 and r21 (identical) every check passed: 16 chains shifted with 41,452
 ``scan_out`` bits compared, control outputs known after reset, BIST passing in
 5,148 core cycles and the planted fault found in macro 22, ``vid_out`` two
 cycles behind ``vid_in`` for 5,332 cycles, no test cell on the read path,
@@ -502,13 +502,13 @@ the synchroniser and handshake structure, and the scan checks above cover the
 chains. The settings are in Tools, section Equivalence.
 
 The synthesized netlist of the gated RTL was proved equal to the RTL in 33 s,
-and the final netlist of run r16 equal to the synthesized one (r17's: see the
-README); the damaged copies were found different (exit status 1). Sign-off's
-own equiv and rtl checks passed in runs r02, r08, r12, r13 and r17, also with
+and the final netlists of runs r16, r18, r19 and r21 equal to the synthesized
+one; the damaged copies were found different (exit status 1). Sign-off's
+own equiv and rtl checks passed in runs r02, r08, r12, r13, r17 and r21, also with
 ``scan_en`` and ``scan_mode`` at 0 and without comparing ``scan_out``. Its rtl
 check rests some compare points on 20,000 random cycles rather than a proof,
-in lane registers such as ``i1_cross_q``: 2,100 of 66,755 in r13 and 299 in
-r16.
+in lane registers such as ``i1_cross_q``: 2,100 of 66,755 in r13, 299 in
+r16 and 291 in r21.
 
 Not verified
 ------------

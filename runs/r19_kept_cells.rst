@@ -90,3 +90,47 @@ test levels on macro inputs, worst          2          1          1
 
 The tree counts are of the final layouts, every buffer and inverter between
 the port and the enable pins; r17's is that of r18, its identical rebuild.
+
+r21: whole sign-off on the layout of commit ``e523b98``
+--------------------------------------------------------
+
+A fresh clone of commit ``e523b98`` was built from synthesis to the hand-off
+views in an empty build folder (``make signoff``, eight threads), with the
+hand-off read-back passing. Its synthesized netlist, DEFs and final netlist
+are identical to r20's (equal checksums). The whole sign-off run on it
+(``signoff run signoff/zunyite_sfa.toml -j 8 --record``, 89 minutes):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 2400 s
+   PASS  slack        66 of 66 items passed, 2405 s
+   PASS  routing      6 of 6 items passed, 5311 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS zunyite_sfa: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+Then, on the same layout, the project's own checks all passed and the final
+netlist was proved equal to the synthesized one (exit 0). ``runs/signoff.csv``
+holds the run's record (commit ``c00a465``).
+
+==========================================  =========  =========  =========
+Sign-off figure                             r13        r17        r21
+==========================================  =========  =========  =========
+verdict                                     PASS       FAIL       PASS
+worst setup slack (func, bist at SS)        +9.2 ps    +7.9 ps    +19.0 ps
+worst hold slack (FF)                       +11.9 ps   +10.3 ps   +11.9 ps
+port-register skew                          17.5 ps    21.1 ps    12.9 ps
+clock slew                                  33.6 ps    34.7 ps    34.9 ps
+worst IR drop                               1.93%      1.78%      1.76%
+workload power at TT                        267.4 mW   259.7 mW   259.6 mW
+of it in the macros (estimate)              205.7 mW   205.7 mW   205.7 mW
+clock tree buffers (``clkbuf_*``)           1,202      1,951      1,970
+placed cells                                114,816    113,471    116,735
+coverage, lines and branches                99.2/98.0  99.3/98.2  99.3/98.2
+mutants caught, all and control             27/30,     28/30,     28/30,
+                                            19/20      20/20      20/20
+==========================================  =========  =========  =========
+
+The kept scan enable tree adds about 840 buffers to r17's, and the placed
+cell count rises by 3,264. The SLVT share falls from 20.8% to 11.8%, with
+placement ending at +6.4 ps instead of -72.9 ps.
