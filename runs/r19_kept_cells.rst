@@ -134,3 +134,22 @@ mutants caught, all and control             27/30,     28/30,     28/30,
 The kept scan enable tree adds about 840 buffers to r17's, and the placed
 cell count rises by 3,264. The SLVT share falls from 20.8% to 11.8%, with
 placement ending at +6.4 ps instead of -72.9 ps.
+
+r22: release run on commit ``c00a465``
+--------------------------------------
+
+A fresh clone of commit ``c00a465`` (r21's record committed) was built from
+the RTL in an empty build folder with ``make signoff SIGNOFF_ARGS=--release``
+(eight threads, eight sign-off jobs). Its final DEF is identical to r21's
+(equal checksums), and the hand-off read-back passed. The sign-off command
+under the release bars (76 minutes):
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 4549 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS zunyite_sfa: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+
+Every figure equals r21's. The own checks then all passed on the same layout,
+and the final netlist was proved equal to the synthesized one (exit 0).

@@ -19,55 +19,53 @@ between them.
 
 ## Targets and results
 
-Figures come from the whole sign-off run r17 on the layout of commit
-`76f11cc` (recorded in `runs/signoff.csv`), unless the row names another run.
-The project's own checks, the final equivalence proof and the hand-off
-read-back ran on r18, a rebuild of the same commit in an empty build folder
-whose netlists and DEFs are identical to r17's. The runs are listed in
-`runs/runs.csv`, and `runs/r15_clock_gating.rst` describes r15 to r17.
+Release 1.0 (see the [Release notes](doc/release_notes.rst)) is the layout
+of commit `c00a465`. Figures come from the release run r22
+(`make signoff SIGNOFF_ARGS=--release`, a fresh clone of `c00a465` built from
+the RTL in an empty build folder), unless the row names another run. r21,
+the whole sign-off run that wrote `runs/signoff.csv`, ran on the layout of
+commit `e523b98`, whose synthesized netlist, DEFs and final netlist are
+identical to r22's; the two commits differ only in that record and the
+Makefile's sign-off arguments. The runs are listed in the runs table in
+`runs/`; the run records Clock gates, pin order and the fixed outline (r15 to
+r18) and Kept cells (r19 to r22) describe the last ones.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock | 709.2 ps (1.41 GHz), setup at SS in `func`, `bist`, `shift` | worst setup slack +7.9 ps (func at SS, bist at SS) | r17, `76f11cc` |
-| Hold | no negative slack at SS and FF | worst hold slack +10.3 ps (FF) | r17, `76f11cc` |
-| Fabric and scan clocks | 350 MHz `hclk`, 100 MHz shift | met in every mode and corner (66 of 66 slack items) | r17, `76f11cc` |
-| Margins | 21 ps setup, 8 ps hold uncertainty, 5% OCV | SDC check passed | r17, `76f11cc` |
-| Port timing | budgets from the mean clock arrival | port-register skew 21.1 ps against 35.5 ps allowed | r17, `76f11cc` |
-| Throughput | at least 3.5 pixels per cycle | 3.90 pixels per cycle (workload run) | r17, `76f11cc` |
-| Memory BIST | all 32 macros in under 20,000 core cycles | 5,146 cycles (RTL bench), 5,148 (gate level, routed netlist) | r17, `76f11cc` |
-| Scan | 16 chains within 10% of the mean | 16 chains of 1,290 or 1,291 flops, 41,452 bits shifted and compared | r18, `76f11cc` |
-| Read path | no test logic between SRAM read data and functional flops | none found in the routed netlist | r18, `76f11cc` |
-| Macro inputs | test muxes add at most one level | **missed**: two levels on `addr_in[3]` of 16 macros, where repair rebuilt the BIST mux; one level on the other 4,400 pins (pending) | r18, `76f11cc` |
-| Clock gates | on lanes, gather and buffer control; floors 94%, 67%, 72% of flip-flops (specification, Clock gating) | 97.2% of the lanes' flip-flops, 69.4% of the gather's, 74.3% of the row-buffer control's; 247 gates | r18, `76f11cc` |
-| Pass-through | exactly two core cycles | two cycles in every bench cycle (r17) and at gate level (r18) | r17, r18, `76f11cc` |
-| Size | about 85,000 cells, 32 macros | 84,046 cells after synthesis, 113,471 placed | r17, `76f11cc` |
-| Outline | fixed at RTL freeze: die 378.162 x 252.720 um (95,560 to 95,570 um2), 3:2, 62% at the start | die 95,569.1 um2, core 376.434 x 251.640 um, 61.2% as sized, 66.0% routed | r17, `76f11cc` |
-| Pin order | one fixed order for both neighbours | west and east pins placed by script in the specification's order, checked on the layout and on the abstract | r17, `76f11cc` |
-| Layers | signals M1 to M7, power M8 and M9 | routing check passed, no signal above M7 | r17, `76f11cc` |
-| SLVT | at most 25% of cells | 20.8% of logic cells | r18, `76f11cc` |
-| IR drop | 2% per rail, 2.5 mW per macro | worst rail 1.78% (12.4 mV of 14 mV), an estimate (see Status) | r17, `76f11cc` |
-| Slew, capacitance | Liberty and SDC limits | **missed**: 16 of 19 items; 21 pins on the scan enable tree over 0.32 ns at SS, worst 0.396 ns (pending) | r17, `76f11cc` |
-| Power | (no limit) | 259.7 mW on the workload at TT, 205.7 mW of it in the macros' Liberty (estimate); 267.4 mW in r13 before the new gates | r17, `76f11cc` |
-| DRC, LVS | no error beyond a stock block's | 0 violations in the 198 of 988 windows that the deck samples; LVS passed (metal traced to pins, no device extraction on ASAP7) | r17, `76f11cc` |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.2% of branches | r17, `76f11cc` |
-| Mutants | 85% overall, 70% in control | 28 of 30 (93.3%), 20 of 20 in control (100%); the two survivors' invariants proved (`make formal`) | r17, `76f11cc` |
-| Equivalence | final netlist equal to the RTL | proved by the equivalence checker (synthesized netlist, and the final netlist of r18); sign-off equiv and rtl passed (r17) | r17, r18, `76f11cc` |
-| Hand-off views | GDS, netlist, abstract, timing models, SPEF, SDC | read back against the layout (`make handoff-check`) | r18 (identical rebuild of `76f11cc`) |
+| Core clock | 709.2 ps (1.41 GHz), setup at SS in `func`, `bist`, `shift` | worst setup slack +19.0 ps (func at SS, bist at SS) | r22, `c00a465` |
+| Hold | no negative slack at SS and FF | worst hold slack +11.9 ps (FF) | r22, `c00a465` |
+| Fabric and scan clocks | 350 MHz `hclk`, 100 MHz shift | met in every mode and corner (66 of 66 slack items) | r22, `c00a465` |
+| Margins | 21 ps setup, 8 ps hold uncertainty, 5% OCV | SDC check passed | r22, `c00a465` |
+| Port timing | budgets from the mean clock arrival | port-register skew 12.9 ps against 35.5 ps allowed | r22, `c00a465` |
+| Throughput | at least 3.5 pixels per cycle | 3.90 pixels per cycle (workload run) | r22, `c00a465` |
+| Memory BIST | all 32 macros in under 20,000 core cycles | 5,146 cycles (RTL bench), 5,148 (gate level, routed netlist) | r22, `c00a465` |
+| Scan | 16 chains within 10% of the mean | 16 chains of 1,290 or 1,291 flops, 41,452 bits shifted and compared | r22, `c00a465` |
+| Read path | no test logic between SRAM read data and functional flops | none found in the routed netlist | r22, `c00a465` |
+| Macro inputs | test muxes add at most one level | one level on every input pin of the 32 macros (4,416 pins) | r22, `c00a465` |
+| Clock gates | on lanes, gather and buffer control; floors 94%, 67%, 72% of flip-flops (specification, Clock gating) | 97.2% of the lanes' flip-flops, 69.4% of the gather's, 74.3% of the row-buffer control's; 247 gates | r22, `c00a465` |
+| Pass-through | exactly two core cycles | two cycles in every bench cycle and at gate level | r22, `c00a465` |
+| Size | about 85,000 cells, 32 macros | 84,046 cells after synthesis, 116,735 placed | r22, `c00a465` |
+| Outline | fixed at RTL freeze: die 378.162 x 252.720 um (95,560 to 95,570 um2), 3:2, 62% at the start | die 95,569.1 um2, core 376.434 x 251.640 um, 61.2% as sized, 66.2% routed | r22, `c00a465` |
+| Pin order | one fixed order for both neighbours | west and east pins placed by script in the specification's order, checked on the layout and on the abstract | r22, `c00a465` |
+| Layers | signals M1 to M7, power M8 and M9 | routing check passed, no signal above M7 | r22, `c00a465` |
+| SLVT | at most 25% of cells | 11.8% of logic cells | r22, `c00a465` |
+| IR drop | 2% per rail, 2.5 mW per macro | worst rail 1.76% (12.3 mV of 14 mV), an estimate (see Status) | r22, `c00a465` |
+| Slew, capacitance | Liberty and SDC limits | electrical check passed, 19 of 19 items | r22, `c00a465` |
+| Power | (no limit) | 259.6 mW on the workload at TT, 205.7 mW of it in the macros' Liberty (estimate); 267.4 mW in r13 before the new gates | r22, `c00a465` |
+| DRC, LVS | no error beyond a stock block's | 0 violations in the 198 of 988 windows that the deck samples; LVS passed (metal traced to pins, no device extraction on ASAP7) | r22, `c00a465` |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.2% of branches | r22, `c00a465` |
+| Mutants | 85% overall, 70% in control | 28 of 30 (93.3%), 20 of 20 in control (100%); the two survivors' invariants proved (`make formal`) | r22, `c00a465` |
+| Equivalence | final netlist equal to the RTL | proved by the equivalence checker (synthesized netlist against the RTL, final netlist against the synthesized one); sign-off equiv and rtl passed | r22, `c00a465` |
+| Hand-off views | GDS, netlist, abstract, timing models, SPEF, SDC | read back against the layout (`make handoff-check`), largest model difference 10.2 ps against 12.9 ps allowed | r22, `c00a465` |
 
 ## Status
 
-The design is not signed off. The whole sign-off run r17, on the layout of
-commit `76f11cc`, ended in SIGNOFF FAIL: 27 checks passed and the
-electrical check failed, where 21 pins on the scan enable tree exceed the
-0.32 ns slew limit at SS (worst 0.396 ns). Its row was added to
-`signoff/pending` while the run was going. The project's own checks passed on the same layout
-(rebuilt as r18 with identical files), but the macro-input check, which finds
-two test levels on `addr_in[3]` of 16 macros. Both misses stand in
-`signoff/pending` with their figures, and `runs/r15_clock_gating.rst` gives
-their causes. Both come from timing repair in the flow (an INVx1 on a scan
-enable net at placement, and the BIST mux of one address bit rebuilt after
-the clock tree); the fixes need a new layout and a new sign-off run. The last
-signed-off layout is r13 (commit `9ebdfc5`), before the clock gates.
+**Signed off.** The release run r22 on the layout of commit `c00a465` ended
+in SIGNOFF PASS under the release bars (29 checks passed, record 18 of 18
+items), with nothing open in
+`signoff/pending` (empty) and its figures within 2% of the record of r21.
+The project's own checks passed on the same layout, and the final netlist was
+proved equal to the synthesized one. The tag `v1.0` marks `c00a465`.
 
 Closed: the full-size RTL, reference model and testbench; LANES = 4 from the
 trial synthesis (run r01); constraints for `func`, `shift` and `bist`; the flow
@@ -75,23 +73,25 @@ from synthesis to GDS and the hand-off views, read back against the layout;
 scan with 16 balanced chains and lockup latches; clock trees from the die
 centre; 247 clock gates, 213 of them on the lanes, the gather, the row
 buffer's sequencer and the row-time ring, with the ports cycle-exact to the
-RTL before them (`make port-traces`); the west and east pins in a fixed,
-checked order; the outline fixed at 378.162 x 252.720 um; routing on M2 to M7
-with no router violation; the flow's own stops on the conditions that CI must
-catch, each seen to fire on a damaged input; proofs of the invariants behind
-the two mutant survivors; the project's own checks, each seen to fail on a
-damaged input; equivalence proofs in CI.
+RTL before them (`make port-traces`); the BIST muxes in front of the macro
+inputs and the scan enable tree kept out of timing repair; the west and east
+pins in a fixed, checked order; the outline fixed at 378.162 x 252.720 um;
+routing on M2 to M7 with no router violation; the flow's own stops on the
+conditions that CI must catch, each seen to fire on a damaged input; proofs
+of the invariants behind the two mutant survivors; the project's own checks,
+each seen to fail on a damaged input; equivalence proofs in CI.
 
-Open:
+Open or estimated:
 
-- The two pending misses above.
 - Mutant 92's proof (r14's draw) has one link read from the RTL, not proved;
   that mutant was not drawn again on the gated RTL.
 - Power, IR drop and timing through the macros rest on the typical-only
   Liberty view of `fakeram_256x128`, so they are estimates.
 - The deck samples 198 of the die's 988 DRC windows, and ASAP7 has
   no LVS deck, so LVS traces metal to pins without device extraction.
-- Release 1.0 has not been made.
+- Sign-off's rtl check rests 291 of its 66,755 compare points on 20,000
+  random cycles, not a proof; the equivalence checker's proofs cover the whole
+  netlist with scan held off.
 
 RTL freeze: the RTL was frozen as of commit `542e427`. It changed after
 freeze for the clock gates on the lanes, the gather and the buffer control,
@@ -100,6 +100,22 @@ a target of the specification that had been unmet (commits `d453314` and
 outline stays as fixed at freeze, from the synthesized cell area of
 13,620.6 um2 and the macro area of 44,943.4 um2 (32 macros of 16.72 x
 84.00 um) at 62% and 3:2.
+
+## Hand-off
+
+`make handoff` writes into `build/handoff/`; the Integration notes, section
+Hand-off views, give each view's corner, how it is made and what rests on the
+macro's typical view.
+
+| View | File |
+| --- | --- |
+| GDS, macros as black boxes | `zunyite_sfa.gds` |
+| Final netlist | `zunyite_sfa.v` |
+| LEF abstract | `zunyite_sfa.lef` |
+| Liberty timing models, SS and FF | `zunyite_sfa_slow.lib`, `zunyite_sfa_fast.lib` |
+| SPEF, SS and FF | `zunyite_sfa_slow.spef`, `zunyite_sfa_fast.spef` |
+| SDC by mode | `zunyite_sfa_func.sdc`, `zunyite_sfa_bist.sdc`, `zunyite_sfa_shift.sdc` |
+| Scan chain list | `zunyite_sfa_scan_chains.txt` |
 
 ## Building and testing
 
@@ -121,12 +137,14 @@ once on a damaged input. The sign-off command's layout groups run in
 
 A clean run of `.ci/run` on this machine, in a fresh clone of commit
 `3bdfb56` with an empty HOME, passed in 1,235 s (20.6 minutes), within the
-30-minute aim. Before the flow's own stops replaced the sign-off layout
+30-minute aim, and the CI run on landing commit `9f8223d` passed in 1,299 s. Before the flow's own stops replaced the sign-off layout
 groups in CI, a clean run took 3,127 s (commit `cdec34e`).
 
 `make signoff` rebuilds everything from the RTL to GDS and the hand-off views
-and runs the whole sign-off, then the own checks and the final equivalence
-proof. Other targets: `make synth`, `place`, `cts`, `groute`, `route`,
+and runs the whole sign-off, which writes its figures to `runs/signoff.csv`,
+then the own checks and the final equivalence proof. `make signoff
+SIGNOFF_ARGS=--release` applies the release bars instead, under which nothing
+may stand open and the figures must lie within 2% of that record. Other targets: `make synth`, `place`, `cts`, `groute`, `route`,
 `final`, `gds`, `handoff` (with its read-back), `checks`, `units`, `formal`,
 `port-traces` (the bench's port hashes against an earlier commit's RTL),
 `equiv-synth` and `equiv-layout`. Results go to `build/`, which every target creates.
