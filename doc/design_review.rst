@@ -248,3 +248,136 @@ their findings, and G6 to G10 are the cases they worked without a fault.
      - Each entry's gate opens on its write pointer with the push held in
        front of the entry.
      - ``test=backpressure``, ``make port-traces``
+
+BIST diagnosis
+--------------
+
+Release 1.1 adds the register ``BIST_DIAG`` (Interface, sections Registers,
+BIST and Diagnosis) as an ECO. Before its RTL was final, the change was read
+by one reader who had only the specification and the change, and who worked
+the cases below through it in simulation. The reader found no serious or
+moderate fault. D1 and D2 are the two minor faults, both fixed in the
+Interface text, and the other rows are cases worked without a fault. The RTL
+then changed for layout timing in two ways the reader did not see, with the
+per-macro first-bit registers moved to the free clock beside local copies of
+the check flag and expected bits, and the diagnosis registers cleared one
+cycle after an accepted start (from the registered accept) instead of at the
+start itself. The bench runs below, of the patched testbench, cover both
+changes, and the gate-level checks run on the ECO's final netlist with
+``make eco-checks``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 28 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The Interface text claimed that a new run is enough after test. State
+       left by a scan shift in the read flags and the expected-data pipeline
+       makes a fault-free run fail with an ``ELEMENT`` of 7, and with the
+       element counter at 0 the run never ends.
+     - minor
+     - Text only. After test both resets are needed, then a new run.
+     - Not tested, because the specification leaves the behaviour under
+       ``scan_mode`` and ``scan_en`` undefined
+   * - D2
+     - A core reset that lands in the ``hclk`` cycle in which the register
+       side loads the results can leave a mixed value in ``BIST_DIAG`` and
+       ``BIST_FAIL`` for up to three ``hclk`` cycles before the synchronised
+       reset clears both. ``BIST_FAIL`` and ``pass`` already had the same
+       race.
+     - minor
+     - Text only. The Interface now states the transient, and the RTL is
+       unchanged.
+     - Not tested. The final value 0 after a core reset is covered by
+       ``test=bist_reset``
+   * - D3
+     - A clean run.
+     - none
+     - None needed
+     - ``test=bist_diag`` (reads 0); the clean run of ``check-bist-gates``
+   * - D4
+     - A single stuck bit, which later fails again in the same run.
+     - none
+     - None needed
+     - ``test=bist_diag`` (stuck-at-0 at macro 13, word 0x5A, bit 77, first
+       seen in element 2 on the solid background, and stuck-at-1 at macro 0,
+       word 0, bit 0); ``check-bist-gates`` (stuck-at-1 at macro 22, word 77,
+       bit 40 reads 0x8116284D)
+   * - D5
+     - Two macros fail on one read, and a lower macro fails on a later read.
+     - none
+     - None needed
+     - ``test=bist_diag`` (macro 9 at bits 70 and 101 with macro 22 at bit 6,
+       then macro 2, reads macro 9 and bit 70, and a sweep in which every
+       macro is once the first failure)
+   * - D6
+     - The first failure lies in a later element or only in the checkerboard
+       pass.
+     - none
+     - None needed
+     - ``test=bist_diag`` (coupling faults first seen in elements 3, 4 and 5,
+       back-to-back reads in element 5, and a fault at macro 11 seen only in
+       element 2 of the checkerboard); ``check-bist-gates`` (a cell that stays
+       low after a write reads element 3 as 0x8316284D, and a bridge reads the
+       checkerboard as 0x8916284D)
+   * - D7
+     - The only failure is on the last read of the run.
+     - none
+     - None needed
+     - ``test=bist_diag`` (macro 31, word 255, bit 126, element 5 of the
+       checkerboard)
+   * - D8
+     - A start refused while busy, while the core is in reset, or by a core
+       that is not idle.
+     - none
+     - None needed
+     - ``test=bist_diag`` (refused while busy, result unchanged);
+       ``test=bist_reset`` (refused by the core with rows held after a
+       failing run, and a start during core reset)
+   * - D9
+     - A core reset during a run or after a finished run, and a read in the
+       first ``hclk`` cycle after ``core_rst_n`` rises.
+     - none
+     - None needed
+     - ``test=bist_reset`` (reset mid-run followed by a new start, reset after
+       a finished run, and the read in the first cycle)
+   * - D10
+     - A fabric reset during a run or during the hand-over of the results, and
+       an AHB read in the first ``hclk`` cycle after ``hresetn`` rises.
+     - none
+     - None needed
+     - ``test=bist_reset`` (``hresetn`` mid-run followed by a new start, and
+       after a finished run, with ``BIST_DIAG`` read 0 in the first cycle);
+       ``test=fabric_reset`` (0 in the transfers that follow the release).
+       No test lands the reset in the hand-over itself
+   * - D11
+     - A BIST start in the first cycle after a core reset.
+     - none
+     - None needed
+     - ``test=bist_reset`` starts a run after a core reset once the core
+       holds its set again, not in the first cycle
+   * - D12
+     - Scan shift through the new flops.
+     - none
+     - None needed
+     - ``make check-scan-shift`` and ``make check-scan-chains`` (all 16
+       chains)
+   * - D13
+     - The fields cross to ``hclk`` by the handshake of ``BIST_FAIL`` and
+       need no crossing of their own.
+     - none
+     - None needed
+     - Every result read of ``test=bist_diag`` and ``test=bist_reset``. D2
+       is the exception
+   * - D14
+     - Field widths and packing, element numbering, ``WORD`` counting down in
+       elements 3 and 4, and the reset value.
+     - none
+     - None needed
+     - ``test=bist_diag`` (every value compared with the testbench's March
+       C- model); ``test=fabric_reset`` (reset value)

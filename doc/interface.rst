@@ -80,6 +80,7 @@ Offset   Name             Access  Reset         Fields
 0x040    ``BIST_CTRL``    WO                    [0] write 1: start
 0x044    ``BIST_STATUS``  RO      0             [0] busy, [1] done, [2] pass, [3] refused
 0x048    ``BIST_FAIL``    RO      0             [m] macro m failed
+0x04C    ``BIST_DIAG``    RO      0             first failure, from release 1.1 (below)
 =======  ===============  ======  ============  ================================================
 
 Configuration
@@ -106,6 +107,78 @@ or finished the run, which sets ``done`` and ``pass`` and loads ``BIST_FAIL``.
 A start written while a run is busy or the core is in reset is refused at
 once. The core refuses a start while the aligner holds rows, has output in
 flight or a subframe queued.
+
+Diagnosis
+~~~~~~~~~
+
+From release 1.1, ``BIST_DIAG`` gives the first failure of the last run, so
+that a failing part can be diagnosed down to one bit cell. It is loaded with
+``BIST_FAIL`` when the run finishes and is cleared with it.
+
+=======  ==============  ===================================================
+Bits     Field           Meaning
+=======  ==============  ===================================================
+[7:0]    ``WORD``        word address of the failing read, 0 to 255
+[14:8]   ``BIT``         lowest failing bit of the 128-bit word, 0 to 127
+[20:16]  ``MACRO``       failing macro m, the bit of ``BIST_FAIL``
+[26:24]  ``ELEMENT``     March C- element of the read, 1 to 5
+[27]     ``BACKGROUND``  0 solid, 1 checkerboard
+[31]     ``VALID``       the run saw a mismatch, and the fields hold its
+                         first one
+=======  ==============  ===================================================
+
+The other bits read 0. The elements are numbered as the run issues them: 0
+w0, 1 up r0 w1, 2 up r1 w0, 3 down r0 w1, 4 down r1 w0, 5 r0. Element 0 only
+writes, so ``ELEMENT`` never reads 0 with ``VALID`` set. A run makes two
+passes of the six elements, first with the solid background and then with the
+checkerboard, and ``WORD`` is the address of the read as issued (counting
+down in elements 3 and 4).
+
+The first failure is the first read, in issue order, at which any macro
+miscompares. These cases have a fixed outcome:
+
+==========================================  ==================================================
+Case                                        ``BIST_DIAG`` after the run
+==========================================  ==================================================
+no mismatch in the run                      0, with ``pass`` set
+two or more macros miscompare on the same   ``MACRO`` is the lowest failing index, and
+read                                        ``BIT`` is that macro's lowest failing bit
+a macro fails again later, or another       unchanged: only the first failing read is kept
+macro fails on a later read
+the first mismatch is in a later element    ``ELEMENT`` and ``BACKGROUND`` name that element,
+or in the checkerboard pass                 and ``WORD`` is counted as that element issues
+the first mismatch is on the last read of   captured as any other: ``done`` rises only after
+the run (word 255 of element 5,             the last read's compare, with ``BIST_DIAG`` valid
+checkerboard)
+==========================================  ==================================================
+
+``BIST_DIAG`` follows the results in every other case as well:
+
+==========================================  ==================================================
+Event                                       ``BIST_DIAG``
+==========================================  ==================================================
+accepted start                              0 at once, with ``done``, ``pass`` and
+                                            ``BIST_FAIL``
+start refused at once (busy or core in      unchanged, with the other results
+reset)
+start refused by the core (not idle)        stays 0 from the accepted write, with ``done``
+                                            low and ``refused`` set
+``core_rst_n`` low during a run, or         0, with the other results; a new start is
+between the core's done and the fabric's    needed
+load of the results
+``hresetn`` low                             0; the register side loses the run's results
+first AHB read after ``hresetn`` rises      0
+``scan_mode`` or ``scan_en`` high           not defined; after test both resets are needed,
+                                            then a new run
+==========================================  ==================================================
+
+The captured fields reach ``hclk`` by the same handshake as ``BIST_FAIL``: the
+core holds them from the cycle in which it raises ``done`` until the next
+accepted start, and the register side takes them only once the synchronised
+``done`` has risen. They need no crossing of their own. A core reset that
+lands in the ``hclk`` cycle in which the register side loads the results can
+leave a mixed value in ``BIST_DIAG`` and ``BIST_FAIL`` for up to three ``hclk``
+cycles, until the synchronised core reset clears both.
 
 Resets
 ------
