@@ -32,6 +32,6 @@ r17,2026-12-23,76f11cc,final,8.12,0.00,8.04,11.07,,0,62495,66,20.8,r15_clock_gat
 r19,2026-12-23,dac57cd,placement,18.99,0.00,,,,,60850,64,,r19_kept_cells.rst
 r19,2026-12-23,dac57cd,final,14.83,0.00,15.22,12.23,,0,62498,66,11.5,r19_kept_cells.rst
 r20,2026-12-23,50e539d,placement,6.41,0.00,,,,,60876,64,,r19_kept_cells.rst
-r20,2026-12-23,50e539d,final,15.74,0.00,15.74,11.91,,0,62722,66,11.8,r19_kept_cells.rst
-r21,2026-12-23,e523b98,final,15.74,0.00,15.74,11.91,,0,62722,66,11.8,r19_kept_cells.rst
-r22,2026-12-23,c00a465,final,15.74,0.00,15.74,11.91,,0,62722,66,11.8,r19_kept_cells.rst
+r20,2026-12-23,50e539d,final,15.74,0.00,15.74,11.91,1348 over adjusted capacity (0 over tracks),0,62722,66,11.8,r19_kept_cells.rst
+r21,2026-12-23,e523b98,final,15.74,0.00,15.74,11.91,1348 over adjusted capacity (0 over tracks),0,62722,66,11.8,r19_kept_cells.rst
+r22,2026-12-23,c00a465,final,15.74,0.00,15.74,11.91,1348 over adjusted capacity (0 over tracks),0,62722,66,11.8,r19_kept_cells.rst
