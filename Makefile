@@ -117,6 +117,8 @@ include scripts/checks.mk
 include tools/units.mk
 include tests/formal/formal.mk
 include tests/port_traces.mk
+include eco/eco.mk
+include scripts/eco_checks.mk
 
 # picture of the placed layout
 $(PNR_DIR)/place.png: $(PNR_DIR)/2_place.def flow/picture.tcl
@@ -185,13 +187,15 @@ ci-model:
 	git diff --exit-code --stat -- tests/cases
 
 # bench, coverage and mutants on the RTL, with the locked limits compared
-ci-function:
+ci-function: eco-sources
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(CI_FUNCTION_JOBS) --only lock,design,bench --out build/signoff/ci_function_eco
 
 # the flow at full size through detailed routing, the final database and GDS, with the placement and
-# routed timing reports of every mode
+# routed timing reports of every mode, then the ECO of release 1.1 on it with the same stops
 ci-flow:
 	$(MAKE) --no-print-directory -j 1 THREADS=$(THREADS) place route final gds
+	$(MAKE) --no-print-directory -j 1 THREADS=$(THREADS) eco-final
 
 # constraints and taps of the placed design in every mode
 ci-early:
@@ -201,6 +205,7 @@ ci-early:
 ci-equiv:
 	$(MAKE) --no-print-directory -j 1 equiv-synth
 	$(MAKE) --no-print-directory -j 1 equiv-layout EQUIV_STAGE=6_final
+	$(MAKE) --no-print-directory -j 1 eco-equiv
 
 # the project's own checks on the routed design, and each once on a damaged input
 ci-checks:
@@ -313,14 +318,23 @@ stage-slack-bad:
 	@cd $(STAGE_DIR)/slack && $(call stage_run,$(STAGE_DIR)/slack,flow/final.tcl,6_final.log); \
 		$(call stage_expect_failure,6_final.log,slack setup/bist)
 
-# The whole sign-off: every stage to GDS and the hand-off views, the sign-off command in every mode
-# and group, then the project's own checks on the routed design. It runs outside CI.
-# By default the run records its figures in runs/signoff.csv. SIGNOFF_ARGS=--release applies the
-# release bars instead: nothing may stand open, and the figures are compared with that record.
-SIGNOFF_ARGS ?= --record
-.PHONY: signoff
-signoff: final gds handoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+# The whole sign-off of release 1.1: release 1.0's stages to GDS, the ECO on its routed database,
+# the ECO's GDS and hand-off views, the sign-off command on the ECO's configuration in every mode and
+# group, then the project's own checks on the ECO's layout and its equivalence proof. It runs outside
+# CI. With no arguments it applies the release bars, as the release run did: nothing may stand open,
+# and the figures are compared with runs/signoff.csv. SIGNOFF_ARGS=--record writes that record.
+# signoff-1.0 signs off release 1.0 itself, on build/pnr.
+SIGNOFF_ARGS ?= --release
+SIGNOFF_RUN_JOBS ?= 8
+ECO_SIGNOFF_CONFIG := signoff/zunyite_sfa_eco1.toml
+.PHONY: signoff signoff-1.0
+signoff: final gds eco-handoff
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory eco-checks
+	$(MAKE) --no-print-directory eco-equiv
+
+signoff-1.0: final gds handoff
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory checks CHECK_STAGE=6_final
 	$(MAKE) --no-print-directory equiv-layout EQUIV_STAGE=6_final
 

@@ -6,20 +6,22 @@ CHECKS_DIR := build/checks
 CHECKS_BAD_DIR := $(CHECKS_DIR)/bad
 CHECK_THREADS ?= 4
 
-# what is checked: the placed design for now, 6_final later
+# what is checked: the placed design for now, 6_final later, in the layout of CHECK_LAYOUT
 CHECK_STAGE ?= 2_place
-CHECK_ODB ?= $(PNR_DIR)/$(CHECK_STAGE).odb
-CHECK_DEF ?= $(PNR_DIR)/$(CHECK_STAGE).def
+CHECK_LAYOUT ?= $(PNR_DIR)
+CHECK_ODB ?= $(CHECK_LAYOUT)/$(CHECK_STAGE).odb
+CHECK_DEF ?= $(CHECK_LAYOUT)/$(CHECK_STAGE).def
 CHECK_NETLIST ?= $(CHECKS_DIR)/$(CHECK_STAGE).v
 CHECK_TAG ?= $(CHECK_STAGE)
-SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
-FLOORPLAN_DEF ?= $(PNR_DIR)/1_floorplan.def
+SCAN_CHAINS ?= $(CHECK_LAYOUT)/scan_chains.txt
+FLOORPLAN_DEF ?= $(CHECK_LAYOUT)/1_floorplan.def
 VT_DESIGN ?= $(CHECK_DEF)
-CLOCK_ODB ?= $(PNR_DIR)/3_cts.odb
+CLOCK_ODB ?= $(CHECK_LAYOUT)/3_cts.odb
 CLOCK_SDC ?= constraints/func.sdc
 CLOCK_SPEF ?=
 CLOCK_REPORT ?= $(CHECKS_DIR)/$(basename $(notdir $(CLOCK_ODB)))_clocks.rpt
 CLOCK_LOG ?= $(CHECKS_DIR)/$(basename $(notdir $(CLOCK_ODB)))_clocks.log
+CLOCK_BAD_ODB ?= $(CHECK_LAYOUT)/2_place.odb
 
 # limits
 SCAN_CHAIN_COUNT ?= 16
@@ -39,10 +41,37 @@ BIST_FAULT_ADDR ?= 77
 BIST_FAULT_BIT ?= 40
 BIST_FAULT_EXPECT ?= $(shell printf '%08x' $$((1 << $(BIST_FAULT_MACRO))))
 
+# BIST_DIAG exists from release 1.1 on. Where BIST_DIAG_EXPECT is set, the clean run must read 0 there and
+# the fault run that value, and two more fault runs find their first failure later in the run. Release
+# 1.0 leaves it empty, so its runs stay as they were.
+BIST_DIAG_EXPECT ?=
+
+# First failing reads by the March C- of the specification (Memory BIST), in the fields of BIST_DIAG
+# (Registers, Diagnosis). The elements are issued as 0 w0, 1 up r0 w1, 2 up r1 w0, 3 down r0 w1,
+# 4 down r1 w0, 5 r0, first on the solid background (0 is all zeros) and then on the checkerboard
+# (0 is 0xAAAA... at even addresses and 0x5555... at odd ones, so bit i of address a is 1 where i + a
+# is odd). WORD is the planted address as issued, also while counting down.
+#   stuck1  Element 0 writes 0 but the cell holds 1, so the first read of the cell, r0 of element 1 on
+#           the solid background, fails: ELEMENT 1, BACKGROUND 0. Macro 22, word 77, bit 40 give
+#           8116284d. The cell fails again in later elements, which must leave BIST_DIAG as it is.
+#   fall    The cell takes 0 in element 0 and 1 in element 1, so the reads of elements 1 and 2 pass.
+#           It keeps its 1 when element 2 writes 0, and r0 of element 3, counting down, fails:
+#           ELEMENT 3, BACKGROUND 0, 8316284d.
+#   bridge  Solid writes give both bits the same value, so the whole solid pass reads right. The
+#           checkerboard gives them opposite values, element 0 leaves both at 0, and r0 of element 1
+#           fails on the one that should read 1, bit 40 at address 77: ELEMENT 1, BACKGROUND 1, 8916284d.
+# $(call bist_diag,BACKGROUND,ELEMENT,BIT) gives VALID, BACKGROUND, ELEMENT, MACRO, BIT and WORD in hex.
+bist_diag = $(shell printf '%08x' $$(( (1 << 31) | ($(1) << 27) | ($(2) << 24) | ($(BIST_FAULT_MACRO) << 16) \
+	| (($(3)) << 8) | $(BIST_FAULT_ADDR) )))
+BIST_DIAG_STUCK1 = $(call bist_diag,0,1,$(BIST_FAULT_BIT))
+BIST_DIAG_FALL = $(call bist_diag,0,3,$(BIST_FAULT_BIT))
+BIST_DIAG_BRIDGE = $(call bist_diag,1,1,$(BIST_FAULT_BIT) + 1 - ($(BIST_FAULT_ADDR) + $(BIST_FAULT_BIT)) % 2)
+
 # control outputs after reset: seeds of the random start states, and bench options
 XPROP_SEEDS ?= 1 2 3
 XPROP_PLUSARGS ?=
 XPROP_RTL ?= $(RTL_FILES)
+XPROP_BAD_SOURCE ?= rtl/sfa_mbist.sv
 
 CHECK_GATE_MODELS := $(CHECKS_DIR)/cells.v sim/ICGx1_ASAP7_75t_R.sv
 CHECK_SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECK_PENDING=/dev/null
@@ -62,15 +91,17 @@ check_expect_failure = status=$$?; cat $(1); if [ $$status -ne 0 ] && grep -q '^
 	echo "PASS $@: the check failed on the damaged input"; else echo "FAIL $@: the check did not fail"; exit 1; fi
 
 .PHONY: checks checks-bad check-scan-shift check-scan-chains check-xprop check-bist-gates check-bist-clean \
-	check-bist-fault check-read-path check-macro-inputs check-clock-gating check-vt-share check-utilization \
-	check-clocks check-scan-shift-bad check-scan-chains-bad check-xprop-bad check-bist-gates-bad check-read-path-bad \
-	check-macro-inputs-bad check-clock-gating-bad check-vt-share-bad check-utilization-bad check-clocks-bad
+	check-bist-fault check-bist-fall check-bist-bridge check-read-path check-macro-inputs check-clock-gating \
+	check-vt-share check-utilization check-clocks check-scan-shift-bad check-scan-chains-bad check-xprop-bad \
+	check-bist-gates-bad check-bist-diag-bad check-read-path-bad check-macro-inputs-bad check-clock-gating-bad \
+	check-vt-share-bad check-utilization-bad check-clocks-bad
 
 checks: check-scan-shift check-scan-chains check-xprop check-bist-gates check-read-path check-macro-inputs \
 	check-vt-share check-utilization check-clocks check-clock-gating
 
 checks-bad: check-scan-shift-bad check-scan-chains-bad check-xprop-bad check-bist-gates-bad check-read-path-bad \
-	check-macro-inputs-bad check-clock-gating-bad check-vt-share-bad check-utilization-bad check-clocks-bad
+	check-macro-inputs-bad check-clock-gating-bad check-vt-share-bad check-utilization-bad check-clocks-bad \
+	$(if $(BIST_DIAG_EXPECT),check-bist-diag-bad)
 
 # The checks take the layout as it stands and never rebuild a stage of the flow, so files of build/pnr
 # are no prerequisites here. The netlist is written again whenever its layout is newer.
@@ -78,11 +109,11 @@ checks-bad: check-scan-shift-bad check-scan-chains-bad check-xprop-bad check-bis
 checks-layout:
 
 $(CHECKS_DIR)/%.v: checks-layout
-	@test -e $(PNR_DIR)/$*.odb || { echo "FAIL netlist: no $(PNR_DIR)/$*.odb"; exit 1; }
+	@test -e $(CHECK_LAYOUT)/$*.odb || { echo "FAIL netlist: no $(CHECK_LAYOUT)/$*.odb"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)
-	@if [ ! -e $@ ] || [ $(PNR_DIR)/$*.odb -nt $@ ] || [ scripts/write_netlist.tcl -nt $@ ]; then \
-		echo "netlist: $@ from $(PNR_DIR)/$*.odb"; \
-		CHECK_ODB=$(PNR_DIR)/$*.odb CHECK_NETLIST=$@ $(CHECK_PNR) scripts/write_netlist.tcl > $(CHECKS_DIR)/$*_netlist.log 2>&1; fi
+	@if [ ! -e $@ ] || [ $(CHECK_LAYOUT)/$*.odb -nt $@ ] || [ scripts/write_netlist.tcl -nt $@ ]; then \
+		echo "netlist: $@ from $(CHECK_LAYOUT)/$*.odb"; \
+		CHECK_ODB=$(CHECK_LAYOUT)/$*.odb CHECK_NETLIST=$@ $(CHECK_PNR) scripts/write_netlist.tcl > $(CHECKS_DIR)/$*_netlist.log 2>&1; fi
 
 # Cell models from the slow-corner Liberty, read at run time; the clock gate's comes from sim/, and the
 # tap and filler cells, which Liberty lacks, are empty.
@@ -118,16 +149,25 @@ check-xprop:
 	done; exit $$result
 
 # gate-level BIST in functional mode, clean and with one faulty cell
-check-bist-gates: check-bist-clean check-bist-fault
+check-bist-gates: check-bist-clean check-bist-fault $(if $(BIST_DIAG_EXPECT),check-bist-fall check-bist-bridge)
 
 check-bist-clean: $(CHECK_NETLIST) $(CHECK_GATE_MODELS)
 	@$(call simulate,bist_gates_tb,tests/bist/bist_gates_tb.sv $(CHECK_NETLIST) $(CHECK_GATE_MODELS) sim/fakeram_256x128.v,\
-		,$(CHECK_LOG)_bist.log); $(call check_verdict,$(CHECK_LOG)_bist.log,bist gates)
+		$(if $(BIST_DIAG_EXPECT),+expect_diag=00000000),$(CHECK_LOG)_bist.log); $(call check_verdict,$(CHECK_LOG)_bist.log,bist gates)
+
+# $(call bist_fault_run,KIND,DIAG,LOG): the planted cell of kind KIND, and BIST_DIAG read where DIAG is given
+bist_fault_run = $(call simulate,bist_gates_tb,tests/bist/bist_gates_tb.sv $(CHECK_NETLIST) $(CHECK_GATE_MODELS) \
+	tests/bist/fakeram_256x128_fault.v,+fault_macro=$(BIST_FAULT_MACRO) +fault_addr=$(BIST_FAULT_ADDR) +fault_bit=$(BIST_FAULT_BIT) \
+	+expect_fail=$(BIST_FAULT_EXPECT)$(if $(1), +fault_kind=$(1))$(if $(2), +expect_diag=$(2)),$(3)); $(call check_verdict,$(3),bist gates)
 
 check-bist-fault: $(CHECK_NETLIST) $(CHECK_GATE_MODELS)
-	@$(call simulate,bist_gates_tb,tests/bist/bist_gates_tb.sv $(CHECK_NETLIST) $(CHECK_GATE_MODELS) \
-		tests/bist/fakeram_256x128_fault.v,+fault_macro=$(BIST_FAULT_MACRO) +fault_addr=$(BIST_FAULT_ADDR) +fault_bit=$(BIST_FAULT_BIT) \
-		+expect_fail=$(BIST_FAULT_EXPECT),$(CHECK_LOG)_bist_fault.log); $(call check_verdict,$(CHECK_LOG)_bist_fault.log,bist gates)
+	@$(call bist_fault_run,,$(BIST_DIAG_EXPECT),$(CHECK_LOG)_bist_fault.log)
+
+check-bist-fall: $(CHECK_NETLIST) $(CHECK_GATE_MODELS)
+	@$(call bist_fault_run,fall,$(BIST_DIAG_FALL),$(CHECK_LOG)_bist_fall.log)
+
+check-bist-bridge: $(CHECK_NETLIST) $(CHECK_GATE_MODELS)
+	@$(call bist_fault_run,bridge,$(BIST_DIAG_BRIDGE),$(CHECK_LOG)_bist_bridge.log)
 
 # no test logic from the macros' rd_out to G3, nor from G3 to the lane taps
 check-read-path: $(CHECK_NETLIST)
@@ -206,7 +246,7 @@ $(CHECKS_BAD_DIR)/video.v: $(CHECK_NETLIST) scripts/damage_netlist.py
 	python3 -B scripts/damage_netlist.py $< $@ --swap-nets 'u_passthru.stage2_q[3]' D 'u_passthru.stage2_q[4]' D
 
 # the BIST controller's run flag loses its reset
-$(CHECKS_BAD_DIR)/rtl/sfa_mbist.sv: rtl/sfa_mbist.sv
+$(CHECKS_BAD_DIR)/rtl/sfa_mbist.sv: $(XPROP_BAD_SOURCE)
 	mkdir -p $(CHECKS_BAD_DIR)/rtl
 	sed '0,/running_q <= 1.b0;/{/running_q <= 1.b0;/d}' $< > $@
 	! cmp -s $< $@
@@ -226,7 +266,7 @@ check-scan-chains-bad: $(CHECKS_BAD_DIR)/chains.v
 
 check-xprop-bad: $(CHECKS_BAD_DIR)/rtl/sfa_mbist.sv
 	@$(CHECK_SUBMAKE) check-xprop CHECK_TAG=bad XPROP_SEEDS=1 \
-		XPROP_RTL="$(filter-out rtl/sfa_mbist.sv,$(XPROP_RTL)) $<" > $(CHECKS_BAD_DIR)/xprop.out 2>&1; \
+		XPROP_RTL="$(filter-out $(XPROP_BAD_SOURCE),$(XPROP_RTL)) $<" > $(CHECKS_BAD_DIR)/xprop.out 2>&1; \
 		$(call check_expect_failure,$(CHECKS_BAD_DIR)/xprop.out,xprop)
 
 # the fault run must find a fault that the bench is not told of, and a crossed video bit must show
@@ -235,6 +275,17 @@ check-bist-gates-bad: $(CHECKS_BAD_DIR)/video.v
 		$(call check_expect_failure,$(CHECKS_BAD_DIR)/bist_fault.out,bist gates)
 	@$(CHECK_SUBMAKE) check-bist-clean CHECK_NETLIST=$< CHECK_TAG=bad > $(CHECKS_BAD_DIR)/bist_video.out 2>&1; \
 		$(call check_expect_failure,$(CHECKS_BAD_DIR)/bist_video.out,bist gates)
+
+# the fault run told of a first failure on the checkerboard, with BACKGROUND set
+check-bist-diag-bad:
+	@test -n '$(BIST_DIAG_EXPECT)' || { echo "FAIL $@: no BIST_DIAG_EXPECT to damage"; exit 1; }
+	@mkdir -p $(CHECKS_BAD_DIR)
+	@$(CHECK_SUBMAKE) check-bist-fault CHECK_TAG=bad_diag \
+		BIST_DIAG_EXPECT=$(shell printf '%08x' $$((0x$(or $(BIST_DIAG_EXPECT),0) ^ (1 << 27)))) \
+		> $(CHECKS_BAD_DIR)/bist_diag.out 2>&1; \
+		status=$$?; grep -q '^bist gates: BIST_DIAG [0-9a-f]* differs from the expected' $(CHECKS_DIR)/bad_diag_bist_fault.log || \
+		{ cat $(CHECKS_BAD_DIR)/bist_diag.out; echo "FAIL $@: no BIST_DIAG mismatch in $(CHECKS_DIR)/bad_diag_bist_fault.log"; exit 1; }; \
+		(exit $$status); $(call check_expect_failure,$(CHECKS_BAD_DIR)/bist_diag.out,bist gates)
 
 check-read-path-bad: $(CHECKS_BAD_DIR)/read_path.v
 	@$(CHECK_SUBMAKE) check-read-path CHECK_NETLIST=$< CHECK_TAG=bad > $(CHECKS_BAD_DIR)/read_path.out 2>&1; \
@@ -267,6 +318,6 @@ check-utilization-bad:
 
 # the placed design has no clock tree
 check-clocks-bad:
-	@$(CHECK_SUBMAKE) check-clocks CLOCK_ODB=$(PNR_DIR)/2_place.odb CLOCK_REPORT=$(CHECKS_BAD_DIR)/clocks.rpt \
+	@$(CHECK_SUBMAKE) check-clocks CLOCK_ODB=$(CLOCK_BAD_ODB) CLOCK_SPEF= CLOCK_REPORT=$(CHECKS_BAD_DIR)/clocks.rpt \
 		CLOCK_LOG=$(CHECKS_BAD_DIR)/clocks.log \
 		> $(CHECKS_BAD_DIR)/clocks.out 2>&1; $(call check_expect_failure,$(CHECKS_BAD_DIR)/clocks.out,clock report)

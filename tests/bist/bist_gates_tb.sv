@@ -11,6 +11,7 @@ module bist_gates_tb;
   localparam logic [11:0] ADDR_BIST_CTRL = 12'h040;
   localparam logic [11:0] ADDR_BIST_STATUS = 12'h044;
   localparam logic [11:0] ADDR_BIST_FAIL = 12'h048;
+  localparam logic [11:0] ADDR_BIST_DIAG = 12'h04C;
 
   logic core_clk = 1'b0;
   logic hclk = 1'b0;
@@ -143,12 +144,16 @@ module bist_gates_tb;
   initial begin
     logic [31:0] data;
     logic [31:0] expect_fail;
+    logic [31:0] expect_diag;
+    bit check_diag;
+    string diag_text;
     longint started;
     longint cycles;
     int seed;
 
     if (!$value$plusargs("expect_fail=%h", expect_fail)) expect_fail = '0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    check_diag = $value$plusargs("expect_diag=%h", expect_diag);
     void'($urandom(seed));
 
     // both resets, then released apart
@@ -176,10 +181,19 @@ module bist_gates_tb;
     $display("bist gates: BIST_FAIL %08x, expected %08x", data, expect_fail);
     if (data !== expect_fail) fail_check($sformatf("BIST_FAIL %08x, expected %08x", data, expect_fail));
 
+    // first failure, where the netlist has BIST_DIAG
+    diag_text = "";
+    if (check_diag) begin
+      ahb_access(1'b0, ADDR_BIST_DIAG, 32'h0, data);
+      $display("bist gates: BIST_DIAG %08x, expected %08x", data, expect_diag);
+      if (data !== expect_diag) fail_check($sformatf("BIST_DIAG %08x differs from the expected %08x", data, expect_diag));
+      diag_text = $sformatf(" and BIST_DIAG %08x", expect_diag);
+    end
+
     if (video_checked < 100) fail_check($sformatf("only %0d video cycles checked", video_checked));
     if (errors == 0) begin
-      $display("PASS bist gates: BIST_FAIL %08x as expected after %0d core cycles, vid_out two cycles behind vid_in in %0d cycles",
-               expect_fail, cycles, video_checked);
+      $display("PASS bist gates: BIST_FAIL %08x%s as expected after %0d core cycles, vid_out two cycles behind vid_in in %0d cycles",
+               expect_fail, diag_text, cycles, video_checked);
     end else begin
       $display("FAIL bist gates: %0d errors", errors);
       $fatal(1, "bist gates failed");
