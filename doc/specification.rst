@@ -308,6 +308,20 @@ while the aligner holds rows, has output in flight or a subframe entry queued,
 while a run is going, or while the core is in reset. During a run
 ``pix_in_ready`` is low, and afterwards the aligner is unsynchronised.
 
+From release 1.1 the controller also keeps the first failure of a run for
+``BIST_DIAG`` (:doc:`interface`, section Diagnosis). Beside each macro, a
+register takes the lowest failing bit of every checked word, found by a tree
+of pairs over the 128 compare results, until that macro first fails. It runs
+on the free clock with local copies of the check flag and the expected bits,
+since the gated tree of the controller lies in the middle of the die. In the
+cycle after the first failing check, ``fail_q`` holds exactly the macros that
+failed there, so a second tree over the fail bits picks the lowest failing
+macro, and the word, element and background of that read come down a pipeline
+beside the check flags. ``done`` rises in that same cycle at the latest. The
+failing bit is read from the captured macro's register one cycle later, on
+the free clock, and so is settled long before the register side takes the
+results behind the synchronised ``done``.
+
 Configuration and resets
 ------------------------
 
@@ -1045,3 +1059,52 @@ to the chip budget. In run r08, with the core as the whole die, the drop was
 the west strap, runs r12 and r13 dropped 1.90% on ``VDD`` (at a macro clock
 buffer in the south-west pin channel) and 1.93% on ``VSS`` (at the west edge
 of the middle band), within the limit by 0.7 and 0.5 mV.
+
+ECO of release 1.1
+------------------
+
+Release 1.1 adds ``BIST_DIAG`` after release 1.0 was signed off, so it is made
+the way a change after freeze is made: the RTL of release 1.0, its
+constraints and its flow stay as they are, and ``make`` still rebuilds release
+1.0's routed database, whose final DEF and netlist must match the checksums of
+the release run (``runs/release_1_0.md5``). The change is a patch of the RTL
+and one of the testbench in ``eco/``, applied to copies under ``build/eco``.
+The patched RTL, synthesized with release 1.0's settings, is the reference
+netlist of the ECO.
+
+The ECO stage (``eco/eco.tcl``) starts from release 1.0's final database. For
+every new register, and for every register whose cone now reads a new one
+(the 25 bits of the read data register ``hrdata_q`` that ``BIST_DIAG`` sets),
+``eco/eco_patch.py`` takes the fan-in cone from the reference netlist, down to
+registers, macros and ports, which keep their names in both netlists. A gate
+whose function the layout already computes on the same nets is taken from
+the layout instead of being copied. The old cones behind the moved register
+inputs are removed where they lost their last load. The new cells are placed
+in the room between the start cells, which are held in place and keep their
+masters, and every new register is a scan flop on a leaf of its clock's tree,
+stitched in front of the nearest chain element of its clock domain. The
+repairs, global and detailed routing, fill and the flow's final stage with
+its stops follow.
+
+The ECO's targets follow from the patch's size. Synthesis of the patched RTL
+gives 97,728 cells against release 1.0's 84,046. The patch itself is 422
+registers and 12,907 gates, after 441 gates of the reference were found in
+the layout, and removes 162 gates of release 1.0. Release 1.0's flow grew its
+netlist by a factor of 1.39 from synthesis to routing (84,046 to 116,735
+cells), with buffers, the clock tree and hold repair, so the targets allow
+1.5 times the patch. The patch's nets are its 13,329 new nets, the 4,733 nets
+of release 1.0 that its cones read, and about 1,000 clock leaf, scan and scan
+enable nets that take the new registers, 19,100 in all:
+
+=======================================  ==============================
+Figure (sign-off ``frozen`` check)       Target
+=======================================  ==============================
+start cells moved                        0
+start cells removed                      at most 162 (the dead gates)
+cells added                              at most 20,000 (1.5 x 13,329)
+nets rerouted                            at most 28,600 (1.5 x 19,100)
+pins, pin order, outline                 unchanged
+=======================================  ==============================
+
+The ECO costs 1,545 um2 of new cells on the 94,726 um2 core, and the
+utilization after routing goes from 66% to 68%.
