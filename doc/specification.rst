@@ -1074,7 +1074,7 @@ netlist of the ECO.
 
 The ECO stage (``eco/eco.tcl``) starts from release 1.0's final database. For
 every new register, and for every register whose cone now reads a new one
-(the 25 bits of the read data register ``hrdata_q`` that ``BIST_DIAG`` sets),
+(the 25 bits of the read data register ``hrdata_q`` that ``BIST_DIAG`` sets, and ``apply_pending_q``, whose cone the new synthesis draws from other registers),
 ``eco/eco_patch.py`` takes the fan-in cone from the reference netlist, down to
 registers, macros and ports, which keep their names in both netlists. A gate
 whose function the layout already computes on the same nets is taken from
@@ -1087,24 +1087,24 @@ repairs, global and detailed routing, fill and the flow's final stage with
 its stops follow.
 
 The ECO's targets follow from the patch's size. Synthesis of the patched RTL
-gives 97,728 cells against release 1.0's 84,046. The patch itself is 422
-registers and 12,907 gates, after 441 gates of the reference were found in
-the layout, and removes 162 gates of release 1.0. Release 1.0's flow grew its
+gives 98,268 cells against release 1.0's 84,046. The patch itself is 486
+registers and 12,918 gates, after 424 gates of the reference were found in
+the layout, and removes 164 gates of release 1.0. Release 1.0's flow grew its
 netlist by a factor of 1.39 from synthesis to routing (84,046 to 116,735
 cells), with buffers, the clock tree and hold repair, so the targets allow
-1.5 times the patch. The patch's nets are its 13,329 new nets, the 4,733 nets
+1.5 times the patch. The patch's nets are its 13,404 new nets, the 4,706 nets
 of release 1.0 that its cones read, and about 1,000 clock leaf, scan and scan
-enable nets that take the new registers, 19,100 in all:
+enable nets that take the new registers, 19,200 in all:
 
 =======================================  ==============================
 Figure (sign-off ``frozen`` check)       Target
 =======================================  ==============================
 start cells moved                        0
-start cells removed                      at most 162 (the dead gates)
-cells added                              at most 20,000 (1.5 x 13,329)
-nets rerouted                            at most 28,600 (1.5 x 19,100)
+start cells removed                      at most 164 (the dead gates)
+cells added                              at most 20,100 (1.5 x 13,404)
+nets rerouted                            at most 28,800 (1.5 x 19,200)
 pins, pin order, outline                 unchanged
 =======================================  ==============================
 
-The ECO costs 1,545 um2 of new cells on the 94,726 um2 core, and the
+The ECO costs 1,570 um2 of new cells on the 94,726 um2 core, and the
 utilization after routing goes from 66% to 68%.

@@ -12,6 +12,7 @@ set eco_clock_group 30.0
 set eco_clock_reach 40.0
 set eco_clock_leaf_loads 6
 set eco_clock_leaf_buffer BUFx6f_ASAP7_75t_L
+set eco_clock_delay_buffer BUFx4_ASAP7_75t_L
 set eco_enable_loads 4
 # The repair on global routes aims higher than the flow's, since no stage follows it but the
 # repair on the routed wires, which may not resize the start cells.
@@ -56,6 +57,7 @@ proc loads {net} {
 
 # Nets that an earlier stage marked dont_touch take new pins all the same.
 proc attach {term net} {
+    dict set ::touched [$net getName] 1
     set kept [$net isDoNotTouch]
     $net setDoNotTouch 0
     $term connect $net
@@ -64,6 +66,7 @@ proc attach {term net} {
 
 proc detach {term} {
     set net [$term getNet]
+    dict set ::touched [$net getName] 1
     set kept [$net isDoNotTouch]
     $net setDoNotTouch 0
     $term disconnect
@@ -76,6 +79,8 @@ proc driver {net} {
     }
     return ""
 }
+
+set touched [dict create]
 
 # The start cells are held where they stand; fill goes and comes back at the end.
 remove_fillers
@@ -198,7 +203,9 @@ check_placement
 # tree where that lies close and has room, or else gets a leaf buffer of its own at its centre,
 # fed from the nearest net that feeds leaves, so that it sits as deep in the tree as the others.
 # Buffers fed from leaves instead loaded the leaves of the start cells and cost their paths up to
-# 150 ps in a trial.
+# 150 ps in a trial. On the free clock every group gets its own leaf, one buffer deeper than the
+# others: the read registers that launch into the first-bit registers sit behind the banks' clock
+# gates and arrived 50 ps after the plain leaves in a trial.
 proc clock_tree {net} {
     set leaves {}
     set branches {}
@@ -239,6 +246,7 @@ foreach entry $new_registers {
     dict lappend groups $cell $inst
 }
 set leaf_master [$db findMaster $eco_clock_leaf_buffer]
+set delay_master [$db findMaster $eco_clock_delay_buffer]
 set trees [dict create]
 set joined 0
 set buffers 0
@@ -257,7 +265,9 @@ dict for {cell members} $groups {
         }
         set here [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
         set best ""
+        set free [expr {[lindex $cell 0 0] eq "port"}]
         foreach leaf $leaves {
+            if {$free} break
             lassign $leaf net at added
             set length [distance $here $at]
             if {$length <= $eco_clock_reach * $dbu && $added + [llength $group] <= $eco_clock_leaf_loads
@@ -279,6 +289,15 @@ dict for {cell members} $groups {
                 }
             }
             set name "eco1_clock_leaf_$buffers"
+            if {$free} {
+                set delay [odb::dbInst_create $block $delay_master "eco1_clock_delay_$buffers"]
+                set delayed [odb::dbNet_create $block "eco1_clock_delay_${buffers}_out"]
+                attach [$delay findITerm A] $branch
+                [$delay findITerm Y] connect $delayed
+                $delay setLocation {*}$here
+                $delay setPlacementStatus PLACED
+                set branch $delayed
+            }
             set buffer [odb::dbInst_create $block $leaf_master $name]
             set best [odb::dbNet_create $block "${name}_out"]
             attach [$buffer findITerm A] $branch
@@ -326,6 +345,7 @@ foreach entry $new_registers {
     # it leaves loops where the new pins join their old wires.
     set net [[$best findITerm Y] getNet]
     $net setDoNotTouch 0
+    dict set touched [$net getName] 1
     [$inst findITerm SE] connect $net
     dict incr enable_loads $best
 }
@@ -469,6 +489,18 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placed"} {
     report_checks -path_delay max -fields {fanout cap slew} -digits 1
     exit
 }
+# Nets of release 1.0 that the patch left alone are held for this repair, which times them on
+# estimates: with them free it put hold buffers on crossings that met on extracted wires and
+# then broke their maximum delay.
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    if {[dict exists $touched [$net getName]] || [string match eco1_* [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+}
+puts "eco: [llength $held_nets] untouched nets held through the repair on global routes"
+
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
@@ -481,10 +513,24 @@ estimate_parasitics -global_routing
 report_scenes routed
 report_design_area
 
+foreach net $held_nets { $net setDoNotTouch 0 }
 detailed_route -output_drc $out/5_route_drc.rpt -verbose 1
 
 # Repair on the routed wires is the router's own step where it has one (tools/).
 if {[info exists ::env(ROUTE_REPAIR)]} { source $::env(ROUTE_REPAIR) }
+
+# Where the new cells crowd the rows, the router's rounds can stop short of a clean route (333
+# violations left in a trial); each further call goes on from the wires.
+proc router_violations {report} {
+    set stream [open $report]
+    set count [regexp -all -line {^violation type:} [read $stream]]
+    close $stream
+    return $count
+}
+for {set call 0} {$call < 3 && [router_violations $out/5_route_drc.rpt] > 0} {incr call} {
+    puts "eco: [router_violations $out/5_route_drc.rpt] router violations left, routing again"
+    detailed_route -output_drc $out/5_route_drc.rpt -verbose 1
+}
 check_wiring
 
 filler_placement $filler_masters

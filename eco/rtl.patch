@@ -35,13 +35,12 @@
    logic [MACROS-1:0] fail_q;
    logic [MACROS-1:0] mismatch;
    logic done_q;
-@@ -62,6 +72,16 @@
+@@ -62,6 +72,15 @@
    logic ack_q;
    logic accepted_q;
  
 +  logic [MACROS-1:0][6:0] first_bit_q;
 +  logic [4:0] first_macro;
-+  logic [6:0] first_bit;
 +  logic diag_valid_q;
 +  logic diag_background_q;
 +  logic [2:0] diag_element_q;
@@ -52,7 +51,7 @@
    logic down;
    logic op_write;
    logic op_value;
-@@ -97,6 +117,7 @@
+@@ -97,6 +116,7 @@
    assign op_value = ((element_q[1] | element_q[3]) & second_q) | ((element_q[2] | element_q[4]) & ~second_q);
    assign op_address = down ? ~address_q : address_q;
    assign last_op = checker_q & element_q[5] & (address_q == 8'hFF);
@@ -60,7 +59,7 @@
  
    // run control
    always_ff @(posedge gated_clk) begin
-@@ -154,6 +175,8 @@
+@@ -154,6 +174,8 @@
    always_ff @(posedge gated_clk) begin
      if (issuing_q) begin
        addr_q <= op_address;
@@ -69,7 +68,7 @@
        we_q <= op_write;
        data_even_q <= op_value ^ (checker_q & op_address[0]);
        data_odd_q <= op_value ^ (checker_q & ~op_address[0]);
-@@ -187,6 +210,14 @@
+@@ -187,6 +209,14 @@
      expect_odd_q <= odd2_q;
    end
  
@@ -84,7 +83,7 @@
    // comparators on the G3 registers
    for (genvar m = 0; m < MACROS; m++) begin : g_compare
      logic [63:0] even_bits;
-@@ -202,8 +233,82 @@
+@@ -202,8 +232,79 @@
      assign even_bad = expect_even_q ? ~&even_bits : |even_bits;
      assign odd_bad = expect_odd_q ? ~&odd_bits : |odd_bits;
      assign mismatch[m] = even_bad | odd_bad;
@@ -95,11 +94,12 @@
 +    logic [127:0] pair_valid;
 +    logic [127:0][6:0] pair_index;
 +    logic local_check_q;
-+    logic local_even_q;
-+    logic local_odd_q;
++    logic [1:0] local_even_q;
++    logic [1:0] local_odd_q;
 +
 +    // Copies of the check flag and the expected bits beside each macro, so
-+    // that no flag fans out to all 32 encoders. They run on the free clock
++    // that no flag fans out to all 32 encoders, and two of each expected bit,
++    // one for each half of the word. They run on the free clock
 +    // and follow their originals, which hold still while the gate is closed.
 +    always_ff @(posedge clk) begin
 +      if (!rst_n) begin
@@ -110,13 +110,13 @@
 +    end
 +
 +    always_ff @(posedge clk) begin
-+      local_even_q <= even2_q;
-+      local_odd_q <= odd2_q;
++      local_even_q <= {2{even2_q}};
++      local_odd_q <= {2{odd2_q}};
 +    end
 +
 +    for (genvar i = 0; i < 64; i++) begin : g_error
-+      assign error_bits[2*i] = rd_data[m][2*i] ^ local_even_q;
-+      assign error_bits[2*i+1] = rd_data[m][2*i+1] ^ local_odd_q;
++      assign error_bits[2*i] = rd_data[m][2*i] ^ local_even_q[i / 32];
++      assign error_bits[2*i+1] = rd_data[m][2*i+1] ^ local_odd_q[i / 32];
 +    end
 +
 +    always_comb begin
@@ -140,34 +140,30 @@
 +    end
    end
  
-+  // The lowest failing macro of the first failing check and its bit, by the
-+  // same tree over the fail bits
++  // The lowest failing macro of the first failing check, by the same tree
++  // over the fail bits
 +  logic [MACROS-1:0] macro_valid;
 +  logic [MACROS-1:0][4:0] macro_index;
-+  logic [MACROS-1:0][6:0] macro_bit;
 +
 +  always_comb begin
 +    macro_valid = fail_q;
-+    macro_bit = first_bit_q;
 +    for (int m = 0; m < MACROS; m++) begin
 +      macro_index[m] = 5'(m);
 +    end
 +    for (int k = 1; k < 6; k++) begin
 +      for (int j = 0; j < (MACROS >> k); j++) begin
 +        macro_index[j] = macro_valid[2*j] ? macro_index[2*j] : macro_index[2*j+1];
-+        macro_bit[j] = macro_valid[2*j] ? macro_bit[2*j] : macro_bit[2*j+1];
 +        macro_valid[j] = macro_valid[2*j] | macro_valid[2*j+1];
 +      end
 +    end
 +  end
 +
 +  assign first_macro = macro_index[0];
-+  assign first_bit = macro_bit[0];
 +
    // results
    always_ff @(posedge gated_clk) begin
      if (!rst_n) begin
-@@ -225,6 +330,35 @@
+@@ -225,6 +326,44 @@
      end
    end
  
@@ -181,29 +177,38 @@
 +      diag_background_q <= 1'b0;
 +      diag_element_q <= '0;
 +      diag_macro_q <= '0;
-+      diag_bit_q <= '0;
 +      diag_word_q <= '0;
 +    end else if (accepted_q) begin
 +      diag_valid_q <= 1'b0;
 +      diag_background_q <= 1'b0;
 +      diag_element_q <= '0;
 +      diag_macro_q <= '0;
-+      diag_bit_q <= '0;
 +      diag_word_q <= '0;
 +    end else if (~diag_valid_q & |fail_q) begin
 +      diag_valid_q <= 1'b1;
 +      diag_background_q <= background_stage_q[3];
 +      diag_element_q <= element_stage_q[3];
 +      diag_macro_q <= first_macro;
-+      diag_bit_q <= first_bit;
 +      diag_word_q <= word_stage_q[3];
++    end
++  end
++
++  // The failing bit follows a cycle later, from the captured macro's
++  // first-bit register, which holds from that macro's first failure on. It
++  // runs on the free clock, since the gate may close in the cycle after done,
++  // and it is settled long before the register side takes the results.
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      diag_bit_q <= '0;
++    end else begin
++      diag_bit_q <= diag_valid_q ? first_bit_q[diag_macro_q] : '0;
 +    end
 +  end
 +
    assign bist_start_ack = ack_q;
    assign bist_start_accepted = accepted_q;
    assign bist_active = running_q;
-@@ -232,5 +366,6 @@
+@@ -232,5 +371,6 @@
    assign bist_done = done_q;
    assign bist_pass = pass_q;
    assign bist_fail = fail_q;
