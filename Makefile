@@ -328,7 +328,7 @@ SIGNOFF_ARGS ?= --release
 SIGNOFF_RUN_JOBS ?= 8
 ECO_SIGNOFF_CONFIG := signoff/zunyite_sfa_eco1.toml
 .PHONY: signoff signoff-1.0
-signoff: final gds eco-handoff
+signoff: final gds eco-sources eco-handoff
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory eco-checks
 	$(MAKE) --no-print-directory eco-equiv
