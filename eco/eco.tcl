@@ -202,8 +202,8 @@ check_placement
 # Clock. The new registers are grouped by place. A group joins the nearest leaf of its clock's
 # tree where that lies close and has room, or else gets a leaf buffer of its own at its centre,
 # fed from the nearest net that feeds leaves, so that it sits as deep in the tree as the others.
-# Buffers fed from leaves instead loaded the leaves of the start cells and cost their paths up to
-# 150 ps in a trial. On the free clock every group gets its own leaf, one buffer deeper than the
+# Buffers fed from leaves instead loaded the leaves of the start cells and put about 150 of their
+# endpoints under zero in a trial. On the free clock every group gets its own leaf, one buffer deeper than the
 # others: the read registers that launch into the first-bit registers sit behind the banks' clock
 # gates and arrived 50 ps after the plain leaves in a trial.
 proc clock_tree {net} {

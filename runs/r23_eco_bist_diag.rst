@@ -1,0 +1,108 @@
+ECO of release 1.1: the BIST diagnosis register
+================================================
+
+Runs r23 (ten ECO trials) and r24 (the whole sign-off) put ``BIST_DIAG`` into
+release 1.0's routed database as an ECO (Specification, ECO of release 1.1).
+Every trial started from release 1.0's final database, rebuilt on this
+machine from ``c00a465``'s flow: its final DEF and netlist matched the
+release run's checksums (``runs/release_1_0.md5``), and the ECO's make rule
+checks them before each start. The trials ran from the working tree between
+commits ``870264f`` and ``fd10153``; figures are the flow's final stage on
+its own extraction, with eight threads.
+
+The change
+----------
+
+The patch adds, per macro, a register of the lowest failing bit of its first
+failing read with a 128-bit tree encoder in front, and a capture of the
+first failure (macro, word, element, background) in the BIST controller, and
+``BIST_DIAG`` on the register side. Synthesis of the patched RTL gives 98,268
+cells against 84,046. ``eco/eco_patch.py`` took the cones of 486 new
+registers and 26 changed register inputs (25 bits of ``hrdata_q`` and
+``apply_pending_q``): 12,918 gates, after 424 gates were found in the layout,
+and 164 dead gates of release 1.0 were removed.
+
+.. code-block:: text
+
+   eco: 13404 cells added, 26 register inputs moved to new cones
+   eco: 164 dead gates removed
+   eco: 486 registers stitched, chains of 1312/1369/1342/1312/1293/1290/1293/1304/
+        1319/1303/1332/1323/1335/1342/1357/1304 (at most 1452)
+   eco: start cells kept 123907, removed 164, resized or moved 0, lost 0
+
+Trials
+------
+
+======  =================================================  ===========  ==========  ======
+Trial   What changed                                       Setup SS ps  TNS ps      DRC
+======  =================================================  ===========  ==========  ======
+E1      first version, registers on the gated tree's       stopped      (no clock leaf left)
+        leaves
+E2      first-bit registers on the free clock              -200 *       -32,722 *   1,960
+E3      expected-bit and check copies beside each macro;   -59.5 **     -1,015 **   0
+        no leaves feeding clock gates; global routes
+        before the repair; padding, density 0.70
+E4      scan enable nets free while routed (three loops    -52.8        -1,009      0
+        gone); the flow's final stage
+E5      gates shared with the layout                       -33.8        -1,423      0
+E6      free-clock leaves fed from leaves                  -154.3       -1,274      0
+E7      as E5, diagnosis cleared from the registered       -132.7       -1,578      0
+        accept, repair margin 20 ps
+E8      failing bit a cycle later; free-clock leaves one   -27.2        -296        0
+        buffer deeper, fed from branches
+E9      two expected-bit copies per macro; untouched       -3.1         -7.2        0
+        nets held through the repair; routing again
+        where the router stops short
+E10     only the first-bit registers one buffer deeper     (router did not close: 527 left)
+======  =================================================  ===========  ==========  ======
+
+\* global route estimate. \*\* the router's quick extraction.
+
+E2 put the first-bit registers on the nearest leaves of the free tree. The
+paths from the read registers lost 50 ps to skew, since those registers sit
+behind the banks' clock gates, and the leaves it took fed clock gates and
+arrived early. The expected bits fanned out from one register to 4,096
+exclusive ORs through ten buffers (330 ps). E4's worst path then ran from
+``core_rst_n``: the patch had copied the reset synchroniser's bypass gate and
+hung it on the raw reset, which slowed the raw reset's paths to
+``gyro_ready`` and ``pix_out_valid`` by 40 ps. Sharing gates that compute the
+same function on the same nets removed that copy (E5).
+
+E6 fed the new free-clock leaves from existing leaves; the extra loads moved
+the start cells' clocks and put about 150 of release 1.0's integrator and
+gather endpoints under zero. E7 showed the macro select into the captured bit as the worst
+path (fail bits to the failing bit through five levels across the die), and
+E8 split it: the bit now follows a cycle later from the captured macro. E8
+also let the repair on estimates put hold buffers on release 1.0's crossings,
+one of which then missed its maximum delay by 1.2 ps; E9 holds the nets that
+the patch did not touch through that repair.
+
+E9 is the committed state. Its worst paths at SS:
+
+.. code-block:: text
+
+   pix_in_valid -> u_integrator.sof_time_q[0]   -7.1 ps  (input budget from the mean arrival)
+   gyro_data[32] -> u_integrator.omega_q[2][0]  -7.1 ps
+   endpoints under zero: u_integrator 100, u_gather.tap_q 2, u_mbist.first_bit_q 2,
+   u_rowbuf.ends_q 2
+
+The port budgets count from the mean clock arrival at the registers, and the
+new registers on leaves one buffer deeper raised it. E10 gave only the
+first-bit registers the deeper leaves, and its routing did not close, so it
+was not kept. The miss stands in ``signoff/pending``.
+
+Before and after
+----------------
+
+==============================  ================  ==================
+Figure                          Release 1.0 (r22)  ECO trial E9
+==============================  ================  ==================
+setup, SS                       +19.0 ps          -3.1 ps
+hold, FF                        +11.9 ps          +11.9 ps
+design area, utilization        62,722 um2, 66%   64,516 um2, 68%
+router violations               0                 0
+scan chains                     1,290 to 1,291    1,290 to 1,369
+==============================  ================  ==================
+
+What was not checked in the trials: the sign-off groups other than those
+named, power and IR on the ECO layout (see r24).
