@@ -68,8 +68,10 @@ functional clocks and needs no tester pins. The registers are in
 :doc:`interface`, section Registers. A run is started by writing 1 to
 ``BIST_CTRL``, and ``BIST_STATUS`` is then read until ``busy`` (bit 0) falls.
 A finished run reads 0x6 (``done`` and ``pass``) or 0x2 (``done`` with a
-failed macro), and ``BIST_FAIL`` then has bit m set for each failed macro m. A
-start that the core refuses reads 0x8. On a routed netlist the gate-level
+failed macro), and ``BIST_FAIL`` then has bit m set for each failed macro m.
+From release 1.1, ``BIST_DIAG`` then gives the first failing macro, word,
+bit, March element and background, which the test floor logs for diagnosis.
+A start that the core refuses reads 0x8. On a routed netlist the gate-level
 BIST check read ``done`` 5,148 ``core_clk`` cycles after the start, which is
 3.65 us at the nominal clock.
 

@@ -187,6 +187,33 @@ those of ``design.json``, which sign-off and CI run.
        (``0x8``), traffic bit-exact after it
      - R1, R4, S6
 
+Release 1.1's testbench is ``tb/zunyite_sfa_tb.sv`` with ``eco/tb.patch``
+applied (``make eco-sources``), and its design file ``eco/design.json`` adds
+two runs to the ten above. Faults are planted in the macro model of the ECO's
+configuration, ``sim/fakeram_256x128_faults.v``, through a package that the
+bench writes, since the bench may not reach inside the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Run
+     - Stimulus
+     - Checked
+   * - ``bist_diag``
+     - a clean run, then runs with stuck-at and coupling faults: one bit
+       stuck, two macros failing on one read, faults first seen in elements
+       3, 4 and 5 or only in the checkerboard pass, a fault seen only on the
+       last read, a sweep with each macro once the first failure, and a
+       start while busy
+     - ``BIST_DIAG``, ``BIST_STATUS`` and ``BIST_FAIL`` equal to the bench's
+       March C- model of each fault; 0 after each accepted start
+   * - ``bist_reset``
+     - a start the core refuses after a failing run; core reset after a run,
+       during a run and with a start; ``hresetn`` during and after a run
+     - ``BIST_DIAG`` 0 in the first read after each reset and after each
+       accepted start, and exact again on the next run
+
 R5 is also covered by the run record Trial synthesis and the lane count. R6
 and R7 are layout findings, covered by sign-off timing and by the SLVT share
 and clock checks below. In the whole sign-off runs r02, r08, r12, r13,
@@ -406,7 +433,11 @@ and ``checks-bad`` runs them all.
        pass on all 32 macros within 20,000 core cycles and ``BIST_FAIL`` 0.
        A second run with one cell stuck at 1 (macro 22, address 77, bit 40)
        must report exactly that macro. ``vid_out`` must equal ``vid_in`` of
-       exactly two cycles earlier in every cycle, reset included.
+       exactly two cycles earlier in every cycle, reset included. On release
+       1.1's layout (``make eco-checks``) the runs also read ``BIST_DIAG``: 0
+       when clean, 0x8116284D for the stuck cell, and two more faults, a cell
+       that stays low after a write (0x8316284D, element 3) and a bridge seen
+       only on the checkerboard (0x8916284D).
      - the fault run told to expect no failure, and a netlist with two video
        bits crossed
    * - ``check-read-path``
