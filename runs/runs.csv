@@ -35,3 +35,4 @@ r20,2026-12-23,50e539d,placement,6.41,0.00,,,,,60876,64,,r19_kept_cells.rst
 r20,2026-12-23,50e539d,final,15.74,0.00,15.74,11.91,1348 over adjusted capacity (0 over tracks),0,62722,66,11.8,r19_kept_cells.rst
 r21,2026-12-23,e523b98,final,15.74,0.00,15.74,11.91,1348 over adjusted capacity (0 over tracks),0,62722,66,11.8,r19_kept_cells.rst
 r22,2026-12-23,c00a465,final,15.74,0.00,15.74,11.91,1348 over adjusted capacity (0 over tracks),0,62722,66,11.8,r19_kept_cells.rst
+r23,2026-12-23,fd10153,eco trial E9 final,-3.14,-7.22,-3.14,11.91,918 over adjusted capacity (0 over tracks),0,64516,68,,r23_eco_bist_diag.rst
