@@ -144,7 +144,7 @@
      @(negedge core_clk);
  
      // the refused start must leave the traffic untouched
-@@ -999,6 +1014,457 @@
+@@ -999,6 +1014,476 @@
      finish_case();
    endtask
  
@@ -394,14 +394,22 @@
 +    sfa_fault_pkg::armed = 1'b0;
 +  endtask
 +
-+  // Every macro once the first failure, at bit 127 of a read that expects
-+  // all ones (value 0) or all zeros (value 1), so that a compare bit below it
-+  // that misreads in any macro shows in BIT. The words differ, for WORD.
++  // Every macro once the first failure, on a read that expects all ones
++  // (value 0) or all zeros (value 1). The words differ, for WORD. Half the
++  // macros fail at bit 127, so that a compare bit below it that misreads
++  // shows in BIT. The other half fail at a bit of their own below 127, since
++  // 127 is also what the lowest-bit tree gives when nothing fails, and a bit
++  // register that is reloaded after the failure would go unseen there. The
++  // two sweeps swap the halves.
 +  task automatic sweep_macros(input logic value);
++    int word;
++    int bit_index;
 +    for (int m = 0; m < 32; m++) begin
++      word = (37 * m + 5) % 256;
++      bit_index = (m % 2 == int'(value)) ? 127 : (9 * m + 2) % 127;
 +      clear_faults();
-+      add_stuck(m, (37 * m + 5) % 256, 127, value);
-+      diag_run($sformatf("sweep, stuck-at-%b at macro %0d, word %0d, bit 127", value, m, (37 * m + 5) % 256),
++      add_stuck(m, word, bit_index, value);
++      diag_run($sformatf("sweep, stuck-at-%b at macro %0d, word %0d, bit %0d", value, m, word, bit_index),
 +               value ? 1 : 2, 0);
 +    end
 +  endtask
@@ -423,6 +431,11 @@
 +    clear_faults();
 +    add_stuck(0, 8'h00, 0, 1'b1);
 +    diag_run("stuck-at-1 at macro 0, word 0, bit 0", 1, 0);
++
++    // lowest failing bit inside the tree, every bit below it passing
++    clear_faults();
++    add_stuck(23, 8'h41, 83, 1'b1);
++    diag_run("stuck-at-1 at macro 23, word 0x41, bit 83", 1, 0);
 +
 +    // Macros 9 and 22 fail on the same read, with 22 holding the lowest
 +    // failing bit; macro 2 fails on a later read at a lower word.
@@ -595,6 +608,12 @@
 +    diag_run("stuck-at-1 at macro 31, word 255, bit 127", 1, 0);
 +    fabric_reset_reads("after a finished run");
 +
++    // Bit 0 of word 0x40 fails first. The bit register of macro 12 must then
++    // hold through the passing reads that follow, which would give 127.
++    clear_faults();
++    add_stuck(12, 8'h40, 0, 1'b0);
++    diag_run("stuck-at-0 at macro 12, word 0x40, bit 0", 2, 0);
++
 +    // the other half of the sweep, here to share the time between the two runs
 +    sweep_macros(1'b1);
 +  endtask
@@ -602,7 +621,7 @@
    initial begin
      video_history[0] = '0;
      video_history[1] = '0;
-@@ -1041,6 +1507,8 @@
+@@ -1041,6 +1526,8 @@
        end
        "fabric_reset": run_fabric_reset();
        "bist": run_bist();
