@@ -134,7 +134,8 @@ foreach gate $eco_gates {
 set new_registers {}
 foreach register $eco_registers {
     lassign $register name master clock
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    # named as the flow names registers, brackets escaped, or a DEF reader takes them for bus bits
+    set inst [odb::dbInst_create $block [$db findMaster $master] [string map {[ \\[ ] \\]} $name]]
     lappend new_cells $inst
     lappend new_registers [list $inst $clock]
 }

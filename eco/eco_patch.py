@@ -188,6 +188,11 @@ def main():
         if leaf[0] == "const":
             raise NetlistError(f"constant net {net} in a cone: tie it with a cell in synthesis")
         if leaf[0] == "port":
+            # behind the port's input buffer, which every port must keep in front of its logic
+            loads = layout.loads.get(layout.net_of(leaf[1]), [])
+            if len(loads) == 1 and loads[0][0] != "port" and BUFFER.match(loads[0][0].master.name):
+                buffer = loads[0][0]
+                return f"{{pin {{{buffer.name}}} Y}}"
             return f"{{port {leaf[1]}}}"
         if leaf[1] not in layout.instances:
             raise NetlistError(f"cone leaf {leaf[1]} is missing in the layout")
