@@ -1,6 +1,31 @@
 Release notes
 =============
 
+Release 1.1 (not released)
+--------------------------
+
+Release 1.1 adds ``BIST_DIAG`` at 0x04C, the first failure of a BIST run:
+the failing macro, word, lowest failing bit, March element and background
+(Interface, section Diagnosis), so that a failing part can be diagnosed down
+to one bit cell. It is made as an ECO on release 1.0's routed database, with
+release 1.0's RTL, constraints and flow unchanged (Specification, ECO of
+release 1.1). The whole sign-off run r24 on commit ``cfa03cc`` (``make signoff
+SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder) rebuilt
+release 1.0 with the release run's checksums and ran the ECO (trial E9).
+Sign-off failed parasitics, electrical and slack there: the new registers'
+names reached the DEF with bare brackets, so 1,481 of their nets had no full
+parasitics, and 12 address ports fed new logic without their input buffer.
+Commit ``df7da5b`` mends both; on its layout (trial E11) setup at SS misses
+by 0.25 ps on one endpoint, while the frozen check, the equivalence proof
+against the reference netlist and the project's own checks (gate-level BIST
+reading ``BIST_DIAG``, scan shift through the new flops, four-state reset,
+pass-through) passed.
+
+Release 1.1 is not released: setup at SS misses by 3.1 ps after the ECO
+(``signoff/pending``), so no release run was made and no tag set. What the
+ECO keeps, adds and costs, and the trials that led to it, are in the run
+record ECO of release 1.1: the BIST diagnosis register.
+
 Release 1.0
 -----------
 

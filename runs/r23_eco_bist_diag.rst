@@ -54,6 +54,8 @@ E9      two expected-bit copies per macro; untouched       -3.1         -7.2    
         nets held through the repair; routing again
         where the router stops short
 E10     only the first-bit registers one buffer deeper     (router did not close: 527 left)
+E11     as E9, with new registers' names escaped and       -0.25        -0.25       0
+        port inputs taken behind their input buffers
 ======  =================================================  ===========  ==========  ======
 
 \* global route estimate. \*\* the router's quick extraction.
@@ -77,7 +79,8 @@ also let the repair on estimates put hold buffers on release 1.0's crossings,
 one of which then missed its maximum delay by 1.2 ps; E9 holds the nets that
 the patch did not touch through that repair.
 
-E9 is the committed state. Its worst paths at SS:
+E9 was the state of the whole sign-off run r24 (below). Its worst paths at
+SS:
 
 .. code-block:: text
 
@@ -104,5 +107,37 @@ router violations               0                 0
 scan chains                     1,290 to 1,291    1,290 to 1,369
 ==============================  ================  ==================
 
-What was not checked in the trials: the sign-off groups other than those
-named, power and IR on the ECO layout (see r24).
+r24: the whole sign-off of E9
+-----------------------------
+
+r24 ran ``make signoff SIGNOFF_ARGS=--record`` (eight threads, eight
+sign-off jobs) in a fresh clone of ``cfa03cc`` with an empty build folder.
+Release 1.0's final DEF and netlist equalled the release run's checksums, and
+the ECO reproduced E9 exactly (final DEF MD5 850d7b48...). Sign-off passed
+size, structure, design, bench, placement, crossings, coverage, frozen,
+equiv, gatesim, grid, rtl, lvs, corners, macros, mutants and drc, and failed
+three checks:
+
+.. code-block:: text
+
+   FAIL  parasitics  SS: 1481 of 141226 loaded nets have no or partial parasitics
+                     (unrouted or open?): _000171_, _000311_, _000533_ ...
+   FAIL  electrical  port_buffers: 12 ports meet logic with no buffer or pad between:
+                     ahb_haddr[10], ahb_haddr[11], ahb_haddr[2] ...
+   FAIL  slack       pending/*: nothing fails under the pending row zunyite_sfa_eco1:slack
+
+Every one of the 1,481 nets touched a new register. The ECO had named them as
+the reference netlist does, with bare brackets, where the flow's registers
+carry escaped ones, and the DEF reader took ``g_compare[26]`` for a bus bit,
+so those pins had no parasitics and the slack check, short of their wires,
+found nothing failing. The 12 ports fed copies of the read decode directly,
+since a port was a cone leaf. Commit ``df7da5b`` escapes the names and takes
+a port behind its input buffer. E11 is that state: routed clean, -0.25 ps
+at SS on one endpoint, frozen passed, the equivalence proof against the
+reference netlist exited 0, and every own check passed (scan shift of
+44,998 bits through 16 chains within 4.1% of the mean, gate-level BIST with
+``BIST_DIAG`` 0, 0x8116284D, 0x8316284D and 0x8916284D, SLVT 10.7%).
+r24's power, IR, routing, clocks, SDC, constrained, exceptions, goals and
+record groups, and sign-off's parasitics, electrical and slack groups on
+E11, were still running when the session ended: neither has a verdict.
+

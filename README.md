@@ -19,6 +19,14 @@ between them.
 
 ## Targets and results
 
+Release 1.1 adds the BIST diagnosis register `BIST_DIAG` (Interface,
+section Diagnosis) as an ECO on release 1.0's routed database
+(Specification, ECO of release 1.1). It is **not signed off**: after the ECO
+setup at SS misses by 0.25 ps on one endpoint (listed in `signoff/pending`),
+and the whole sign-off run r24 found two faults that commit `df7da5b` mends
+(see Status). The second table gives release 1.1's figures where they differ;
+the first table is release 1.0's and stays as it was.
+
 Release 1.0 (see the [Release notes](doc/release_notes.rst)) is the layout
 of commit `c00a465`. Figures come from the release run r22
 (`make signoff SIGNOFF_ARGS=--release`, a fresh clone of `c00a465` built from
@@ -58,9 +66,49 @@ r18) and Kept cells (r19 to r22) describe the last ones.
 | Equivalence | final netlist equal to the RTL | proved by the equivalence checker (synthesized netlist against the RTL, final netlist against the synthesized one); sign-off equiv and rtl passed | r22, `c00a465` |
 | Hand-off views | GDS, netlist, abstract, timing models, SPEF, SDC | read back against the layout (`make handoff-check`), largest model difference 10.2 ps against 12.9 ps allowed | r22, `c00a465` |
 
+### Release 1.1 (ECO), trial E11 on commit `df7da5b`
+
+E11 rebuilt release 1.0 on this machine (final DEF and netlist equal to the
+release run's checksums, `runs/release_1_0.md5`), ran the ECO with eight
+threads and the flow's final stage, then `signoff run
+signoff/zunyite_sfa_eco1.toml --only frozen,parasitics,electrical,slack`,
+`make eco-checks` and `make eco-equiv`. The function figures come from the
+sign-off function groups on the bench of commit `4c58785`.
+
+| Target | Specification | Measured | Run, commit |
+| --- | --- | --- | --- |
+| Core clock | 709.2 ps, setup at SS | worst setup slack **-0.25 ps** (func and bist at SS, one endpoint, the flow's final stage), listed in `signoff/pending` | E11, `df7da5b` |
+| Hold | no negative slack | +11.9 ps (FF) | E11, `df7da5b` |
+| ECO: start cells | none moved or resized, only the dead gates removed (Specification, ECO of release 1.1) | 0 moved, 0 resized, 164 removed; sign-off frozen check passed | E11, `df7da5b` |
+| Pins, pin order, outline | unchanged | frozen check passed (ports, pins, pin order, outline, placement) | E11, `df7da5b` |
+| BIST diagnosis | `BIST_DIAG` as the Interface states | gate level on the ECO's final netlist: a stuck-at-1 at macro 22, word 77, bit 40 reads 0x8116284D, a later-element fault 0x8316284D, a checkerboard fault 0x8916284D, a clean run 0; bench runs `test=bist_diag` and `test=bist_reset` pass | E11, `df7da5b`; `4c58785` |
+| Scan | 16 chains within 10% of the mean | 16 chains, longest 1,375 flops, within 4.1% of the mean; 44,998 bits shifted and compared | E11, `df7da5b` |
+| Size | | 98,268 cells after synthesis of the patched RTL; the patch is 13,404 cells and removes 164 | E11, `df7da5b` |
+| Utilization, SLVT | | 68.1% after routing (66.2% in release 1.0), SLVT 10.7% | E11, `df7da5b` |
+| Equivalence | final netlist equal to the reference netlist | proved by the equivalence checker (exit 0); sign-off equiv and rtl passed in r24 on E9 | E11, `df7da5b`; r24 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.3% and 98.2%; 28 of 30 (93.3%) and 19 of 20 in control (95%) | `4c58785` |
+
 ## Status
 
-**Signed off.** The release run r22 on the layout of commit `c00a465` ended
+**Release 1.1: not signed off.** The whole sign-off run r24
+(`make signoff SIGNOFF_ARGS=--record`, a fresh clone of `cfa03cc` with an
+empty build folder, ECO trial E9) passed size, structure, design, bench,
+placement, crossings, coverage, frozen, equiv, gatesim, grid, rtl, lvs,
+corners, macros, mutants and drc, and failed parasitics (1,481 nets of new
+registers without full parasitics, since their names reached the DEF with
+bare brackets), electrical (12 address ports feeding new logic without their
+input buffer) and slack (its pending row matched nothing, on those partial
+parasitics). Its last groups (power, IR, routing, clocks, SDC, constrained, exceptions, goals, record) were still running when this session ended, so r24 has no verdict line and wrote no record. Commit `df7da5b` mends both causes; on its layout
+(trial E11) the flow's final stage reads -0.25 ps setup at SS on one
+endpoint, an integrator input whose budget counts from the mean clock
+arrival that the new registers' leaves raised; sign-off's parasitics, electrical and slack groups on E11 were also still running at the end of the session. The frozen check, the
+equivalence proof and every own check passed there. A whole sign-off run of
+`df7da5b` or later, the release run and the tag `v1.1` are still to come, as
+is a clean CI run with the ECO stage in it (not measured in this session).
+The run record ECO of release 1.1: the BIST diagnosis register gives the
+trials.
+
+**Release 1.0: signed off.** The release run r22 on the layout of commit `c00a465` ended
 in SIGNOFF PASS under the release bars (29 checks passed, record 18 of 18
 items), with nothing open in
 `signoff/pending` (empty) and its figures within 2% of the record of r21.
@@ -90,8 +138,10 @@ Open or estimated:
 - The deck samples 198 of the die's 988 DRC windows, and ASAP7 has
   no LVS deck, so LVS traces metal to pins without device extraction.
 - Sign-off's rtl check rests 291 of its 66,755 compare points on 20,000
-  random cycles, not a proof; the equivalence checker's proofs cover the whole
-  netlist with scan held off.
+  random cycles in r22 (`make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=8`,
+  eight sign-off jobs); a run with four jobs rested 2,063 of them. It is not a
+  proof; the equivalence checker's proofs cover the whole netlist with scan
+  held off.
 
 RTL freeze: the RTL was frozen as of commit `542e427`. It changed after
 freeze for the clock gates on the lanes, the gather and the buffer control,
@@ -103,7 +153,9 @@ outline stays as fixed at freeze, from the synthesized cell area of
 
 ## Hand-off
 
-`make handoff` writes into `build/handoff/`; the Integration notes, section
+`make handoff` writes release 1.0's views into `build/handoff/`, and `make
+eco-handoff` release 1.1's into `build/eco/handoff/` (read back in r24 with
+every item passed, largest model difference 10.2 ps); the Integration notes, section
 Hand-off views, give each view's corner, how it is made and what rests on the
 macro's typical view.
 
@@ -123,28 +175,42 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the function sign-off (lock, design, bench, coverage and mutants)
-beside the flow at full size to GDS. The flow's own stages stop on an SDC
+It runs the function sign-off (lock, design, bench, coverage and mutants,
+and lock, design and bench of release 1.1) beside the flow at full size to
+GDS and the ECO of release 1.1 on it. The flow's own stages, the ECO's
+included, stop on an SDC
 query that matches nothing, an unconstrained endpoint, an illegal macro, a
 router DRC violation, an open, a loose supply pin, or negative setup or hold
 slack in any mode at SS or FF that `signoff/pending` does not list. CI then
 runs the reference model's self-checks and regenerated vectors, the unit
 benches, the proofs (`make formal`), the early sign-off on the placed DEF,
-the floorplan, pin-order and scan check, the equivalence proofs, the
+the floorplan, pin-order and scan check, the equivalence proofs (the ECO's
+final netlist against its reference netlist among them), the
 project's own netlist and layout checks, and each check and each stage stop
 once on a damaged input. The sign-off command's layout groups run in
 `make signoff`, not in CI.
 
 A clean run of `.ci/run` on this machine, in a fresh clone of commit
 `3bdfb56` with an empty HOME, passed in 1,235 s (20.6 minutes), within the
-30-minute aim, and the CI run on landing commit `9f8223d` passed in 1,299 s. Before the flow's own stops replaced the sign-off layout
+30-minute aim, and the CI run on landing commit `9f8223d` passed in 1,299 s;
+the landing of commit `4812bdd` passed in 891 s. The ECO stage added to CI
+in release 1.1 took about nine minutes with its final stage in run r24, and a
+clean CI run with it has not been measured. Before the flow's own stops replaced the sign-off layout
 groups in CI, a clean run took 3,127 s (commit `cdec34e`).
 
-`make signoff` rebuilds everything from the RTL to GDS and the hand-off views
-and runs the whole sign-off, which writes its figures to `runs/signoff.csv`,
-then the own checks and the final equivalence proof. `make signoff
-SIGNOFF_ARGS=--release` applies the release bars instead, under which nothing
-may stand open and the figures must lie within 2% of that record. Other targets: `make synth`, `place`, `cts`, `groute`, `route`,
+`make signoff` rebuilds release 1.0 from the RTL to GDS, checks its final
+DEF and netlist against the release run's checksums (`runs/release_1_0.md5`),
+runs the ECO of release 1.1 on it (`eco/`: the RTL and testbench patches
+applied to copies under `build/eco`, the patched RTL synthesized as the
+reference netlist, the ECO stage and the flow's final stage), writes the
+ECO's GDS and hand-off views, and runs the whole sign-off on
+`signoff/zunyite_sfa_eco1.toml`, then the own checks on the ECO's layout
+(`make eco-checks`) and its equivalence proof (`make eco-equiv`). With no
+arguments it applies the release bars with eight sign-off jobs, as the
+release run did; `SIGNOFF_ARGS=--record` writes the record in
+`runs/signoff.csv` instead. Release 1.0 itself is rebuilt with `make final
+gds handoff` and signed off with `make signoff-1.0` (same arguments) on
+`signoff/zunyite_sfa.toml`. Other targets: `make synth`, `place`, `cts`, `groute`, `route`,
 `final`, `gds`, `handoff` (with its read-back), `checks`, `units`, `formal`,
 `port-traces` (the bench's port hashes against an earlier commit's RTL),
 `equiv-synth` and `equiv-layout`. Results go to `build/`, which every target creates.
@@ -168,7 +234,8 @@ proofs and Verilator builds the port-trace bench.
 | `constraints/` | SDC by mode: `func`, `bist`, `shift` |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing and final scripts |
 | `scripts/` | own checks and helpers |
-| `signoff/` | sign-off configuration and the specification's locked limits |
+| `signoff/` | sign-off configurations of release 1.0 and 1.1, their common part, and the specification's locked limits |
+| `eco/` | release 1.1: RTL and testbench patches, the ECO patch script and layout stage, its make include and design file |
 | `doc/` | specification, interface, microarchitecture, integration notes, verification, design review |
 | `runs/` | table of runs, sign-off records and run notes |
 | `tools/` | tool-specific make include, synthesis script and notes |
