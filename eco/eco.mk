@@ -38,8 +38,9 @@ endif
 ECO_PNR_DIR := $(ECO_DIR)/pnr
 ECO_EDITS := $(ECO_PNR_DIR)/eco_edits.tcl
 
-# The stages' stops read signoff/pending under the name of the ECO's sign-off configuration.
-ECO_NAME := zunyite_sfa_eco1
+# The final stage's stops read signoff/pending under a name of their own, apart from the sign-off
+# command's rows of the ECO's configuration: the two extractions differ by a few picoseconds.
+ECO_NAME := zunyite_sfa_eco1-flow
 
 .PHONY: eco-patch eco-route eco-final
 
