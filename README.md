@@ -21,10 +21,9 @@ between them.
 
 Release 1.1 adds the BIST diagnosis register `BIST_DIAG` (Interface,
 section Diagnosis) as an ECO on release 1.0's routed database
-(Specification, ECO of release 1.1). It is **not signed off**: after the ECO
-setup at SS misses by 0.25 ps on one endpoint (listed in `signoff/pending`),
-and the whole sign-off run r24 found two faults that commit `df7da5b` mends
-(see Status). The second table gives release 1.1's figures where they differ;
+(Specification, ECO of release 1.1). It is **not signed off**: the whole sign-off
+run r24 found two faults, which commit `df7da5b` mends, and no whole run of
+that commit has been made yet (see Status). The second table gives release 1.1's figures where they differ;
 the first table is release 1.0's and stays as it was.
 
 Release 1.0 (see the [Release notes](doc/release_notes.rst)) is the layout
@@ -71,14 +70,16 @@ r18) and Kept cells (r19 to r22) describe the last ones.
 E11 rebuilt release 1.0 on this machine (final DEF and netlist equal to the
 release run's checksums, `runs/release_1_0.md5`), ran the ECO with eight
 threads and the flow's final stage, then `signoff run
-signoff/zunyite_sfa_eco1.toml --only frozen,parasitics,electrical,slack`,
+signoff/zunyite_sfa_eco1.toml --only frozen,parasitics,electrical,slack`
+(six jobs),
 `make eco-checks` and `make eco-equiv`. The function figures come from the
 sign-off function groups on the bench of commit `4c58785`.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock | 709.2 ps, setup at SS | worst setup slack **-0.25 ps** (func and bist at SS, one endpoint, the flow's final stage), listed in `signoff/pending` | E11, `df7da5b` |
+| Core clock | 709.2 ps, setup at SS | sign-off: worst setup slack +3.8 ps, every mode and corner met (66 of 66 timing items); the flow's own final stage reads -0.25 ps on one endpoint (its stop's row in `signoff/pending`) | E11, `df7da5b` |
 | Hold | no negative slack | +11.9 ps (FF) | E11, `df7da5b` |
+| Parasitics, slew, capacitance | every loaded net extracted; Liberty and SDC limits | parasitics 3 of 3, electrical 19 of 19 items passed | E11, `df7da5b` |
 | ECO: start cells | none moved or resized, only the dead gates removed (Specification, ECO of release 1.1) | 0 moved, 0 resized, 164 removed; sign-off frozen check passed | E11, `df7da5b` |
 | Pins, pin order, outline | unchanged | frozen check passed (ports, pins, pin order, outline, placement) | E11, `df7da5b` |
 | BIST diagnosis | `BIST_DIAG` as the Interface states | gate level on the ECO's final netlist: a stuck-at-1 at macro 22, word 77, bit 40 reads 0x8116284D, a later-element fault 0x8316284D, a checkerboard fault 0x8916284D, a clean run 0; bench runs `test=bist_diag` and `test=bist_reset` pass | E11, `df7da5b`; `4c58785` |
@@ -99,10 +100,13 @@ registers without full parasitics, since their names reached the DEF with
 bare brackets), electrical (12 address ports feeding new logic without their
 input buffer) and slack (its pending row matched nothing, on those partial
 parasitics). Its last groups (power, IR, routing, clocks, SDC, constrained, exceptions, goals, record) were still running when this session ended, so r24 has no verdict line and wrote no record. Commit `df7da5b` mends both causes; on its layout
-(trial E11) the flow's final stage reads -0.25 ps setup at SS on one
-endpoint, an integrator input whose budget counts from the mean clock
-arrival that the new registers' leaves raised; sign-off's parasitics, electrical and slack groups on E11 were also still running at the end of the session. The frozen check, the
-equivalence proof and every own check passed there. A whole sign-off run of
+(trial E11) sign-off's frozen, parasitics and electrical checks passed, and
+its slack check met every timing item (setup +3.8 ps at SS) and failed only
+on the pending row, under which nothing failed; that row is gone (`e922a1e`).
+The flow's own final stage reads -0.25 ps on one endpoint there, an
+integrator input whose budget counts from the mean clock arrival that the
+new registers' leaves raised, and keeps a row of its own for its stop. The
+equivalence proof and every own check passed on E11. A whole sign-off run of
 `df7da5b` or later, the release run and the tag `v1.1` are still to come, as
 is a clean CI run with the ECO stage in it (not measured in this session).
 The run record ECO of release 1.1: the BIST diagnosis register gives the
