@@ -12,7 +12,8 @@ release 1.0's RTL, constraints and flow unchanged (Specification, ECO of
 release 1.1). The whole sign-off run r24 on commit ``cfa03cc`` (``make signoff
 SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder) rebuilt
 release 1.0 with the release run's checksums and ran the ECO (trial E9).
-Sign-off failed parasitics, electrical and slack there: the new registers'
+Sign-off ended in SIGNOFF FAIL there (23 checks passed; parasitics,
+electrical, slack, power and IR failed): the new registers'
 names reached the DEF with bare brackets, so 1,481 of their nets had no full
 parasitics, and 12 address ports fed new logic without their input buffer.
 Commit ``df7da5b`` mends both; on its layout (trial E11) sign-off's frozen,

@@ -141,6 +141,9 @@ Sign-off's parasitics, electrical and slack groups on E11 (six jobs): 3 of 3,
 19 of 19 and 66 of 66 timing items passed, setup +3.8 ps and hold +11.9 ps;
 the slack check failed only on the pending row, under which nothing failed,
 and the row was removed. The flow's own extraction reads -0.25 ps on one
-endpoint, so the flow's stop keeps a row under its own name. r24's last
-groups were still running when the session ended, so it has no verdict.
+endpoint, so the flow's stop keeps a row under its own name. r24 ended in
+``SIGNOFF FAIL zunyite_sfa_eco1 (not signed off): 23 passed; failed: power,
+ir, parasitics, slack, electrical``, power and IR stopping on the same names
+(``instance u_mbist.g_compare\[26\].local_even_q\[0\]$_DFF_P_:SI not
+found``); routing, clocks, SDC, constrained, exceptions and goals passed.
 

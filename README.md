@@ -99,7 +99,7 @@ corners, macros, mutants and drc, and failed parasitics (1,481 nets of new
 registers without full parasitics, since their names reached the DEF with
 bare brackets), electrical (12 address ports feeding new logic without their
 input buffer) and slack (its pending row matched nothing, on those partial
-parasitics). Its last groups (power, IR, routing, clocks, SDC, constrained, exceptions, goals, record) were still running when this session ended, so r24 has no verdict line and wrote no record. Commit `df7da5b` mends both causes; on its layout
+parasitics). It ended in SIGNOFF FAIL (23 passed; power and IR stopped on the same bracketed names, whose parasitics did not fit the layout; routing, clocks, SDC, constrained, exceptions and goals passed). Commit `df7da5b` mends both causes; on its layout
 (trial E11) sign-off's frozen, parasitics and electrical checks passed, and
 its slack check met every timing item (setup +3.8 ps at SS) and failed only
 on the pending row, under which nothing failed; that row is gone (`e922a1e`).
