@@ -176,7 +176,7 @@ CI_FUNCTION_JOBS ?= 7
 
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
-	$(MAKE) --no-print-directory -j 4 ci-model units formal formal-bad ci-early check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory -j 4 ci-model units formal formal-bad eco-formal eco-formal-bad ci-early check-floorplan check-floorplan-bad
 	$(MAKE) --no-print-directory -j 3 ci-equiv ci-checks stage-checks-bad
 	@echo "ci: all steps passed"
 

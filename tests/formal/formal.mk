@@ -62,3 +62,41 @@ formal-mutants:
 	else echo "FORMAL-MUTANTS FAIL mutant 3 not caught by bank_read"; failed=1; fi; \
 	tests/formal/run_proof.sh integrator_push $(FORMAL_DIR)/mutant_25 rtl/sfa_integrator.sv=$(FORMAL_DIR)/mutant_25/sfa_integrator.sv || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "formal-mutants: FAIL"; exit 1; fi; echo "formal-mutants: as expected"
+
+# Release 1.1: the proof behind the control mutant that the bench leaves in the patched BIST (a lost
+# reset of a macro's local check copy, local_check_q), run on the patched unit. On a damaged copy, whose
+# first-bit registers keep loading after their macro failed, one of its assertions must fail (in the
+# induction step: a run's first read lies 256 cycles after its start, beyond the base case's depth); on
+# the two mutated copies (the check copy follows read2_q in reset, or holds there) it must pass.
+ECO_FORMAL_UNIT := build/eco/rtl/sfa_mbist.sv
+ECO_FORMAL_DIR := $(FORMAL_DIR)/eco
+ECO_FORMAL_BAD := -e 's/if (local_check_q \& ~fail_q\[m\]) begin/if (local_check_q) begin/'
+ECO_FORMAL_MUTANT_follow := -e 's/local_check_q <= 1.b0;/local_check_q <= read2_q;/'
+ECO_FORMAL_MUTANT_hold := -e '/local_check_q <= 1.b0;/d'
+
+.PHONY: eco-formal eco-formal-bad
+
+eco-formal: eco-sources
+	@tests/formal/run_proof.sh mbist_diag_reset $(ECO_FORMAL_DIR) || { echo "eco-formal: FAIL"; exit 1; }
+	@echo "eco-formal: the proof passed"
+
+eco-formal-bad: eco-sources
+	@mkdir -p $(ECO_FORMAL_DIR)/bad $(ECO_FORMAL_DIR)/follow $(ECO_FORMAL_DIR)/hold
+	@sed $(ECO_FORMAL_BAD) $(ECO_FORMAL_UNIT) > $(ECO_FORMAL_DIR)/bad/sfa_mbist.sv
+	@sed $(ECO_FORMAL_MUTANT_follow) $(ECO_FORMAL_UNIT) > $(ECO_FORMAL_DIR)/follow/sfa_mbist.sv
+	@sed $(ECO_FORMAL_MUTANT_hold) $(ECO_FORMAL_UNIT) > $(ECO_FORMAL_DIR)/hold/sfa_mbist.sv
+	@failed=0; \
+	for copy in bad follow hold; do \
+		if cmp -s $(ECO_FORMAL_UNIT) $(ECO_FORMAL_DIR)/$$copy/sfa_mbist.sv; then \
+			echo "ECO-FORMAL-BAD FAIL $$copy (the change did not apply)"; exit 1; fi; \
+	done; \
+	tests/formal/run_proof.sh mbist_diag_reset $(ECO_FORMAL_DIR)/bad $(ECO_FORMAL_UNIT)=$(ECO_FORMAL_DIR)/bad/sfa_mbist.sv; \
+	if grep -q 'DONE (PASS' $(ECO_FORMAL_DIR)/bad/mbist_diag_reset.log || ! grep -q 'Assert failed in' $(ECO_FORMAL_DIR)/bad/mbist_diag_reset.log; then \
+		echo "ECO-FORMAL-BAD FAIL bad (the proof did not fail on an assertion on the damaged copy)"; failed=1; \
+	else echo "ECO-FORMAL-BAD PASS bad (an assertion of the proof fails on the damaged copy)"; fi; \
+	for copy in follow hold; do \
+		if tests/formal/run_proof.sh mbist_diag_reset $(ECO_FORMAL_DIR)/$$copy $(ECO_FORMAL_UNIT)=$(ECO_FORMAL_DIR)/$$copy/sfa_mbist.sv; then \
+			echo "ECO-FORMAL-BAD PASS $$copy (the mutated copy keeps BIST_DIAG)"; \
+		else echo "ECO-FORMAL-BAD FAIL $$copy (the proof did not pass on the mutated copy)"; failed=1; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "eco-formal-bad: FAIL"; exit 1; fi; echo "eco-formal-bad: as expected"
