@@ -371,6 +371,33 @@ proofs below. The lane mutant 92 was not drawn again.
        when the base changes (the advance follows the gather's ``row_done``
        for the subframe's last row) is read from the RTL and not proved.
 
+Release 1.1 draws its mutants from the patched RTL. In the function run
+on commit ``4c58785`` the bench caught 28 of 30 (93.3%) and 19 of 20 in
+control logic (95%). The two survivors over the whole design were the same
+changes as the mutants 3 and 24 above (the read gate of bank [2][2] always
+enabled; ``sfq_full`` stuck at 0 in the integrator's push), which the proofs
+above cover: the patch does not touch the bank, the integrator or the
+homography, and ``make eco-formal`` runs the BIST proof behind mutant 3 on
+the patched ``sfa_mbist`` too, where it passes. The control
+survivor was the loss of the reset of a macro's local check copy
+(``local_check_q`` in ``sfa_mbist``): the copy then follows ``read2_q``
+in reset too. That copy only enables the macro's first-bit register while
+the macro has not failed, and the first-bit register reaches nothing but
+the failing bit of ``BIST_DIAG``. ``make eco-formal`` proves by k-induction
+on the patched unit that the failing bit is the same when the check copy
+takes any value at an edge in reset: a macro that has failed holds the same
+first bit either way, because its failing check comes after an edge out of
+reset, where both copies equal ``read2_q``, and the captured macro has
+failed until the clear that follows a start. ``make eco-formal-bad`` runs
+the proof on a damaged copy whose first-bit registers keep loading after
+their macro failed, where an assertion fails (in the induction step, since a
+run's first read lies 256 cycles after its start, beyond the base case), and
+on two mutated copies (the check copy following ``read2_q`` in reset, or
+holding there), where it passes. Both run in CI. In the whole sign-off run
+r25 the same change was drawn as control mutant 93 and sign-off's own proof
+found it equivalent; the bench caught 28 of 30 and 20 of 20 in control
+logic, and the two survivors were again the changes of mutants 3 and 24.
+
 Clock gates against the ungated RTL
 -----------------------------------
 

@@ -68,6 +68,7 @@ formal-mutants:
 # first-bit registers keep loading after their macro failed, one of its assertions must fail (in the
 # induction step: a run's first read lies 256 cycles after its start, beyond the base case's depth); on
 # the two mutated copies (the check copy follows read2_q in reset, or holds there) it must pass.
+# eco-formal also runs the BIST proof behind mutant 3 on the patched unit.
 ECO_FORMAL_UNIT := build/eco/rtl/sfa_mbist.sv
 ECO_FORMAL_DIR := $(FORMAL_DIR)/eco
 ECO_FORMAL_BAD := -e 's/if (local_check_q \& ~fail_q\[m\]) begin/if (local_check_q) begin/'
@@ -77,8 +78,10 @@ ECO_FORMAL_MUTANT_hold := -e '/local_check_q <= 1.b0;/d'
 .PHONY: eco-formal eco-formal-bad
 
 eco-formal: eco-sources
-	@tests/formal/run_proof.sh mbist_diag_reset $(ECO_FORMAL_DIR) || { echo "eco-formal: FAIL"; exit 1; }
-	@echo "eco-formal: the proof passed"
+	@failed=0; \
+	tests/formal/run_proof.sh mbist_diag_reset $(ECO_FORMAL_DIR) || failed=1; \
+	tests/formal/run_proof.sh mbist_compare $(ECO_FORMAL_DIR)/compare rtl/sfa_mbist.sv=$(ECO_FORMAL_UNIT) || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "eco-formal: FAIL"; exit 1; fi; echo "eco-formal: both proofs passed"
 
 eco-formal-bad: eco-sources
 	@mkdir -p $(ECO_FORMAL_DIR)/bad $(ECO_FORMAL_DIR)/follow $(ECO_FORMAL_DIR)/hold
