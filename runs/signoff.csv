@@ -15,3 +15,19 @@ zunyite_sfa,setup_slack_ns,0.018983
 zunyite_sfa,synth_cells,84046
 zunyite_sfa,timed_endpoints,138944
 zunyite_sfa,wire_length_um,1.29987e+06
+zunyite_sfa_eco1,bench_bist_cycles,5146
+zunyite_sfa_eco1,bench_cycles,54797
+zunyite_sfa_eco1,bench_pixels_per_cycle,3.9
+zunyite_sfa_eco1,cell_area_um2,19357.6
+zunyite_sfa_eco1,core_area_um2,94725.9
+zunyite_sfa_eco1,die_area_um2,95569.1
+zunyite_sfa_eco1,excepted_endpoints,5442
+zunyite_sfa_eco1,exceptions,11
+zunyite_sfa_eco1,hold_slack_ns,0.011904
+zunyite_sfa_eco1,max_delays_ns,2.7184
+zunyite_sfa_eco1,period_ns,0.7092
+zunyite_sfa_eco1,power_mw,261.966
+zunyite_sfa_eco1,setup_slack_ns,0.003757
+zunyite_sfa_eco1,synth_cells,98268
+zunyite_sfa_eco1,timed_endpoints,141860
+zunyite_sfa_eco1,wire_length_um,1.41138e+06
