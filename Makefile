@@ -341,3 +341,7 @@ signoff-1.0: final gds handoff
 # The README's picture, made from the routed layout's and reduced for the repository
 doc/layout.png: $(PNR_DIR)/final.png
 	convert $< -resize 640x -colors 64 $@
+
+# the same for release 1.1's layout, after the ECO
+doc/layout_eco1.png: $(ECO_PNR_DIR)/final.png
+	convert $< -resize 640x -colors 64 $@
