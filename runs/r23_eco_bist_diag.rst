@@ -1,7 +1,8 @@
 ECO of release 1.1: the BIST diagnosis register
 ================================================
 
-Runs r23 (ten ECO trials) and r24 (the whole sign-off) put ``BIST_DIAG`` into
+Runs r23 (eleven ECO trials), r24 and r25 (whole sign-off runs) and r26 (the
+release run) put ``BIST_DIAG`` into
 release 1.0's routed database as an ECO (Specification, ECO of release 1.1).
 Every trial started from release 1.0's final database, rebuilt on this
 machine from ``c00a465``'s flow: its final DEF and netlist matched the
@@ -147,3 +148,70 @@ ir, parasitics, slack, electrical``, power and IR stopping on the same names
 (``instance u_mbist.g_compare\[26\].local_even_q\[0\]$_DFF_P_:SI not
 found``); routing, clocks, SDC, constrained, exceptions and goals passed.
 
+
+r25: the whole sign-off of E11, and the record
+----------------------------------------------
+
+r25 ran ``make signoff SIGNOFF_ARGS=--record`` (eight threads, eight
+sign-off jobs) in a fresh clone of ``56e4ac5`` under ``/var/cache`` with an
+empty build folder and an empty HOME, from 22:14 to 00:07 UTC. Release 1.0's
+final DEF and netlist equalled the release run's checksums again, and the
+ECO reproduced E11: the same chains (1,290 to 1,375 flops), the same
+-0.25 ps on the flow's own extraction, 164 gates removed and no start cell
+moved or resized. The ECO's final DEF had MD5 583af3a1b4205a38f257213abb3d6181
+and its netlist 2a7a6ff95ffd284c4761b16f29c84061. Sign-off's verdict:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  slack        66 of 66 items passed
+   PASS  goals        8 of 8 items passed
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS zunyite_sfa_eco1: 28 passed; not applicable: lock, antenna,
+   rebuilt, levels, faults, record
+
+The clone lay outside the project's parent folder, so the lock check had no
+lock to compare; the release run below ran beside it. ``make eco-checks``
+passed every check on the same layout (gate-level BIST with ``BIST_DIAG`` 0,
+0x8116284D, 0x8316284D and 0x8916284D in 5,148 core cycles, pass-through two
+cycles behind, scan shift of 44,998 bits through 16 chains within 4.1% of the
+mean, SLVT 10.7%, utilization 68.1%, clock gating floors met), and ``make
+eco-equiv`` proved the final netlist equal to the reference netlist (exit 0,
+35 s). Sign-off's goals on the frozen figures:
+
+.. code-block:: text
+
+   cells_moved    0 (at most 0)
+   cells_resized  0 (at most 0)
+   cells_removed  164 (at most 164)
+   cells_added    15926 (at most 20100)
+   nets_rerouted  26362 (at most 28800)
+
+Sign-off counts 15,926 cells added where the ECO's patch counts 13,404: the
+difference is the ECO stage's own cells, the 99 new clock leaf buffers and
+the buffers that its slew, setup and hold repair inserted (over 1,500 in its
+log). Mutants 4 and 27 survived (the changes of release 1.0's mutants 3
+and 24, whose proofs stand), and sign-off proved control mutant 93, the lost
+reset of a macro's local check copy, equivalent; ``make eco-formal`` proves
+the same for any value that copy takes in reset.
+
+Before and after, sign-off's figures:
+
+==============================  =================  =================
+Figure                          Release 1.0 (r22)  Release 1.1 (r25)
+==============================  =================  =================
+setup, SS                       +19.0 ps           +3.8 ps
+hold, FF                        +11.9 ps           +11.9 ps
+timed endpoints                 138,944            141,860
+cells after synthesis           84,046             98,268
+placed cells                    116,735            132,497
+cell area                       17,566 um2         19,358 um2
+utilization                     66.2%              68.1%
+wire length                     1.300 m            1.411 m
+power, workload at TT           259.6 mW           262.0 mW
+worst IR drop                   1.76% (12.3 mV)    1.76% (12.3 mV)
+DRC, 198 of 988 windows         0                  0
+rtl check, random points        291 of 66,755      289 of 68,213
+mutants                         28/30, 20/20       28/30, 20/20
+==============================  =================  =================

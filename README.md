@@ -187,7 +187,8 @@ query that matches nothing, an unconstrained endpoint, an illegal macro, a
 router DRC violation, an open, a loose supply pin, or negative setup or hold
 slack in any mode at SS or FF that `signoff/pending` does not list. CI then
 runs the reference model's self-checks and regenerated vectors, the unit
-benches, the proofs (`make formal`), the early sign-off on the placed DEF,
+benches, the proofs (`make formal`, and `make eco-formal` on release 1.1's
+patched BIST), the early sign-off on the placed DEF,
 the floorplan, pin-order and scan check, the equivalence proofs (the ECO's
 final netlist against its reference netlist among them), the
 project's own netlist and layout checks, and each check and each stage stop
@@ -197,9 +198,11 @@ once on a damaged input. The sign-off command's layout groups run in
 A clean run of `.ci/run` on this machine, in a fresh clone of commit
 `3bdfb56` with an empty HOME, passed in 1,235 s (20.6 minutes), within the
 30-minute aim, and the CI run on landing commit `9f8223d` passed in 1,299 s;
-the landing of commit `4812bdd` passed in 891 s. The ECO stage added to CI
-in release 1.1 took about nine minutes with its final stage in run r24, and a
-clean CI run with it has not been measured. Before the flow's own stops replaced the sign-off layout
+the landing of commit `4812bdd` passed in 891 s. The CI run on landing
+commit `56e4ac5`, the first with the ECO stage and its final stage, passed in
+1,491 s (24.9 minutes), within the aim; the ECO proofs (`make eco-formal`
+and `eco-formal-bad`, about 90 s of one core) came after it and have not
+been timed in CI. Before the flow's own stops replaced the sign-off layout
 groups in CI, a clean run took 3,127 s (commit `cdec34e`).
 
 `make signoff` rebuilds release 1.0 from the RTL to GDS, checks its final
