@@ -1,32 +1,55 @@
 Release notes
 =============
 
-Release 1.1 (not released)
---------------------------
+Release 1.1
+-----------
 
 Release 1.1 adds ``BIST_DIAG`` at 0x04C, the first failure of a BIST run:
 the failing macro, word, lowest failing bit, March element and background
 (Interface, section Diagnosis), so that a failing part can be diagnosed down
 to one bit cell. It is made as an ECO on release 1.0's routed database, with
 release 1.0's RTL, constraints and flow unchanged (Specification, ECO of
-release 1.1). The whole sign-off run r24 on commit ``cfa03cc`` (``make signoff
-SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder) rebuilt
-release 1.0 with the release run's checksums and ran the ECO (trial E9).
-Sign-off ended in SIGNOFF FAIL there (23 checks passed; parasitics,
-electrical, slack, power and IR failed): the new registers'
-names reached the DEF with bare brackets, so 1,481 of their nets had no full
-parasitics, and 12 address ports fed new logic without their input buffer.
-Commit ``df7da5b`` mends both; on its layout (trial E11) sign-off's frozen,
-parasitics, electrical and slack checks met every item (setup +3.8 ps at
-SS), and the equivalence proof
-against the reference netlist and the project's own checks (gate-level BIST
-reading ``BIST_DIAG``, scan shift through the new flops, four-state reset,
-pass-through) passed.
+release 1.1). Release 1.1 is the layout that ``make signoff`` builds from
+commit ``92418cf``, marked by the annotated tag ``v1.1``.
 
-Release 1.1 is not released: no whole sign-off run of ``df7da5b`` or later
-has been made, so no release run was made and no tag set. What the
-ECO keeps, adds and costs, and the trials that led to it, are in the run
-record ECO of release 1.1: the BIST diagnosis register.
+Its figures come from the release run r26: a fresh clone of ``92418cf``
+with an empty build folder, built with ``make signoff`` and no arguments.
+That rebuilt release 1.0 from the RTL (final DEF and netlist equal to the
+release run's checksums), ran the ECO (the patched RTL synthesized as the
+reference netlist, the ECO stage on release 1.0's final database, the flow's
+final stage), wrote the GDS and the hand-off views with their read-back, and
+ran the sign-off command on ``signoff/zunyite_sfa_eco1.toml`` under the
+release bars: SIGNOFF PASS. The project's own checks and the ECO's
+equivalence proof then passed on the same layout. The record that the
+release bars compare with was written by the whole sign-off run r25 on
+commit ``56e4ac5`` (SIGNOFF PASS, frozen passed), which built the identical
+layout.
+
+- The ECO kept every one of release 1.0's cells in place and at its size,
+  removed 164 dead gates, added 15,926 cells (at most 20,100) and rerouted
+  26,362 nets (at most 28,800); pins, pin order and outline are unchanged.
+- Setup +3.8 ps at SS (release 1.0: +19.0 ps), hold +11.9 ps at FF; power
+  262.0 mW on the workload at TT (259.6 mW); worst IR drop 1.76%;
+  utilization 68.1% (66.2%).
+- The 486 new registers sit on leaves of the existing clock trees and in the
+  16 scan chains, which stay within 4.1% of their mean length.
+- Gate level on the final netlist: a planted stuck-at-1 at macro 22, word
+  77, bit 40 reads ``BIST_DIAG`` 0x8116284D; a clean run passes in 5,148
+  core cycles with ``BIST_DIAG`` 0; the pass-through keeps its two cycles.
+- Bench: twelve runs, two of them new (``bist_diag``, ``bist_reset``);
+  coverage 99.3% of lines and 98.2% of branches; 28 of 30 mutants caught and
+  20 of 20 in control logic. A control mutant that survived an earlier
+  function run (the lost reset of a macro's local check copy) is proved
+  unable to reach ``BIST_DIAG`` (``make eco-formal``).
+
+Open: the flow's own final stage reads -0.25 ps of setup at SS on one
+endpoint, an integrator input whose budget counts from the mean clock
+arrival, where sign-off reads +3.8 ps on the same layout; the flow's stop
+keeps a row of its own in ``signoff/pending``
+(``zunyite_sfa_eco1-flow:slack``), which the sign-off run does not read.
+The estimates of release 1.0 (below) hold for release 1.1 too. The trials
+that led to the ECO are in the run record ECO of release 1.1: the BIST
+diagnosis register.
 
 Release 1.0
 -----------

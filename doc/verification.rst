@@ -394,9 +394,10 @@ their macro failed, where an assertion fails (in the induction step, since a
 run's first read lies 256 cycles after its start, beyond the base case), and
 on two mutated copies (the check copy following ``read2_q`` in reset, or
 holding there), where it passes. Both run in CI. In the whole sign-off run
-r25 the same change was drawn as control mutant 93 and sign-off's own proof
-found it equivalent; the bench caught 28 of 30 and 20 of 20 in control
-logic, and the two survivors were again the changes of mutants 3 and 24.
+r25 and in the release run r26 the same change was drawn as control mutant
+93 and sign-off's own proof found it equivalent; the bench caught 28 of 30
+and 20 of 20 in control logic, and the two survivors were again the changes
+of mutants 3 and 24.
 
 Clock gates against the ungated RTL
 -----------------------------------

@@ -215,3 +215,29 @@ DRC, 198 of 988 windows         0                  0
 rtl check, random points        291 of 66,755      289 of 68,213
 mutants                         28/30, 20/20       28/30, 20/20
 ==============================  =================  =================
+
+r26: the release run
+--------------------
+
+r26 ran ``make signoff`` with no arguments (the release bars, eight threads,
+eight sign-off jobs) in a fresh clone of ``92418cf`` beside the project's
+lock, with an empty build folder and an empty HOME, from 00:10 to 01:58 UTC.
+``92418cf`` differs from r25's ``56e4ac5`` in the record that r25 wrote, the
+runs table and the proof ``make eco-formal``, and in nothing that the build
+reads. Release 1.0's final DEF and netlist equalled the release run's
+checksums, and the ECO's final DEF and netlist equalled r25's (MD5
+583af3a1b4205a38f257213abb3d6181 and 2a7a6ff95ffd284c4761b16f29c84061).
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  slack        66 of 66 items passed
+   PASS  goals        8 of 8 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS zunyite_sfa_eco1: 30 passed; not applicable: antenna,
+   rebuilt, levels, faults
+
+Every figure equalled r25's (table above). The hand-off read-back, ``make
+eco-checks`` and ``make eco-equiv`` passed on the same layout, as in r25.
+The annotated tag ``v1.1`` marks ``92418cf``.

@@ -39,3 +39,4 @@ r23,2026-12-23,fd10153,eco trial E9 final,-3.14,-7.22,-3.14,11.91,918 over adjus
 r24,2026-12-23,cfa03cc,eco final (trial E9) and whole sign-off,-3.14,-7.22,-3.14,11.91,918 over adjusted capacity (0 over tracks),0,64516,68,,r23_eco_bist_diag.rst
 r23,2026-12-23,df7da5b,eco trial E11 final,-0.25,-0.25,-0.25,11.91,779 over adjusted capacity (0 over tracks),0,64514,68,10.7,r23_eco_bist_diag.rst
 r25,2026-12-24,56e4ac5,eco final and whole sign-off (--record),-0.25,-0.25,-0.25,11.91,779 over adjusted capacity (0 over tracks),0,64514,68,10.7,r23_eco_bist_diag.rst
+r26,2026-12-24,92418cf,eco final and release run,-0.25,-0.25,-0.25,11.91,779 over adjusted capacity (0 over tracks),0,64514,68,10.7,r23_eco_bist_diag.rst

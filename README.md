@@ -21,10 +21,10 @@ between them.
 
 Release 1.1 adds the BIST diagnosis register `BIST_DIAG` (Interface,
 section Diagnosis) as an ECO on release 1.0's routed database
-(Specification, ECO of release 1.1). It is **not signed off**: the whole sign-off
-run r24 found two faults, which commit `df7da5b` mends, and no whole run of
-that commit has been made yet (see Status). The second table gives release 1.1's figures where they differ;
-the first table is release 1.0's and stays as it was.
+(Specification, ECO of release 1.1). It is **signed off**: the release run
+r26 on commit `92418cf` ended in SIGNOFF PASS under the release bars (see
+Status). The second table gives release 1.1's figures; the first table is
+release 1.0's and stays as it was.
 
 Release 1.0 (see the [Release notes](doc/release_notes.rst)) is the layout
 of commit `c00a465`. Figures come from the release run r22
@@ -65,52 +65,73 @@ r18) and Kept cells (r19 to r22) describe the last ones.
 | Equivalence | final netlist equal to the RTL | proved by the equivalence checker (synthesized netlist against the RTL, final netlist against the synthesized one); sign-off equiv and rtl passed | r22, `c00a465` |
 | Hand-off views | GDS, netlist, abstract, timing models, SPEF, SDC | read back against the layout (`make handoff-check`), largest model difference 10.2 ps against 12.9 ps allowed | r22, `c00a465` |
 
-### Release 1.1 (ECO), trial E11 on commit `df7da5b`
+### Release 1.1 (ECO), release run r26 on commit `92418cf`
 
-E11 rebuilt release 1.0 on this machine (final DEF and netlist equal to the
-release run's checksums, `runs/release_1_0.md5`), ran the ECO with eight
-threads and the flow's final stage, then `signoff run
-signoff/zunyite_sfa_eco1.toml --only frozen,parasitics,electrical,slack`
-(six jobs),
-`make eco-checks` and `make eco-equiv`. The function figures come from the
-sign-off function groups on the bench of commit `4c58785`.
+Release 1.1 is the layout that `make signoff` builds from commit `92418cf`,
+marked by the annotated tag `v1.1`. Its figures come from the release run r26
+(`make signoff`, no arguments: the release bars with eight sign-off jobs, in
+a fresh clone of `92418cf` beside the project's lock, with an empty build
+folder and an empty HOME), unless the row names r25. r25, the whole sign-off
+run that wrote the record in `runs/signoff.csv` (`make signoff
+SIGNOFF_ARGS=--record` in a fresh clone of `56e4ac5`), built the same
+layout: both rebuilt release 1.0 with the release run's checksums
+(`runs/release_1_0.md5`) and gave the same ECO final DEF and netlist (MD5
+`583af3a1…` and `2a7a6ff9…`); the two commits differ in the record, the
+runs table and a proof. Both ran the own checks (`make eco-checks`) and the
+ECO's equivalence proof (`make eco-equiv`) on that layout. Release 1.0's rows
+above stay as they were; the run record ECO of release 1.1 gives both
+side by side.
+
+![Routed layout of release 1.1](doc/layout_eco1.png)
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock | 709.2 ps, setup at SS | sign-off: worst setup slack +3.8 ps, every mode and corner met (66 of 66 timing items); the flow's own final stage reads -0.25 ps on one endpoint (its stop's row in `signoff/pending`) | E11, `df7da5b` |
-| Hold | no negative slack | +11.9 ps (FF) | E11, `df7da5b` |
-| Parasitics, slew, capacitance | every loaded net extracted; Liberty and SDC limits | parasitics 3 of 3, electrical 19 of 19 items passed | E11, `df7da5b` |
-| ECO: start cells | none moved or resized, only the dead gates removed (Specification, ECO of release 1.1) | 0 moved, 0 resized, 164 removed; sign-off frozen check passed | E11, `df7da5b` |
-| Pins, pin order, outline | unchanged | frozen check passed (ports, pins, pin order, outline, placement) | E11, `df7da5b` |
-| BIST diagnosis | `BIST_DIAG` as the Interface states | gate level on the ECO's final netlist: a stuck-at-1 at macro 22, word 77, bit 40 reads 0x8116284D, a later-element fault 0x8316284D, a checkerboard fault 0x8916284D, a clean run 0; bench runs `test=bist_diag` and `test=bist_reset` pass | E11, `df7da5b`; `4c58785` |
-| Scan | 16 chains within 10% of the mean | 16 chains, longest 1,375 flops, within 4.1% of the mean; 44,998 bits shifted and compared | E11, `df7da5b` |
-| Size | | 98,268 cells after synthesis of the patched RTL; the patch is 13,404 cells and removes 164 | E11, `df7da5b` |
-| Utilization, SLVT | | 68.1% after routing (66.2% in release 1.0), SLVT 10.7% | E11, `df7da5b` |
-| Equivalence | final netlist equal to the reference netlist | proved by the equivalence checker (exit 0); sign-off equiv and rtl passed in r24 on E9 | E11, `df7da5b`; r24 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.3% and 98.2%; 28 of 30 (93.3%) and 19 of 20 in control (95%) | `4c58785` |
+| Sign-off | SIGNOFF PASS under the release bars, the frozen check passing | SIGNOFF PASS, 30 passed (lock, record and goals among them), nothing open; record 16 of 16 figures within 2% of r25's; frozen 6 of 6 | r26, `92418cf`; r25 `56e4ac5` (28 passed, record written) |
+| Core clock | 709.2 ps (1.41 GHz), setup at SS in `func`, `bist`, `shift` | worst setup slack +3.8 ps (func and bist at SS), 66 of 66 timing items met; the flow's own final stage reads -0.25 ps on one endpoint (its stop's row in `signoff/pending`) | r26 |
+| Hold | no negative slack at SS and FF | worst hold slack +11.9 ps (FF) | r26 |
+| Port timing | budgets from the mean clock arrival | port-register skew 25.8 ps against 35.5 ps allowed (`core_clk`, SS) | r26 |
+| ECO: start cells | none moved or resized, only the dead gates removed (Specification, ECO of release 1.1) | 0 moved, 0 resized, 164 removed | r26 |
+| ECO: cells added, nets rerouted | at most 20,100 and 28,800 | 15,926 and 26,362 | r26 |
+| Pins, pin order, outline | unchanged from release 1.0 | frozen check passed (ports, pins, pin order, outline, placement) | r26 |
+| BIST diagnosis | `BIST_DIAG` as the Interface states | bench runs `test=bist_diag` and `test=bist_reset` pass, at gate level too; `make eco-checks` on the final netlist: a stuck-at-1 at macro 22, word 77, bit 40 reads 0x8116284D, a later-element fault 0x8316284D, a checkerboard fault 0x8916284D, a clean run 0, each in 5,148 core cycles | r26 |
+| Memory BIST | all 32 macros in under 20,000 core cycles | 5,146 cycles (RTL bench), 5,148 (gate level) | r26 |
+| Throughput, pass-through | 3.5 pixels per cycle; two cycles | 3.90 pixels per cycle; two cycles at gate level | r26 |
+| Scan | 16 chains within 10% of the mean | 16 chains of 1,290 to 1,375 flops, within 4.1% of the mean; 44,998 bits shifted and compared | r26 |
+| Size | about 85,000 cells, 32 macros | 98,268 cells after synthesis of the patched RTL, 132,497 placed | r26 |
+| Utilization, SLVT | at most 25% SLVT | 68.1% after routing (66.2% in release 1.0); SLVT 10.7% of logic cells | r26 |
+| IR drop | 2% per rail | worst rail 1.76% (12.3 mV), an estimate | r26 |
+| Power | (no limit) | 262.0 mW on the workload at TT (259.6 mW in release 1.0), an estimate | r26 |
+| DRC, LVS | no error beyond a stock block's | 0 violations in the 198 of 988 windows that the deck samples; LVS passed (metal only) | r26 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.3% and 98.2%; 28 of 30 (93.3%) and 20 of 20 in control, one more proved equivalent; survivors as in release 1.0, covered by `make formal` | r26 |
+| Equivalence | final netlist equal to the RTL | sign-off equiv and rtl passed (reference netlist against the patched RTL: 289 of 68,213 compare points on random cycles, eight jobs); the ECO's final netlist proved equal to the reference netlist (`make eco-equiv`, exit 0) | r26 |
+| Hand-off views | read back against the layout | `make eco-handoff` read-back passed, largest model difference 10.2 ps | r26 |
 
 ## Status
 
-**Release 1.1: not signed off.** The whole sign-off run r24
-(`make signoff SIGNOFF_ARGS=--record`, a fresh clone of `cfa03cc` with an
-empty build folder, ECO trial E9) passed size, structure, design, bench,
-placement, crossings, coverage, frozen, equiv, gatesim, grid, rtl, lvs,
-corners, macros, mutants and drc, and failed parasitics (1,481 nets of new
-registers without full parasitics, since their names reached the DEF with
-bare brackets), electrical (12 address ports feeding new logic without their
-input buffer) and slack (its pending row matched nothing, on those partial
-parasitics). It ended in SIGNOFF FAIL (23 passed; power and IR stopped on the same bracketed names, whose parasitics did not fit the layout; routing, clocks, SDC, constrained, exceptions and goals passed). Commit `df7da5b` mends both causes; on its layout
-(trial E11) sign-off's frozen, parasitics and electrical checks passed, and
-its slack check met every timing item (setup +3.8 ps at SS) and failed only
-on the pending row, under which nothing failed; that row is gone (`e922a1e`).
-The flow's own final stage reads -0.25 ps on one endpoint there, an
-integrator input whose budget counts from the mean clock arrival that the
-new registers' leaves raised, and keeps a row of its own for its stop. The
-equivalence proof and every own check passed on E11. A whole sign-off run of
-`df7da5b` or later, the release run and the tag `v1.1` are still to come, as
-is a clean CI run with the ECO stage in it (not measured in this session).
-The run record ECO of release 1.1: the BIST diagnosis register gives the
-trials.
+**Release 1.1: signed off.** The release run r26 (`make signoff` with no
+arguments in a fresh clone of `92418cf` beside the project's lock, with an
+empty build folder and an empty HOME, 1 h 48 min) rebuilt release 1.0 with
+the release run's checksums, ran the ECO, wrote its GDS and hand-off views
+(read back, every item passed) and ended in `SIGNOFF PASS zunyite_sfa_eco1:
+30 passed; not applicable: antenna, rebuilt, levels, faults` under the
+release bars, with the lock compared, frozen 6 of 6, goals 8 of 8 and the
+record 18 of 18 items. `make eco-checks` passed every own check on the same
+layout and `make eco-equiv` proved its final netlist equal to the reference
+netlist. The record was written by the whole sign-off run r25 on `56e4ac5`
+(`SIGNOFF PASS`, 28 passed; its clone lay outside the project's parent
+folder, so lock had nothing to compare), which built the identical layout.
+The annotated tag `v1.1` marks `92418cf`. Before it, r24 (on `cfa03cc`)
+had failed parasitics, electrical, slack, power and IR on bracketed register
+names and unbuffered port inputs, which `df7da5b` mended; the run record ECO
+of release 1.1: the BIST diagnosis register gives the trials and runs.
+
+One item stays open in `signoff/pending`, outside the sign-off run: the
+flow's own final stage reads -0.25 ps of setup at SS on one endpoint of the
+ECO, an integrator input whose budget counts from the mean clock arrival,
+which the new registers' leaves raised. Sign-off reads +3.8 ps on the same
+layout and met all 66 timing items, so only the flow's stop needs the row,
+which is named `zunyite_sfa_eco1-flow:slack` and is not read by the sign-off
+configuration.
 
 **Release 1.0: signed off.** The release run r22 on the layout of commit `c00a465` ended
 in SIGNOFF PASS under the release bars (29 checks passed, record 18 of 18
@@ -145,7 +166,11 @@ Open or estimated:
   random cycles in r22 (`make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=8`,
   eight sign-off jobs); a run with four jobs rested 2,063 of them. It is not a
   proof; the equivalence checker's proofs cover the whole netlist with scan
-  held off.
+  held off. For release 1.1 the figure is 289 of 68,213 in r26 (`make
+  signoff`, eight sign-off jobs) and in r25.
+- Release 1.1: the flow's own final stage reads -0.25 ps on one endpoint
+  where sign-off reads +3.8 ps (`zunyite_sfa_eco1-flow:slack` in
+  `signoff/pending`, see above).
 
 RTL freeze: the RTL was frozen as of commit `542e427`. It changed after
 freeze for the clock gates on the lanes, the gather and the buffer control,
@@ -158,7 +183,7 @@ outline stays as fixed at freeze, from the synthesized cell area of
 ## Hand-off
 
 `make handoff` writes release 1.0's views into `build/handoff/`, and `make
-eco-handoff` release 1.1's into `build/eco/handoff/` (read back in r24 with
+eco-handoff` release 1.1's into `build/eco/handoff/` (read back in r26 with
 every item passed, largest model difference 10.2 ps); the Integration notes, section
 Hand-off views, give each view's corner, how it is made and what rests on the
 macro's typical view.
