@@ -225,9 +225,9 @@ A clean run of `.ci/run` on this machine, in a fresh clone of commit
 30-minute aim, and the CI run on landing commit `9f8223d` passed in 1,299 s;
 the landing of commit `4812bdd` passed in 891 s. The CI run on landing
 commit `56e4ac5`, the first with the ECO stage and its final stage, passed in
-1,491 s (24.9 minutes), within the aim; the ECO proofs (`make eco-formal`
-and `eco-formal-bad`, about 90 s of one core) came after it and have not
-been timed in CI. Before the flow's own stops replaced the sign-off layout
+1,491 s (24.9 minutes), within the aim. A clean run of `.ci/run` in a fresh
+clone of `2046695` with an empty HOME, the ECO proofs (`make eco-formal` and
+`eco-formal-bad`) included, passed in 1,144 s (19.1 minutes). Before the flow's own stops replaced the sign-off layout
 groups in CI, a clean run took 3,127 s (commit `cdec34e`).
 
 `make signoff` rebuilds release 1.0 from the RTL to GDS, checks its final
