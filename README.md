@@ -77,7 +77,8 @@ SIGNOFF_ARGS=--record` in a fresh clone of `56e4ac5`), built the same
 layout: both rebuilt release 1.0 with the release run's checksums
 (`runs/release_1_0.md5`) and gave the same ECO final DEF and netlist (MD5
 `583af3a1…` and `2a7a6ff9…`); the two commits differ in the record, the
-runs table and a proof. Both ran the own checks (`make eco-checks`) and the
+runs table, the verification notes and a proof with its make targets, none
+of which the build reads. Both ran the own checks (`make eco-checks`) and the
 ECO's equivalence proof (`make eco-equiv`) on that layout. Release 1.0's rows
 above stay as they were; the run record ECO of release 1.1 gives both
 side by side.
