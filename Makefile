@@ -67,13 +67,15 @@ HANDOFF_PORTS := pix_in_data[0] core_clk pix_in_ready core_clk gyro_data[0] core
 	vid_in_data[0] core_clk vid_out_data[0] core_clk
 HANDOFF_TOLERANCE ?= 5
 HANDOFF_SHARE ?= 0.02
+# a grade's period and the abstract of the release whose pins it keeps (grade/grade.mk)
+HANDOFF_ARGS ?=
 HANDOFF_MOVED_PIN := pix_in_data[7]
 HANDOFF_DROPPED_PORT := gyro_ready
 wrapper_libs = $(filter %_SEQ_RVT_$(1)_nldm_220123.lib,$(LIB_SLOW) $(LIB_FAST))
 handoff_views = python3 scripts/check_handoff.py --lef $(1) --def $(PNR_DIR)/6_final.def --netlist $(HANDOFF_DIR)/$(TOP).v \
 	--model $(foreach corner,slow fast,$(corner)=$(2)/$(TOP)_$(corner).lib) \
 	--flat $(foreach corner,slow fast,$(corner)=$(HANDOFF_CHECK_DIR)/flat_$(corner).log) \
-	--tolerance $(HANDOFF_TOLERANCE) --share $(HANDOFF_SHARE)
+	--tolerance $(HANDOFF_TOLERANCE) --share $(HANDOFF_SHARE) $(HANDOFF_ARGS)
 export HANDOFF_PORTS
 
 .PHONY: handoff-check handoff-check-bad handoff-wrapper
@@ -119,6 +121,8 @@ include tests/formal/formal.mk
 include tests/port_traces.mk
 include eco/eco.mk
 include scripts/eco_checks.mk
+include scripts/paths.mk
+include grade/grade.mk
 
 # picture of the placed layout
 $(PNR_DIR)/place.png: $(PNR_DIR)/2_place.def flow/picture.tcl

@@ -193,6 +193,26 @@ def check_abstract(check, lef_path, def_path):
                  "each vid_out below its vid_in on the south edge", listed(below))
 
 
+def check_reference(check, lef_path, reference_path):
+    """The abstract's pins against another release's abstract: names, directions, layers, shapes."""
+    width, height, pins, _ = read_abstract(lef_path)
+    ref_width, ref_height, ref_pins, _ = read_abstract(reference_path)
+    check.expect(abs(width - ref_width) < EPSILON and abs(height - ref_height) < EPSILON,
+                 "abstract size is the reference's", f"{width} x {height} um, reference {ref_width} x {ref_height} um")
+    missing = sorted(set(ref_pins) - set(pins))
+    extra = sorted(set(pins) - set(ref_pins))
+    check.expect(not missing and not extra, "abstract has the reference's pins",
+                 f"{len(pins)} pins" + (f", missing {listed(missing)}" if missing else "") +
+                 (f", not in the reference {listed(extra)}" if extra else ""))
+    shared = sorted(name for name in pins if name in ref_pins and ref_pins[name][1] not in ("POWER", "GROUND"))
+    turned = [name for name in shared if pins[name][0] != ref_pins[name][0]]
+    check.expect(not turned, "abstract pin directions match the reference", listed(turned))
+    moved = [f"{name} at {centre(pins[name][2][0])[0]:.3f} {centre(pins[name][2][0])[1]:.3f} on {pins[name][2][0][0]}, "
+             f"reference {centre(ref_pins[name][2][0])[0]:.3f} {centre(ref_pins[name][2][0])[1]:.3f} on {ref_pins[name][2][0][0]}"
+             for name in shared if not same_shapes(pins[name][2], ref_pins[name][2])]
+    check.expect(not moved, "abstract pin layers and shapes match the reference", listed(moved, 2))
+
+
 # Liberty models
 def liberty_groups(text):
     """Nested groups as (head, arguments, attributes text, children), read with a brace counter."""
@@ -416,10 +436,13 @@ def main():
                         help="cell and net derates that the top applies to the model's delays")
     parser.add_argument("--tolerance", type=float, required=True, help="ps")
     parser.add_argument("--share", type=float, required=True, help="of the flat figure")
+    parser.add_argument("--reference", help="an earlier release's abstract, whose pins this one must keep")
     args = parser.parse_args()
 
     check = Checks()
     check_abstract(check, args.lef, args.layout)
+    if args.reference:
+        check_reference(check, args.lef, args.reference)
 
     netlist = netlist_ports(args.netlist)
     flats = dict(item.split("=", 1) for item in args.flat)

@@ -1,8 +1,9 @@
 # Zunyite-SFA sign-off configuration of release 1.0
-include = "signoff/zunyite_sfa_common.toml"
+include = ["signoff/zunyite_sfa.limits.toml", "signoff/zunyite_sfa_common.toml"]
 design = "design.json"
 
 [vars]
+constraints = "constraints"
 layout = "build/pnr"
 
 # row buffer macros, with the plain-write model

@@ -1,9 +1,10 @@
 # Zunyite-SFA sign-off configuration of release 1.1: the BIST diagnosis ECO on the routed database of
 # release 1.0 (Specification, ECO of release 1.1)
-include = "signoff/zunyite_sfa_common.toml"
+include = ["signoff/zunyite_sfa.limits.toml", "signoff/zunyite_sfa_common.toml"]
 design = "eco/design.json"
 
 [vars]
+constraints = "constraints"
 layout = "build/eco/pnr"
 
 # row buffer macros, with the plain-write model and the faults that the testbench plants

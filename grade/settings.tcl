@@ -1,0 +1,24 @@
+# Flow settings of the 1.5 GHz speed grade (release 1.2), by stage. The grade runs release 1.0's stage
+# scripts in its own folder, where flow/settings.tcl reads release 1.0's settings and then this file,
+# so only what differs for the grade stands here (Specification, Speed grade 1.5 GHz).
+
+# period: core_clk at 666.6 ps in func and bist comes from constraints/g1500, which the folder's
+# constraints/func.sdc and bist.sdc are; shift keeps the tester's 10 ns.
+
+# floorplan: release 1.0's outline, pins, macro rows, channels and grid
+
+# clock tree
+# SLVT buffers cut the mean insertion at SS from 354 to 310 ps. Every port path pays the 5% derate
+# on the whole insertion each way, since its budget counts from the mean arrival and gets no
+# reconvergence credit, so the shorter tree gives each port path about 4 ps and each internal path
+# some of that on its own branches.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+
+# repair margins (ps)
+# Long wires of the read path's bank select lost 54 ps from the placement's estimate to global
+# routing in trial G3, where the routed repair could not win it back without SLVT. A margin of 25 ps
+# at the clock tree stage makes that repair, with SLVT, build the slack in beforehand (trial G4:
+# -28.0 ps after global routing became +14.6 ps).
+set setup_margin 25
