@@ -173,15 +173,18 @@ SIGNOFF_CONFIG := signoff/zunyite_sfa.toml
 SIGNOFF_JOBS ?= 4
 CI_DIR := build/ci
 
-# Beside the flow's eight threads the function group takes seven jobs.
-CI_FUNCTION_JOBS ?= 7
+# The function group, release 1.1's flow and the 1.5 GHz grade's flow run side by side on the 15
+# cores: five jobs, four threads and six threads.
+CI_FUNCTION_JOBS ?= 5
+CI_FLOW_THREADS ?= 4
+CI_GRADE_THREADS ?= 6
 
-.PHONY: ci ci-model ci-function ci-flow ci-early ci-equiv ci-checks
+.PHONY: ci ci-model ci-function ci-flow ci-grade-flow ci-early ci-equiv ci-checks ci-grade
 
 ci:
-	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
+	$(MAKE) --no-print-directory -j 3 ci-function ci-flow ci-grade-flow
 	$(MAKE) --no-print-directory -j 4 ci-model units formal formal-bad eco-formal eco-formal-bad ci-early check-floorplan check-floorplan-bad
-	$(MAKE) --no-print-directory -j 3 ci-equiv ci-checks stage-checks-bad
+	$(MAKE) --no-print-directory -j 4 ci-equiv ci-checks stage-checks-bad ci-grade
 	@echo "ci: all steps passed"
 
 # the model's self-checks, and the bench's vectors generated again unchanged
@@ -190,16 +193,29 @@ ci-model:
 	python3 model/make_cases.py > build/make_cases.log
 	git diff --exit-code --stat -- tests/cases
 
-# bench, coverage and mutants on the RTL, with the locked limits compared
-ci-function: eco-sources
+# bench, coverage and mutants on the RTL, with the locked limits compared, and the grade's generated
+# constraints made again unchanged
+ci-function: eco-sources grade-sources
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(CI_FUNCTION_JOBS) --only lock,design,bench --out build/signoff/ci_function_eco
+	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(CI_FUNCTION_JOBS) --only lock,design --out build/signoff/ci_function_1500
+	$(MAKE) --no-print-directory -B constraints/g1500/functional.sdc
+	git diff --exit-code --stat -- constraints/g1500
 
 # the flow at full size through detailed routing, the final database and GDS, with the placement and
 # routed timing reports of every mode, then the ECO of release 1.1 on it with the same stops
 ci-flow:
-	$(MAKE) --no-print-directory -j 1 THREADS=$(THREADS) place route final gds
-	$(MAKE) --no-print-directory -j 1 THREADS=$(THREADS) eco-final
+	$(MAKE) --no-print-directory -j 1 THREADS=$(CI_FLOW_THREADS) place route final gds
+	$(MAKE) --no-print-directory -j 1 THREADS=$(CI_FLOW_THREADS) eco-final
+
+# the 1.5 GHz grade from its synthesis to its final database and GDS, with the same stops
+ci-grade-flow:
+	$(MAKE) --no-print-directory -j 1 THREADS=$(CI_GRADE_THREADS) grade-layout
+
+# the grade's equivalence proofs and the project's own checks on its layout
+ci-grade:
+	$(MAKE) --no-print-directory -j 1 grade-equiv
+	$(MAKE) --no-print-directory -j 1 grade-own-checks
 
 # constraints and taps of the placed design in every mode
 ci-early:
@@ -322,20 +338,34 @@ stage-slack-bad:
 	@cd $(STAGE_DIR)/slack && $(call stage_run,$(STAGE_DIR)/slack,flow/final.tcl,6_final.log); \
 		$(call stage_expect_failure,6_final.log,slack setup/bist)
 
-# The whole sign-off of release 1.1: release 1.0's stages to GDS, the ECO on its routed database,
-# the ECO's GDS and hand-off views, the sign-off command on the ECO's configuration in every mode and
-# group, then the project's own checks on the ECO's layout and its equivalence proof. It runs outside
-# CI. With no arguments it applies the release bars, as the release run did: nothing may stand open,
-# and the figures are compared with runs/signoff.csv. SIGNOFF_ARGS=--record writes that record.
-# signoff-1.0 signs off release 1.0 itself, on build/pnr.
+# The whole sign-off of release 1.1 and of the 1.5 GHz grade, one after the other. Release 1.1:
+# release 1.0's stages to GDS, the ECO on its routed database, the ECO's GDS and hand-off views, the
+# sign-off command on the ECO's configuration in every mode and group, then the project's own checks
+# on the ECO's layout and its equivalence proof. It runs outside CI. With no arguments it applies the
+# release bars, as the release runs did: nothing may stand open, and the figures are compared with
+# runs/signoff.csv. SIGNOFF_ARGS=--record writes that record. signoff-1.1 and signoff-1500 sign off
+# one of the two, and signoff-1.0 signs off release 1.0 itself, on build/pnr.
 SIGNOFF_ARGS ?= --release
 SIGNOFF_RUN_JOBS ?= 8
 ECO_SIGNOFF_CONFIG := signoff/zunyite_sfa_eco1.toml
-.PHONY: signoff signoff-1.0
-signoff: final gds eco-sources eco-handoff
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1500
+signoff:
+	$(MAKE) --no-print-directory -j 1 signoff-1.1
+	$(MAKE) --no-print-directory -j 1 signoff-1500
+
+signoff-1.1: final gds eco-sources eco-handoff
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory eco-checks
 	$(MAKE) --no-print-directory eco-equiv
+
+# The 1.5 GHz grade alone: its layout, views and pin comparison with release 1.1, whose views it
+# therefore builds too, the sign-off command on the grade's configuration, then the project's own
+# checks on the grade's layout and its equivalence proofs.
+signoff-1500: grade-views
+	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory grade-own-checks
+	$(MAKE) --no-print-directory grade-equiv
+	$(MAKE) --no-print-directory grade-pins-bad
 
 signoff-1.0: final gds handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS)

@@ -1108,3 +1108,214 @@ pins, pin order, outline                 unchanged
 
 The ECO costs 1,570 um2 of new cells on the 94,726 um2 core, and the
 utilization after routing goes from 66% to 68%.
+
+Speed grade 1.5 GHz
+-------------------
+
+Release 1.2 is a faster grade of release 1.1 for the SoC's next product. It is
+release 1.1's RTL, ``BIST_DIAG`` included, synthesized and laid out afresh for
+a ``core_clk`` period of 666.6 ps, and it drops into the place of release 1.1:
+the same outline, the same pins on the same layers, sides, positions and
+order, the same port budgets in picoseconds, the same 21 ps and 8 ps
+uncertainty, 5% derates and corners, and the same modes, reset and crossing
+behaviour. ``hclk`` stays at 2,857 ps and scan shift at 10 ns. The macro power
+used for IR drop rises with the access rate to 2.66 mW (2.5 mW x 1500 / 1410).
+
+The grade runs release 1.0's stage scripts in a folder of its own
+(``build/g1500``), with its constraints in ``constraints/g1500`` and the
+settings that differ in ``grade/settings.tcl``. The outline, macro rows,
+channels, pins and power grid are release 1.0's. Releases 1.0 and 1.1 keep
+their files and are rebuilt as before.
+
+Budgets at 666.6 ps
+~~~~~~~~~~~~~~~~~~~
+
+Every figure here is at SS, where data and launching clocks take the late
+derate of +5% and capturing clocks the early one of -5%. A cycle leaves
+666.6 - 21 = 645.6 ps for clock-to-output, logic, wire, setup and skew, 42.6 ps
+less than release 1.1's 688.2 ps, and the cut comes off every path class in
+full. Release 1.1's figures are from its final layout (run r26's, rebuilt
+here with equal checksums), and the grade's from its final layout, trial F9
+of run r27, both on the flow's final parasitics and one corner a session.
+
+Port budgets count from the mean clock arrival at the registers, and the
+timer takes the reference register's clock late and the capturing register's
+clock early, with no reconvergence credit between them. Each port path
+therefore pays 10% of the clock insertion on top of its budget, 35 ps on
+release 1.0's routed tree (350.9 ps at SS) and 30 ps on the grade's
+(298.9 ps), plus the offset of its own register from the mean (12.5 ps and
+10.7 ps at most).
+
+=======================  ==========  ==========================  ==========================
+Port path                Budget      Inside at 709.2 ps          Inside at 666.6 ps
+                                     (709.2 - budget - 21 -      (666.6 - budget - 21 -
+                                     35 - 12.5)                  30 - 10.7)
+=======================  ==========  ==========================  ==========================
+``gyro_*`` in and out    390 ps      251 ps                      215 ps
+``vid_*`` at each edge   320 ps      321 ps                      285 ps
+``pix_in_*``             250 ps      391 ps                      355 ps
+``pix_out_*``            280 ps      361 ps                      325 ps
+=======================  ==========  ==========================  ==========================
+
+The inside share holds the port buffer, the logic, any hold padding and the
+register's setup or clock-to-output. The ``gyro_*`` inputs are the tightest.
+``gyro_valid`` enables the integrator's state and sample registers through
+an AND, an OA332 and a NOR, and the gyro words load the rate registers
+directly. At FF the hold check pays the same 10% of the fast tree (20 ps) the
+other way, so these paths also carry hold padding, which at SS costs about
+30 ps a buffer. The grade's shorter tree is what makes room for both.
+
+The read path of the farthest macro runs over three cycles: the tap address
+into G2, G2 through the macro into G3, and the bank select from G3 into the
+lane tap register (G4). At release 1.1 its worst paths are:
+
+=========================  ==========  ============================================  ==========  ========  ==========
+Stage                      Launch      Data                                          Capture     Setup     Slack at
+                           clock                                                     clock                 709.2 ps
+=========================  ==========  ============================================  ==========  ========  ==========
+Tap address to G2          reset       through the reset synchroniser to ``we_q``                          +47.1 ps
+G2 to the macro's pins     373.4 ps    556.3 ps: 46.5 clock-to-output, 355.6 of      357.2 ps    50.0 ps   +80.3 ps
+                                       buffers over the write data's fanout of 32,
+                                       133.0 of hold padding, 21.1 of wire
+Macro access to G3         428.2 ps    260.6 ps: 239.8 access (218 derated by 10%),  321.1 ps    34.7 ps   +310.9 ps
+                                       20.8 of wire
+G3 to the lane tap         378.1 ps    631.5 ps: 92.6 clock-to-output, 161.6 of      329.3 ps    22.9 ps   -0.25 ps
+register (bank select)                 inverters to the band, 349.0 of select
+                                       logic, 28.4 of hold padding
+=========================  ==========  ============================================  ==========  ========  ==========
+
+The capture clocks are given after the period, and the uncertainty of 21 ps
+and the reconvergence credit (14.7 ps on the G2 and G3 paths, 25.0 ps into
+G3) complete each sum. The macro's clock comes 23 to 58 ps after the mean
+(release 1.0's routed tree), which gives the write data more time and takes
+the same from the read.
+
+At 666.6 ps the bank select is 42.9 ps short and the G2 stage keeps 37.7 ps,
+while the macro access keeps 268 ps. The bank select's launch clock comes
+49 ps after its capture clock, because the G3 registers sit behind each
+slice's read gate and the tap registers behind the lane's gate, and its wires
+from the channels to the band load 14 to 35 fF. These wires were estimated
+short at placement: in trial F3 the stage read +26.7 ps after the clock tree
+and -27.9 ps after global routing, so its slack must be built before the
+routes exist.
+
+The internal classes at release 1.1's final layout, with the whole cut
+applied, are:
+
+=======================  ============================================  ==========  ===========
+Class                    Worst path at release 1.1                     Slack at    Slack at
+                                                                       709.2 ps    666.6 ps
+=======================  ============================================  ==========  ===========
+Integrator               ``active_q`` to ``dt_q``, the rate products   +15.2 ps    -27.4 ps
+Homography engine        ``opa_q`` to the partial products ``pp_*_q``  +13.6 ps    -29.0 ps
+Lane divider             ``s1_m_q`` to ``s2_part3_q``                  +13.6 ps    -29.0 ps
+Lane interpolator        ``i4_low_q`` to ``px_data_q``                 +9.7 ps     -32.9 ps
+``BIST_DIAG`` cones      compare copies to ``first_bit_q``             +2.7 ps     -39.9 ps
+BIST compare             G3 to ``fail_q``                              +29.0 ps    -13.6 ps
+Reset release            ``core_rst_n`` to ``diag_bit_q``              +20.6 ps    -22.0 ps
+=======================  ============================================  ==========  ===========
+
+The reset and crossing bounds are one core period, so they shrink with it.
+The clock gates' enables are timed against the gate's own clock pin, which
+lies upstream in the tree, and they count in the lane and gather classes.
+
+Clock, Vt and hold
+~~~~~~~~~~~~~~~~~~
+
+The tree keeps release 1.0's structure (root at the die centre, macros on
+buffers of their own beside their slice's G2 leaf, skew target 20 ps, slew
+limit 40 ps) but is built from SLVT buffers. The clock gates stay RVT
+(``ICGx1_ASAP7_75t_R``), the only size the library has.
+
+=======================  ===========================  ===========================
+Routed tree              Release 1.0 (r22 layout)     Grade (trial F9)
+=======================  ===========================  ===========================
+Mean insertion, SS       350.9 ps                     298.9 ps
+Mean insertion, FF       214.2 ps                     196.8 ps
+Spread, SS / FF          31.0 / 22.0 ps               23.2 / 17.0 ps
+Port registers from      12.5 / 12.3 ps               10.7 / 9.7 ps
+the mean, SS / FF
+Macros after the mean,   +22.9 to +58.4 ps            +28.4 to +61.8 ps
+SS
+=======================  ===========================  ===========================
+
+Sign-off holds the port registers within 5% of the period of the mean,
+33.3 ps for the grade.
+
+The SLVT share of the grade's final layout is 11.7% of 128,908 logic cells,
+under the 25% limit. Global routing's repair keeps SLVT barred, as in
+release 1.0, because it sizes every cell at once, and the share comes from
+placement and the clock tree's repair.
+
+Hold is met at FF with padding on the port paths and on the macro inputs,
+whose 50 ps of hold at every corner needs about five buffers an input.
+
+IR drop
+~~~~~~~
+
+Release 1.1 dropped 1.76% on its worst rail (run r26) at 262.0 mW, 80 mW of
+it in the macros. At 1.5 GHz the cells' switching rises by 1500 / 1410, which
+takes the cells from 182.0 to 193.6 mW, and the macros take 85.1 mW, so by the
+frequency alone the drop scales to 1.76 x 278.7 / 262.0 = 1.87%. The grade has
+3% more cell area than release 1.1, so we expect 1.9%, close to the limit of
+2%. The grid stays as it is. If sign-off reads over the limit, the first step
+is one more M9 pair in each channel pitch, with the feed points of the
+sign-off configuration made again from the grade's DEF. M8 cannot help over
+the middle band, because an M8 strap of the other net would cut the core
+rails' stacked vias.
+
+Short paths and their fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each class that falls short at 666.6 ps by release 1.1's figures was followed
+from the grade's first placement to its final layout. Each fix was judged
+after the clock tree and after global routing, and the trials are recorded
+in ``runs/r27_grade_1500.rst``. Trial F1 is release 1.0's settings at the
+grade's period with medium synthesis effort.
+
+=======================  ==========  ==========  =============================================  ==========
+Class                    Release     F1, global  Fix                                            F9, final
+                         1.1 at      route
+                         666.6 ps
+=======================  ==========  ==========  =============================================  ==========
+Bank select (G3 to G4)   -42.9 ps    +16.7 ps    25 ps setup margin at the clock tree stage,    +53.5 ps
+                                                 where repair may still take SLVT
+``BIST_DIAG`` cones      -39.9 ps    +10.3 ps    same margin                                    +33.2 ps
+Lane interpolator        -32.9 ps    -3.9 ps     synthesis and repair at high effort            +30.6 ps
+Homography engine        -29.0 ps    -24.2 ps    synthesis at high effort                       +21.7 ps
+Lane divider             -29.0 ps    -5.3 ps     synthesis and repair at high effort            +21.4 ps
+Integrator               -27.4 ps    -16.1 ps    synthesis and repair at high effort            +24.8 ps
+Reset release            -22.0 ps    +36.2 ps    none needed                                    +75.2 ps
+BIST compare             -13.6 ps    +37.7 ps    none needed                                    +55.0 ps
+``gyro_*`` inputs        -41.9 ps    -19.4 ps    SLVT clock tree, repair at high effort         +12.2 ps
+``pix_in_*``             -26.5 ps    -10.2 ps    SLVT clock tree                                +16.9 ps
+Tap address to G2        +4.5 ps     not read    none needed                                    +33.9 ps
+=======================  ==========  ==========  =============================================  ==========
+
+The tap address was not yet a class of its own when trial F1 ran. No class
+needed an RTL change for its timing. The ``BIST_DIAG`` cones, whose first-bit
+encoders set the worst paths of release 1.1's ECO, keep 33.2 ps in the grade,
+where synthesis builds them with the rest of the design. Their 14,809 gates
+spread over the middle band, and 41% of global routing's congestion markers
+lie in 10 um tiles that hold 20 or more of them, but the two most congested
+tiles hold 20 and none, and the routes ended with no edge short of tracks
+(trial F9). They do not limit the grade.
+
+RTL change of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis of release 1.1's RTL puts two test levels on 12 to 14 macro pins:
+it folds ``bist_active`` into the write decode of a few slices (those of row
+bank 7 in every build), so that a cell ahead of the BIST mux also has a test
+input. This happens at every effort and seed that was tried, and also at
+709.2 ps; release 1.1 did not show it because its ECO kept release 1.0's
+slices. Placement, Vt and sizing cannot undo a structure that synthesis
+builds, so the grade carries one patch of the RTL (``grade/rtl.patch``,
+applied after ``eco/rtl.patch``). In ``sfa_bank`` the functional next values
+of chip enable, write enable and address are named nets with the ``keep``
+attribute, and the BIST mux selects between them and the BIST values. The
+function, the read latency, the ports and the register map are those of
+release 1.1, which the equivalence proof against the patched RTL and the
+locked testbench confirm. The layout keeps the 1,350 cells ahead of the 448
+BIST muxes as synthesized (``keep_macro_input_cones``), since repair at high
+effort would otherwise write them anew.

@@ -17,10 +17,16 @@ write_db $::env(PNR_DIR)/6_final.odb
 write_def $::env(PNR_DIR)/6_final.def
 write_verilog -remove_cells $physical_only_masters $::env(PNR_DIR)/6_final.v
 
-# ASAP7 has one set of extraction rules, so one SPEF serves both corners.
+# ASAP7 has one set of extraction rules, so one SPEF serves both corners. With final_extractor set
+# to openroad, OpenROAD's extractor writes it from the DEF, as sign-off extracts it.
 set spef $::env(PNR_DIR)/6_final.spef
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $spef
+if {$final_extractor eq "openroad"} {
+    exec env EXTRACT_DEF=$::env(PNR_DIR)/6_final.def EXTRACT_SPEF=$spef \
+        openroad -exit -no_splash -threads $::env(THREADS) flow/extract.tcl > $::env(PNR_DIR)/6_final_extract.log 2>@1
+} else {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+}
 read_spef $spef
 
 set ::clock_tree_built 1

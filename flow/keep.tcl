@@ -27,6 +27,38 @@ proc keep_macro_input_muxes {block} {
     puts "keep: the D-input muxes of $kept macro input registers"
 }
 
+# The whole cone in front of each of those muxes, back to registers, ports and macros. At high
+# repair effort the layout tool also writes logic anew from nets nearby, which in the 1.5 GHz grade's
+# trial F6 merged test logic into the functional cones of 14 macro pins, two test levels where one is
+# allowed. Nets stay free, so that repair can still buffer them.
+proc keep_macro_input_cones {block} {
+    set kept 0
+    set seen [dict create]
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {![regexp {u_bank\.(addr_q|ce_q|we_q)|u_rowbuf\.wd_g2_q} [$inst getName]]} continue
+        if {![[$inst getMaster] isSequential]} continue
+        lappend nets [[$inst findITerm D] getNet]
+    }
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+        foreach term [[lindex $nets $i] getITerms] {
+            if {[$term getIoType] ne "OUTPUT"} continue
+            set driver [$term getInst]
+            set master [$driver getMaster]
+            if {[$master isSequential] || [$master getType] eq "BLOCK" || [dict exists $seen [$driver getName]]} continue
+            dict set seen [$driver getName] 1
+            $driver setDoNotTouch 1
+            incr kept
+            foreach input [$driver getITerms] {
+                if {[$input getIoType] eq "INPUT" && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
+                    lappend nets [$input getNet]
+                }
+            }
+        }
+    }
+    puts "keep: $kept cells in the cones of the macro input registers' muxes"
+}
+
 # The scan_en tree from the port to the scan enable pins. scan_en is constant in every mode of the
 # flow (0 in func and bist, 1 in shift), so no repair sees the slew on these nets: setup repair at
 # placement downsized their buffers and put an INVx1 in one of them, which left 21 clock-gate test

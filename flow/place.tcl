@@ -9,6 +9,7 @@ read_sdc $::env(SDC_FUNC)
 set_dont_use $::env(PNR_DONT_USE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 keep_macro_input_muxes [ord::get_db_block]
+if {$keep_macro_input_cones} { keep_macro_input_cones [ord::get_db_block] }
 
 global_placement -timing_driven -density $place_density
 

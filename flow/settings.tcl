@@ -51,6 +51,8 @@ set m9_west_offset 0.6
 
 # placement
 set place_density 0.60
+# the cones ahead of the macro input registers' BIST muxes kept as synthesized, where repair rebuilds logic
+set keep_macro_input_cones 0
 
 # scan
 set scan_chains 16
@@ -79,6 +81,9 @@ set route_setup_margin 15
 # routing
 set route_adjustment 0.25
 set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# final parasitics: the layout tool's own extraction, or openroad's as sign-off extracts
+set final_extractor layout
 
 # final netlist without the cells that have no logic
 set physical_only_masters {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

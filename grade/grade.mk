@@ -2,7 +2,7 @@
 # Release 1.1's RTL (rtl/ with eco/rtl.patch, then grade/rtl.patch where one exists) is synthesized
 # and laid out afresh by release 1.0's make rules and stage scripts, which make runs in the grade's
 # own folder build/g1500. That folder links every file of the project except three things:
-# flow/settings.tcl there reads release 1.0's settings and then grade/settings.tcl; constraints/ there
+# flow/settings.tcl there holds release 1.0's settings and then the grade's; constraints/ there
 # holds copies, in which func.sdc and bist.sdc are the grade's (constraints/g1500); and build there is
 # the folder itself, so that the grade's synthesis, layout, hand-off views and checks land in
 # build/g1500/synth, pnr, handoff and checks. Releases 1.0 and 1.1 keep their folders and files.
@@ -12,6 +12,7 @@ GRADE_SRC_DIR := $(GRADE_DIR)/src
 GRADE_RTL_FILES := $(patsubst rtl/%,$(GRADE_SRC_DIR)/%,$(RTL_FILES))
 GRADE_SIGNOFF_CONFIG := signoff/zunyite_sfa_1500.toml
 GRADE_OWN := build constraints flow
+GRADE_TOOL_SETTINGS := tools/grade_1500.tcl
 GRADE_SDC_FILES := constraints/common.sdc constraints/g1500/functional.sdc constraints/func.sdc constraints/bist.sdc \
 	constraints/shift.sdc
 
@@ -34,26 +35,26 @@ $(GRADE_SRC_DIR)/.patched: $(ECO_RTL_DIR)/.patched $(wildcard grade/rtl.patch)
 	touch $@
 
 # The grade's folder. Synthesis reads constraints only from the folder of the SDC that it is given, so
-# the constraints there are copies, with their dates. The settings file keeps its date while its
-# content stays, so that the stages are not run again for a new folder.
+# the constraints there are copies, with their dates. The folder's settings file joins the settings
+# files in order, so that the checks that read it see the grade's values, and takes the date of the
+# newest, so that make runs the stages again when one of them changes.
 GRADE_CONSTRAINTS := $(wildcard constraints/*.sdc) $(wildcard constraints/g1500/*.sdc)
-$(GRADE_DIR)/.tree: grade/grade.mk $(GRADE_CONSTRAINTS)
+GRADE_SETTINGS := flow/settings.tcl grade/settings.tcl $(GRADE_TOOL_SETTINGS)
+$(GRADE_DIR)/.tree: grade/grade.mk $(GRADE_CONSTRAINTS) $(GRADE_SETTINGS) $(wildcard flow/*)
 	mkdir -p $(GRADE_DIR)/flow $(GRADE_DIR)/constraints/g1500
 	for entry in $(filter-out $(GRADE_OWN),$(wildcard *)); do ln -sfn $(CURDIR)/$$entry $(GRADE_DIR)/$$entry; done
 	for file in $(filter-out flow/settings.tcl,$(wildcard flow/*)); do ln -sfn $(CURDIR)/$$file $(GRADE_DIR)/$$file; done
 	for file in $(GRADE_CONSTRAINTS); do cp -p $$file $(GRADE_DIR)/$$file; done
 	cp -p constraints/g1500/func.sdc constraints/g1500/bist.sdc $(GRADE_DIR)/constraints/
 	ln -sfn . $(GRADE_DIR)/build
-	printf 'source %s\nsource %s\nsource %s\n' $(CURDIR)/flow/settings.tcl $(CURDIR)/grade/settings.tcl \
-		$(CURDIR)/$(GRADE_TOOL_SETTINGS) > $(GRADE_DIR)/settings.new
-	cmp -s $(GRADE_DIR)/settings.new $(GRADE_DIR)/flow/settings.tcl && rm $(GRADE_DIR)/settings.new || \
-		mv $(GRADE_DIR)/settings.new $(GRADE_DIR)/flow/settings.tcl
+	{ echo "# release 1.0's settings, then the grade's ($(GRADE_SETTINGS)), written by grade/grade.mk"; \
+		cat $(GRADE_SETTINGS); } > $(GRADE_DIR)/flow/settings.tcl
+	touch -r $$(ls -t $(GRADE_SETTINGS) | head -n 1) $(GRADE_DIR)/flow/settings.tcl
 	touch $@
 
 # Synthesis at high effort: the grade's netlist met 666.6 ps by its estimate 44 ps nearer than at
-# medium, and left 10 ps less to repair after global routing (trials G1 and G2).
+# medium, and left 10 ps less to repair after global routing (trials F1 and F2).
 GRADE_SYNTH_EFFORT := high
-GRADE_TOOL_SETTINGS := tools/grade_1500.tcl
 
 # make in the grade's folder: any target of this Makefile as grade-TARGET, e.g. grade-place,
 # grade-final, grade-gds, grade-handoff, grade-checks

@@ -7,6 +7,11 @@
 
 # floorplan: release 1.0's outline, pins, macro rows, channels and grid
 
+# placement
+# High repair effort rebuilds cones of logic and put two test levels on 14 macro pins in trial F6,
+# so the cones ahead of the BIST muxes of the macro input registers are kept as synthesized.
+set keep_macro_input_cones 1
+
 # clock tree
 # SLVT buffers cut the mean insertion at SS from 354 to 310 ps. Every port path pays the 5% derate
 # on the whole insertion each way, since its budget counts from the mean arrival and gets no
@@ -18,7 +23,13 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 
 # repair margins (ps)
 # Long wires of the read path's bank select lost 54 ps from the placement's estimate to global
-# routing in trial G3, where the routed repair could not win it back without SLVT. A margin of 25 ps
-# at the clock tree stage makes that repair, with SLVT, build the slack in beforehand (trial G4:
+# routing in trial F3, where the routed repair could not win it back without SLVT. A margin of 25 ps
+# at the clock tree stage makes that repair, with SLVT, build the slack in beforehand (trial F4:
 # -28.0 ps after global routing became +14.6 ps).
 set setup_margin 25
+
+# final parasitics
+# The final stage times the SPEF of OpenROAD's extractor, as sign-off does. On release 1.1's layout
+# the layout tool's own extraction carried 8% more capacitance on the bank-select wires and read
+# -0.25 ps where sign-off read +3.8 ps; with this setting the same stage read +3.63 ps.
+set final_extractor openroad
