@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it and
 worked concrete cases through it. A second reading of the plan added cases S1
-to S6, and the clock-gating change cases G1 to G10. Each row gives the
+to S6, the clock-gating change cases G1 to G10, the BIST diagnosis cases D1
+to D14 and the 1.5 GHz grade cases V1 to V9. Each row gives the
 failing case, its severity, what was done, and the test or run that covers
 it. Bench runs are named by their plusargs
 (``test=NAME``) in ``tb/zunyite_sfa_tb.sv``.
@@ -381,3 +382,106 @@ changes, and the gate-level checks run on the ECO's final netlist with
      - None needed
      - ``test=bist_diag`` (every value compared with the testbench's March
        C- model); ``test=fabric_reset`` (reset value)
+
+Speed grade 1.5 GHz
+-------------------
+
+The section Speed grade 1.5 GHz of the specification was read by one reader
+who had only the specification, in its first version, which gave the grade's
+figures up to global routing. The reader worked the cases below through it
+by hand and ran no tool. Where the reader found the text short, the section
+was rewritten (V1, V2, V6, V7) and the final layout of trial F9 and the
+sign-off runs now give the figures. Paths are named by the classes of
+``scripts/path_classes.tcl``, and the slacks are those of trial F9's final
+layout, one corner a session (run record Release 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 28 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The farthest macro's read at 666.6 ps, with the pass-through's 265
+       bits crossing its channel. The listed parts of each stage did not add
+       up to its slack, the tap address kept only 4.5 ps on release 1.1's
+       figures and had no fix, and the bank select's evidence stopped at
+       global routing. Crosstalk from the video bits onto the bank-select
+       wires is not analysed.
+     - moderate
+     - The stage table now gives launch clock, data, capture clock and setup
+       of each worst path, and the fix table has the tap address. Crosstalk
+       stays unanalysed: the sign-off timer takes coupling capacitance to
+       ground, and the grade's margin on the bank select is the only guard
+     - Path classes of trial F9: tap address +33.9 ps, bank select
+       +53.5 ps at SS; sign-off's slack group on trial F6 (+11.6 ps setup,
+       66 of 66 items); global routing of F9 with no edge short of tracks
+   * - V2
+     - The ``gyro_*`` port path. The inside budget left out the port
+       register's offset from the mean, the 709.2 ps column used an
+       insertion that no run gave, and hold at FF had no figure.
+     - minor
+     - The table now takes the measured trees (350.9 ps and 298.9 ps at SS)
+       and the registers' largest offsets (12.5 ps and 10.7 ps)
+     - Path classes of trial F9: ``gyro_*`` +12.2 ps setup at SS, +16.1 ps
+       hold at FF; sign-off's clocks check (port registers against the
+       mean) in the record run
+   * - V3
+     - Memory BIST at 1.5 GHz over all 32 macros: the cycle count, the
+       macros' timing, and the BIST compare and ``BIST_DIAG`` classes, which
+       the fix table did not list.
+     - minor
+     - The fix table lists both classes. The cycle count does not depend on
+       the period
+     - ``make grade-own-checks``: gate-level BIST of the grade's final
+       netlist, clean and with three planted faults, 5,148 core cycles and
+       the expected ``BIST_DIAG`` values; path classes of F9 in ``bist``:
+       compare +55.0 ps, ``BIST_DIAG`` +33.2 ps at SS, +12.9 and +14.9 ps
+       hold at FF. The gate-level runs have no delays, so timing rests on
+       the sign-off timer alone
+   * - V4
+     - Scan shift at 100 MHz with the grade's insertion delay, and capture
+       with both clocks in phase, which no mode times across the two
+       domains.
+     - minor
+     - None for shift. Capture across ``hclk`` and ``core_clk`` is untimed in
+       the grade as in releases 1.0 and 1.1, and stays a listed weakness
+     - Sign-off's ``shift`` mode at SS and FF; ``make grade-own-checks``
+       (scan shift through all 16 chains of the final netlist)
+   * - V5
+     - Hold at FF with the SLVT tree, whose clock gates stay RVT, so that a
+       tree balanced at one corner may drift at the other.
+     - minor
+     - None needed
+     - Trial F9: hold +10.0 ps at FF, spread 23.2 ps at SS and 17.0 ps at
+       FF; sign-off's hold items in the record run
+   * - V6
+     - IR drop at 2.66 mW a macro. The scaling factor was not explained,
+       and the fallback of M8 straps over the band would cut the core rails'
+       stacked vias.
+     - minor
+     - The section now scales by the frequency alone (1.87%) and names a
+       denser M9 pattern as the fallback
+     - Sign-off's ``ir`` check in the record run
+   * - V7
+     - Classes that fall short at 666.6 ps without a fix in the table
+       (``BIST_DIAG``, BIST compare, reset release, tap address).
+     - minor
+     - All four are in the table, with their final slack
+     - Path classes of trial F9
+   * - V8
+     - The grade's evidence stopped at global routing.
+     - minor
+     - Final figures of trial F9 replace the global-routing ones
+     - Trial F9's final stage; sign-off's slack group on trial F6; the
+       record run
+   * - V9
+     - The clock gates' enables at 666.6 ps, timed against the gate's own
+       clock pin upstream in the tree.
+     - none
+     - None needed
+     - Sign-off's gating items in the slack group; path classes count
+       each enable in its gate's class

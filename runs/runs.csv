@@ -40,3 +40,12 @@ r24,2026-12-23,cfa03cc,eco final (trial E9) and whole sign-off,-3.14,-7.22,-3.14
 r23,2026-12-23,df7da5b,eco trial E11 final,-0.25,-0.25,-0.25,11.91,779 over adjusted capacity (0 over tracks),0,64514,68,10.7,r23_eco_bist_diag.rst
 r25,2026-12-24,56e4ac5,eco final and whole sign-off (--record),-0.25,-0.25,-0.25,11.91,779 over adjusted capacity (0 over tracks),0,64514,68,10.7,r23_eco_bist_diag.rst
 r26,2026-12-24,92418cf,eco final and release run,-0.25,-0.25,-0.25,11.91,779 over adjusted capacity (0 over tracks),0,64514,68,10.7,r23_eco_bist_diag.rst
+r27,2026-12-24,773cd45,grade trial F1 global route,-24.33,-1125.41,,0.50,,,63876,67,,r27_grade_1500.rst
+r27,2026-12-24,557e308,grade trial F2 global route,-14.75,-169.91,,0.75,2282 over adjusted capacity (0 over tracks),,63654,67,,r27_grade_1500.rst
+r27,2026-12-24,557e308,grade trial F2b global route,-33.82,-3983.33,,0.66,3709 over adjusted capacity (0 over tracks),,63832,67,,r27_grade_1500.rst
+r27,2026-12-24,557e308,grade trial F3 global route,-27.98,-661.34,,9.40,2878 over adjusted capacity (0 over tracks),,63779,67,,r27_grade_1500.rst
+r27,2026-12-24,557e308,grade trial F4 global route,14.63,0.00,,10.13,2628 over adjusted capacity (0 over tracks),,63913,67,,r27_grade_1500.rst
+r27,2026-12-24,557e308,grade trial F5 final,14.14,0.00,17.06,12.14,2628 over adjusted capacity (0 over tracks),0,64132,68,,r27_grade_1500.rst
+r27,2026-12-24,557e308,grade trial F6 final,10.47,0.00,10.17,10.87,2595 over adjusted capacity (0 over tracks),0,64050,68,15.9,r27_grade_1500.rst
+r27,2026-12-24,557e308,grade trial F7 final,14.57,0.00,14.42,7.94,1682 over adjusted capacity (0 over tracks),0,64212,68,11.8,r27_grade_1500.rst
+r27,2026-12-24,cddfcbc,grade trial F9 final,10.06,0.00,12.88,10.01,1796 over adjusted capacity (0 over tracks),0,64203,68,11.7,r27_grade_1500.rst

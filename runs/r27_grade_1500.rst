@@ -1,0 +1,188 @@
+Release 1.2: the 1.5 GHz grade
+==============================
+
+Run r27 is the series of trials F1 to F9 that took release 1.1's RTL to a
+routed layout at a ``core_clk`` period of 666.6 ps (Specification, Speed
+grade 1.5 GHz). Every trial built the grade afresh from synthesis in a folder
+of its own under ``build/``, with eight threads, from the working tree
+between commits ``773cd45`` and ``cddfcbc``; trial F9's settings are those of
+``cddfcbc``. Run r28 is the whole sign-off of the grade on ``cddfcbc``.
+Figures are the flow's own unless a line names sign-off. The path classes
+are those of ``scripts/path_classes.tcl`` (``make path-classes``), one corner
+a session.
+
+Trials
+------
+
+===== ============================================== ============ ============ =========== ==========
+Trial What changed                                   Clock tree   Global route Final setup Final hold
+                                                     setup (ps)   setup (ps)   SS (ps)     FF (ps)
+===== ============================================== ============ ============ =========== ==========
+F1    release 1.0's settings and medium synthesis    -15.8        -24.3        not routed
+      at 666.6 ps
+F2    synthesis at high effort                       -12.7        -14.8        not routed
+F2b   synthesis at the highest effort                -34.5        -33.8        not routed
+F3    as F2, SLVT clock buffers, layout effort high  +2.1         -28.0        not routed
+F4    as F3, setup margin 25 ps at the clock tree    +2.0         +14.6        not routed
+F5    F4 in the grade's folder, routed; final        +2.0         +14.6        +14.1       +12.1
+      stage on OpenROAD's extraction
+F6    as F5, one gate input at a time in every       +5.6         -15.4        +10.5       +10.9
+      stage
+F7    as F6, the cones ahead of the BIST muxes kept  -14.9        -28.3        +14.4       +7.9
+F9    as F7 with the grade's RTL patch, rings of     +1.2         -8.8         +10.1       +10.0
+      wire opened after the routed repair
+===== ============================================== ============ ============ =========== ==========
+
+Setup is the worse of ``func`` and ``bist`` at SS after each stage's repair,
+hold the worst at FF. F1's and F2b's logs were overwritten by later trials;
+their figures are from notes taken during the run. Three experiments ran
+the clock tree stage alone on F1's or F2's placement: a higher price of area
+for period (-19.4 ps against -15.8 ps, rejected), layout effort high
+(+0.1 ps, taken into F3), and four clock trees (mean insertion at SS of
+354.3 ps with LVT buffers, 309.8 ps with SLVT, 313.9 ps with larger SLVT
+buffers, and 293.9 ps with a slew limit of 55 ps, whose clock slew reached
+53 ps; SLVT at the release's sizes and limit was taken).
+
+What decided
+------------
+
+Synthesis sets the start. At medium effort gatesyn's estimate missed 666.6 ps
+by 170 ps, at high effort by 126 ps, at the highest by 106 ps. The highest
+effort's netlist fared worst in layout: the repair after the clock tree gave
+up at -34.5 ps, over 4% of the period, where the layout tool no longer
+prices a miss high.
+
+The layout tool's high effort made the repair after the clock tree close
+(F3, F4). It was only after global routing that the bank select fell short:
+its wires from the channels to the band were 54 ps longer in delay than the
+placement estimate had them in F3 (+26.7 ps after the clock tree, -27.9 ps
+after global routing), and global routing's repair, which may not take SLVT,
+could not win that back. A setup margin of 25 ps at the clock tree stage
+has the repair build the slack while SLVT is still free (F4: +14.6 ps after
+global routing).
+
+.. code-block:: text
+
+   F3  read_g3_tap  +26.71 (3_cts, placement)  -27.93 (4_global, global routing)
+   F4  read_g3_tap                            +27.01 (4_global, global routing)
+
+The routed repair on extracted parasitics closed what global routing left in
+F6, F7 and F9 (-15.4, -28.3 and -8.8 ps after global routing, +10.1 to
++11.5 ps after it). Global routing's own repair was taken back in F6 and made
+things worse in F7, so the flow's last two stages carry the closure.
+
+Flow against sign-off
+---------------------
+
+Release 1.1's final stage read -0.25 ps where sign-off read +3.8 ps on the
+same layout. On that layout (rebuilt with run r26's checksums) the flow's
+worst path is a bank-select path, ``g_row[3].g_col[0]`` ``rd_data[75]`` to
+``tap_q[167]``, not the integrator input that the pending row named. Two
+causes account for it:
+
+* The layout tool's own extraction carried 254.1 pF of wire capacitance over
+  the design against 235.5 pF from OpenROAD's extractor, the one sign-off
+  uses (8% more on the bank-select nets), so the path's data took 17 ps longer
+  (631.5 against 614.6 ps). Sign-off reads that path at +15.4 ps; its worst
+  is the ``gyro_ready`` output at +3.76 ps.
+* The layout tool times a gate whose inputs share one signal as if they
+  switched together, which cost 2.9 ps on ``gyro_ready``.
+
+The grade's final stage therefore extracts with OpenROAD (``flow/extract.tcl``,
+the via resistances of the platform's RC settings), and all its stages take
+gate inputs one at a time. Run on release 1.1's routed layout, that final
+stage read +3.63 ps against sign-off's +3.76 ps, and on trial F6 +10.47 ps
+against sign-off's +11.64 ps (its slack group, 66 of 66 items, 1,665 s). The
+rest is the reference register that the port budgets count from, which
+``/opt/signoff/sdc.tcl`` picks differently in the layout tool's session;
+there the flow reads up to 5 ps less on a port path, never more. The grade's
+sign-off configuration needs no pending row.
+
+Test levels on the macro inputs
+-------------------------------
+
+The grade's own checks failed on F6: 14 macro pins had two test levels. The
+check on the netlists before layout showed that synthesis builds them:
+
+======================================  ==========================
+Netlist                                 Macro pins with two levels
+======================================  ==========================
+release 1.0, 709.2 ps, medium           0
+release 1.1's RTL, 709.2 ps, medium     13
+release 1.1's RTL, 666.6 ps, medium     12
+release 1.1's RTL, 666.6 ps, high       14
+the same, seeds 1, 2 and 3              12, 12, 14
+``sfa_bank`` built once as a module     288
+with ``grade/rtl.patch``, high          0
+======================================  ==========================
+
+Synthesis folds ``bist_active`` into the write decode of the slices of row
+bank 7, so a cell ahead of the BIST mux also has a test input. The grade's
+patch names the functional next values of each slice's G2 registers as kept
+nets. Layout at high effort also rebuilds those cones, so the grade keeps the
+1,350 cells ahead of the BIST muxes as synthesized. The patch is the grade's
+only RTL change, and no timing path needed one.
+
+Rings of wire
+-------------
+
+F9's first route left a ring of 1.6 um on the scan enable net
+``scan_en_buffer_0_600_out``, which the stage's wiring check failed. The
+layout tool's finish_route opens such rings, but not on a net marked
+dont_touch, as the scan enable tree is. The routed repair's hook now frees
+those nets for it when the wiring check finds a fault; a clean route is left
+as it is.
+
+.. code-block:: text
+
+   Loop scan_en_buffer_0_600_out M2 (188.901, 161.271)
+   FAIL routing: 1 wiring faults, 0 unrouted nets
+   ...
+   PASS routing: 0 wiring faults, 0 unrouted nets
+
+The first-bit encoders
+----------------------
+
+The fan-in of the 224 ``first_bit_q`` registers holds 14,809 gates in trial
+F9, spread over the middle band (x 175 to 322 um, y 74 to 177 um for 80% of
+them). Of global routing's 1,184 congestion markers, 41% lie in 10 um tiles
+with 20 or more of these gates, but the two most congested tiles hold 20 and
+none, and global routing ended with no edge short of tracks. The class keeps
+33.2 ps at SS, so the encoders do not limit the grade.
+
+Worst path of each class
+------------------------
+
+Setup at SS in ``func``, release 1.1's final layout at 709.2 ps against the
+grade's (trial F9) at 666.6 ps. The grade's column already carries the
+42.6 ps cut.
+
+======================  ==============  ==============
+Class                   Release 1.1     Grade, F9
+======================  ==============  ==============
+Tap address to G2       +47.1           +33.9
+G2 to macro pins        +80.3           +19.7
+Macro to G3             +310.9          +128.1
+Bank select to taps     -0.25           +53.5
+``gyro_*``              +0.7            +12.2
+``vid_*``               +36.1           +11.0
+``pix_in_*``            +16.1           +16.9
+``pix_out_*``           +32.1           +23.7
+AHB and ``hresetn``     +48.4           +37.3
+Reset release           +20.6           +75.2
+``BIST_DIAG`` cones     +2.7            +33.2
+BIST compare            +29.0           +55.0
+Integrator              +15.2           +24.8
+Homography engine       +13.6           +21.7
+Homography, other       +19.2           +37.7
+Lane divider            +13.6           +21.4
+Lane interpolator       +9.7            +30.6
+Lanes, other            +15.3           +21.7
+Gather                  +46.2           +49.3
+Row buffer              +34.9           +24.4
+Output packer           +34.2           +111.2
+Register file           +15.2           +19.9
+======================  ==============  ==============
+
+Hold at FF in F9 is at least +10.0 ps in every class (G2 to macro pins), the
+class whose 50 ps macro hold needs padding.
