@@ -212,10 +212,9 @@ ci-flow:
 ci-grade-flow:
 	$(MAKE) --no-print-directory -j 1 THREADS=$(CI_GRADE_THREADS) grade-layout
 
-# the grade's equivalence proofs and the project's own checks on its layout
+# the grade's equivalence proofs; its own checks run in make signoff
 ci-grade:
 	$(MAKE) --no-print-directory -j 1 grade-equiv
-	$(MAKE) --no-print-directory -j 1 grade-own-checks
 
 # constraints and taps of the placed design in every mode
 ci-early:
@@ -378,4 +377,8 @@ doc/layout.png: $(PNR_DIR)/final.png
 
 # the same for release 1.1's layout, after the ECO
 doc/layout_eco1.png: $(ECO_PNR_DIR)/final.png
+	convert $< -resize 640x -colors 64 $@
+
+# the same for the 1.5 GHz grade's layout
+doc/layout_1500.png: $(GRADE_DIR)/pnr/final.png
 	convert $< -resize 640x -colors 64 $@
