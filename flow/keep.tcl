@@ -89,3 +89,46 @@ proc keep_scan_enable_tree {block} {
     puts "keep: scan_en tree of $cells buffers and [llength $nets] nets to $pins scan enable pins"
     return $pins
 }
+
+# Output port buffers next to their pins. The timing model of the block leaves out most of the wire
+# behind an output's last driver: in the 1.5 GHz grade's trial F9, pix_out_data[0]'s buffer stood
+# 51.9 um from its pin, and the model gave its clock to output 20.5 ps under flat timing. Each
+# buffer is set down beside its pin here and legalized with the rest; firm_output_buffers then holds
+# it there for the later stages.
+proc output_buffers {block} {
+    set buffers {}
+    foreach term [$block getBTerms] {
+        if {[$term getIoType] ne "OUTPUT"} continue
+        set net [$term getNet]
+        if {$net eq "NULL"} continue
+        foreach pin [$net getITerms] {
+            if {[$pin getIoType] eq "OUTPUT"} { lappend buffers [list [$pin getInst] $term] }
+        }
+    }
+    return $buffers
+}
+
+proc place_output_buffers_at_pins {block} {
+    set core [$block getCoreArea]
+    set moved 0
+    foreach pair [output_buffers $block] {
+        lassign $pair inst term
+        set box [$term getBBox]
+        set master [$inst getMaster]
+        set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2))}]
+        set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2))}]
+        $inst setLocation [expr {int($x)}] [expr {int($y)}]
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    puts "keep: $moved output port drivers set down beside their pins"
+}
+
+proc firm_output_buffers {block} {
+    set held 0
+    foreach pair [output_buffers $block] {
+        [lindex $pair 0] setPlacementStatus FIRM
+        incr held
+    }
+    puts "keep: $held output port drivers held in place"
+}

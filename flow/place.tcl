@@ -28,11 +28,13 @@ foreach term [[ord::get_db_block] getBTerms] {
 }
 repair_design
 keep_scan_enable_tree [ord::get_db_block]
+if {$output_buffers_at_pins} { place_output_buffers_at_pins [ord::get_db_block] }
 detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+if {$output_buffers_at_pins} { firm_output_buffers [ord::get_db_block] }
 check_placement -verbose
 
 estimate_parasitics -placement

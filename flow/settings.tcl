@@ -53,6 +53,8 @@ set m9_west_offset 0.6
 set place_density 0.60
 # the cones ahead of the macro input registers' BIST muxes kept as synthesized, where repair rebuilds logic
 set keep_macro_input_cones 0
+# output port drivers set down beside their pins and held there
+set output_buffers_at_pins 0
 
 # scan
 set scan_chains 16

@@ -11,6 +11,10 @@
 # High repair effort rebuilds cones of logic and put two test levels on 14 macro pins in trial F6,
 # so the cones ahead of the BIST muxes of the macro input registers are kept as synthesized.
 set keep_macro_input_cones 1
+# The timing model leaves out most of the wire behind an output's last driver, which stood up to
+# 52 um from its pin in trial F9 (clock to output 20.5 ps under flat timing), so the output drivers
+# stand beside their pins.
+set output_buffers_at_pins 1
 
 # clock tree
 # SLVT buffers cut the mean insertion at SS from 354 to 310 ps. Every port path pays the 5% derate
