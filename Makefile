@@ -360,7 +360,7 @@ signoff-1.1: final gds eco-sources eco-handoff
 # The 1.5 GHz grade alone: its layout, views and pin comparison with release 1.1, whose views it
 # therefore builds too, the sign-off command on the grade's configuration, then the project's own
 # checks on the grade's layout and its equivalence proofs.
-signoff-1500: grade-views
+signoff-1500: grade-views eco-sources
 	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory grade-own-checks
 	$(MAKE) --no-print-directory grade-equiv

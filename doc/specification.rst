@@ -1135,7 +1135,7 @@ derate of +5% and capturing clocks the early one of -5%. A cycle leaves
 666.6 - 21 = 645.6 ps for clock-to-output, logic, wire, setup and skew, 42.6 ps
 less than release 1.1's 688.2 ps, and the cut comes off every path class in
 full. Release 1.1's figures are from its final layout (run r26's, rebuilt
-here with equal checksums), and the grade's from its final layout, trial F9
+here with equal checksums), and the grade's from its final layout, trial F10
 of run r27, both on the flow's final parasitics and one corner a session.
 
 Port budgets count from the mean clock arrival at the registers, and the
@@ -1143,18 +1143,18 @@ timer takes the reference register's clock late and the capturing register's
 clock early, with no reconvergence credit between them. Each port path
 therefore pays 10% of the clock insertion on top of its budget, 35 ps on
 release 1.0's routed tree (350.9 ps at SS) and 30 ps on the grade's
-(298.9 ps), plus the offset of its own register from the mean (12.5 ps and
-10.7 ps at most).
+(296.1 ps), plus the offset of its own register from the mean (12.5 ps and
+12.9 ps at most).
 
 =======================  ==========  ==========================  ==========================
 Port path                Budget      Inside at 709.2 ps          Inside at 666.6 ps
                                      (709.2 - budget - 21 -      (666.6 - budget - 21 -
-                                     35 - 12.5)                  30 - 10.7)
+                                     35 - 12.5)                  30 - 12.9)
 =======================  ==========  ==========================  ==========================
-``gyro_*`` in and out    390 ps      251 ps                      215 ps
-``vid_*`` at each edge   320 ps      321 ps                      285 ps
-``pix_in_*``             250 ps      391 ps                      355 ps
-``pix_out_*``            280 ps      361 ps                      325 ps
+``gyro_*`` in and out    390 ps      251 ps                      213 ps
+``vid_*`` at each edge   320 ps      321 ps                      283 ps
+``pix_in_*``             250 ps      391 ps                      353 ps
+``pix_out_*``            280 ps      361 ps                      323 ps
 =======================  ==========  ==========================  ==========================
 
 The inside share holds the port buffer, the logic, any hold padding and the
@@ -1228,21 +1228,21 @@ limit 40 ps) but is built from SLVT buffers. The clock gates stay RVT
 (``ICGx1_ASAP7_75t_R``), the only size the library has.
 
 =======================  ===========================  ===========================
-Routed tree              Release 1.0 (r22 layout)     Grade (trial F9)
+Routed tree              Release 1.0 (r22 layout)     Grade (trial F10)
 =======================  ===========================  ===========================
-Mean insertion, SS       350.9 ps                     298.9 ps
-Mean insertion, FF       214.2 ps                     196.8 ps
-Spread, SS / FF          31.0 / 22.0 ps               23.2 / 17.0 ps
-Port registers from      12.5 / 12.3 ps               10.7 / 9.7 ps
+Mean insertion, SS       350.9 ps                     296.1 ps
+Mean insertion, FF       214.2 ps                     191.1 ps
+Spread, SS / FF          31.0 / 22.0 ps               23.4 / 21.4 ps
+Port registers from      12.5 / 12.3 ps               12.9 / 9.9 ps
 the mean, SS / FF
-Macros after the mean,   +22.9 to +58.4 ps            +28.4 to +61.8 ps
+Macros after the mean,   +22.9 to +58.4 ps            +23.1 to +63.7 ps
 SS
 =======================  ===========================  ===========================
 
 Sign-off holds the port registers within 5% of the period of the mean,
 33.3 ps for the grade.
 
-The SLVT share of the grade's final layout is 11.7% of 128,908 logic cells,
+The SLVT share of the grade's final layout is 11.7% of 129,553 logic cells,
 under the 25% limit. Global routing's repair keeps SLVT barred, as in
 release 1.0, because it sizes every cell at once, and the share comes from
 placement and the clock tree's repair.
@@ -1274,27 +1274,27 @@ in ``runs/r27_grade_1500.rst``. Trial F1 is release 1.0's settings at the
 grade's period with medium synthesis effort.
 
 =======================  ==========  ==========  =============================================  ==========
-Class                    Release     F1, global  Fix                                            F9, final
+Class                    Release     F1, global  Fix                                            F10, final
                          1.1 at      route
                          666.6 ps
 =======================  ==========  ==========  =============================================  ==========
-Bank select (G3 to G4)   -42.9 ps    +16.7 ps    25 ps setup margin at the clock tree stage,    +53.5 ps
+Bank select (G3 to G4)   -42.9 ps    +16.7 ps    25 ps setup margin at the clock tree stage,    +39.5 ps
                                                  where repair may still take SLVT
-``BIST_DIAG`` cones      -39.9 ps    +10.3 ps    same margin                                    +33.2 ps
-Lane interpolator        -32.9 ps    -3.9 ps     synthesis and repair at high effort            +30.6 ps
-Homography engine        -29.0 ps    -24.2 ps    synthesis at high effort                       +21.7 ps
-Lane divider             -29.0 ps    -5.3 ps     synthesis and repair at high effort            +21.4 ps
-Integrator               -27.4 ps    -16.1 ps    synthesis and repair at high effort            +24.8 ps
-Reset release            -22.0 ps    +36.2 ps    none needed                                    +75.2 ps
-BIST compare             -13.6 ps    +37.7 ps    none needed                                    +55.0 ps
-``gyro_*`` inputs        -41.9 ps    -19.4 ps    SLVT clock tree, repair at high effort         +12.2 ps
-``pix_in_*``             -26.5 ps    -10.2 ps    SLVT clock tree                                +16.9 ps
-Tap address to G2        +4.5 ps     not read    none needed                                    +33.9 ps
+``BIST_DIAG`` cones      -39.9 ps    +10.3 ps    same margin                                    +33.9 ps
+Lane interpolator        -32.9 ps    -3.9 ps     synthesis and repair at high effort            +30.0 ps
+Homography engine        -29.0 ps    -24.2 ps    synthesis at high effort                       +20.9 ps
+Lane divider             -29.0 ps    -5.3 ps     synthesis and repair at high effort            +18.3 ps
+Integrator               -27.4 ps    -16.1 ps    synthesis and repair at high effort            +26.9 ps
+Reset release            -22.0 ps    +36.2 ps    none needed                                    +67.6 ps
+BIST compare             -13.6 ps    +37.7 ps    none needed                                    +48.9 ps
+``gyro_*`` inputs        -41.9 ps    -19.4 ps    SLVT clock tree, repair at high effort         +18.1 ps
+``pix_in_*``             -26.5 ps    -10.2 ps    SLVT clock tree                                +18.8 ps
+Tap address to G2        +4.5 ps     not read    none needed                                    +38.6 ps
 =======================  ==========  ==========  =============================================  ==========
 
 The tap address was not yet a class of its own when trial F1 ran. No class
 needed an RTL change for its timing. The ``BIST_DIAG`` cones, whose first-bit
-encoders set the worst paths of release 1.1's ECO, keep 33.2 ps in the grade,
+encoders set the worst paths of release 1.1's ECO, keep 33.9 ps in the grade,
 where synthesis builds them with the rest of the design. Their 14,809 gates
 spread over the middle band, and 41% of global routing's congestion markers
 lie in 10 um tiles that hold 20 or more of them, but the two most congested
@@ -1319,3 +1319,16 @@ release 1.1, which the equivalence proof against the patched RTL and the
 locked testbench confirm. The layout keeps the 1,350 cells ahead of the 448
 BIST muxes as synthesized (``keep_macro_input_cones``), since repair at high
 effort would otherwise write them anew.
+
+Hand-off views of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's abstract must equal release 1.1's pin by pin, so its hand-off
+read-back compares the two abstracts in name, direction, layer and shape,
+besides the usual comparison with the layout. The timing model leaves out
+most of the wire behind an output port's last driver. Where that driver stood
+52 um from its pin (trial F9), the model read ``pix_out_data[0]``'s clock to
+output 20.5 ps under flat timing, beyond the read-back's tolerance, so the
+grade sets every output port's driver down beside its pin after placement
+and holds it there. In trial F10 the largest difference between model and
+flat timing is 4.3 ps (``vid_out_data[0]`` at SS).

@@ -1,12 +1,13 @@
 Release 1.2: the 1.5 GHz grade
 ==============================
 
-Run r27 is the series of trials F1 to F9 that took release 1.1's RTL to a
+Run r27 is the series of trials F1 to F10 that took release 1.1's RTL to a
 routed layout at a ``core_clk`` period of 666.6 ps (Specification, Speed
 grade 1.5 GHz). Every trial built the grade afresh from synthesis in a folder
-of its own under ``build/``, with eight threads, from the working tree
-between commits ``773cd45`` and ``cddfcbc``; trial F9's settings are those of
-``cddfcbc``. Run r28 is the whole sign-off of the grade on ``cddfcbc``.
+of its own under ``build/``, with eight threads (F10 with six), from the
+working tree between commits ``773cd45`` and ``75d79e6``; trial F9's settings
+are those of ``cddfcbc`` and F10's those of ``75d79e6``. Run r28 is the whole
+sign-off of the grade on ``cddfcbc``, the layout of F9.
 Figures are the flow's own unless a line names sign-off. The path classes
 are those of ``scripts/path_classes.tcl`` (``make path-classes``), one corner
 a session.
@@ -31,6 +32,7 @@ F6    as F5, one gate input at a time in every       +5.6         -15.4        +
 F7    as F6, the cones ahead of the BIST muxes kept  -14.9        -28.3        +14.4       +7.9
 F9    as F7 with the grade's RTL patch, rings of     +1.2         -8.8         +10.1       +10.0
       wire opened after the routed repair
+F10   as F9, output port drivers beside their pins   +4.2         -4.9         +15.5       +11.7
 ===== ============================================== ============ ============ =========== ==========
 
 Setup is the worse of ``func`` and ``bist`` at SS after each stage's repair,
@@ -150,39 +152,59 @@ with 20 or more of these gates, but the two most congested tiles hold 20 and
 none, and global routing ended with no edge short of tracks. The class keeps
 33.2 ps at SS, so the encoders do not limit the grade.
 
+Output drivers and the timing model
+-----------------------------------
+
+Run r28's hand-off read-back failed on trial F9's layout: the timing model
+gave ``pix_out_data[0]`` a clock to output 20.5 ps under flat timing at SS
+(485.5 against 506.0 ps) and 10.0 ps under at FF, where 5 ps and 2% are
+allowed. The model leaves out most of the wire behind an output's last
+driver, and that driver, the port buffer, stood 51.9 um from its pin (18.1 um
+in release 1.0). Of the grade's 2,547 port buffers, 1,852 stood over 20 um from
+their pins. F10 sets each output port's driver down beside its pin after
+placement and holds it there. Its read-back passed every item, with the
+largest difference 4.3 ps (``vid_out_data[0]``, SS), and ``pix_out_data[0]``
+within 0.3 ps:
+
+.. code-block:: text
+
+   F9   FAIL slow pix_out_data[0] model against flat timing on core_clk: late 485.5 flat 506.0 (-20.5)
+   F10  PASS slow pix_out_data[0] model against flat timing on core_clk: late 525.7 flat 525.7 (+0.1)
+
 Worst path of each class
 ------------------------
 
 Setup at SS in ``func``, release 1.1's final layout at 709.2 ps against the
-grade's (trial F9) at 666.6 ps. The grade's column already carries the
-42.6 ps cut.
+grade's (trials F9 and F10) at 666.6 ps. The grade's columns already carry
+the 42.6 ps cut.
 
-======================  ==============  ==============
-Class                   Release 1.1     Grade, F9
-======================  ==============  ==============
-Tap address to G2       +47.1           +33.9
-G2 to macro pins        +80.3           +19.7
-Macro to G3             +310.9          +128.1
-Bank select to taps     -0.25           +53.5
-``gyro_*``              +0.7            +12.2
-``vid_*``               +36.1           +11.0
-``pix_in_*``            +16.1           +16.9
-``pix_out_*``           +32.1           +23.7
-AHB and ``hresetn``     +48.4           +37.3
-Reset release           +20.6           +75.2
-``BIST_DIAG`` cones     +2.7            +33.2
-BIST compare            +29.0           +55.0
-Integrator              +15.2           +24.8
-Homography engine       +13.6           +21.7
-Homography, other       +19.2           +37.7
-Lane divider            +13.6           +21.4
-Lane interpolator       +9.7            +30.6
-Lanes, other            +15.3           +21.7
-Gather                  +46.2           +49.3
-Row buffer              +34.9           +24.4
-Output packer           +34.2           +111.2
-Register file           +15.2           +19.9
-======================  ==============  ==============
+======================  ==============  ==============  ==============
+Class                   Release 1.1     Grade, F9       Grade, F10
+======================  ==============  ==============  ==============
+Tap address to G2       +47.1           +33.9           +38.6
+G2 to macro pins        +80.3           +19.7           +31.8
+Macro to G3             +310.9          +128.1          +131.8
+Bank select to taps     -0.25           +53.5           +39.5
+``gyro_*``              +0.7            +12.2           +18.1
+``vid_*``               +36.1           +11.0           +15.4
+``pix_in_*``            +16.1           +16.9           +18.8
+``pix_out_*``           +32.1           +23.7           +39.1
+AHB and ``hresetn``     +48.4           +37.3           +34.1
+Reset release           +20.6           +75.2           +67.6
+``BIST_DIAG`` cones     +2.7            +33.2           +33.9
+BIST compare            +29.0           +55.0           +48.9
+Integrator              +15.2           +24.8           +26.9
+Homography engine       +13.6           +21.7           +20.9
+Homography, other       +19.2           +37.7           +33.3
+Lane divider            +13.6           +21.4           +18.3
+Lane interpolator       +9.7            +30.6           +30.0
+Lanes, other            +15.3           +21.7           +28.0
+Gather                  +46.2           +49.3           +50.7
+Row buffer              +34.9           +24.4           +24.1
+Output packer           +34.2           +111.2          +99.6
+Register file           +15.2           +19.9           +36.7
+======================  ==============  ==============  ==============
 
-Hold at FF in F9 is at least +10.0 ps in every class (G2 to macro pins), the
-class whose 50 ps macro hold needs padding.
+Hold at FF is at least +10.0 ps in every class in F9 (G2 to macro pins, the
+class whose 50 ps macro hold needs padding) and +11.8 ps in F10 (homography
+engine).
