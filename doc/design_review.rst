@@ -463,9 +463,12 @@ layout, one corner a session (run record Release 1.2).
        and the fallback of M8 straps over the band would cut the core rails'
        stacked vias.
      - minor
-     - The section now scales by the frequency alone (1.87%) and names a
-       denser M9 pattern as the fallback
-     - Sign-off's ``ir`` check in the record run
+     - The section now scales by the frequency alone (1.87%). Sign-off then
+       read 2.82% on VDD at the two ends of one pin channel, where macro
+       clock buffers and port buffers crowd the outermost rows; the section
+       names the local fix, which is not yet made
+     - Sign-off's ``ir`` check in run r28 (failed on VDD, 1.64% on VSS);
+       ``zunyite_sfa_1500:ir`` in ``signoff/pending``
    * - V7
      - Classes that fall short at 666.6 ps without a fix in the table
        (``BIST_DIAG``, BIST compare, reset release, tap address).

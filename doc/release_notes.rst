@@ -1,6 +1,40 @@
 Release notes
 =============
 
+Release 1.2 (in progress)
+-------------------------
+
+Release 1.2 is a 1.5 GHz grade of release 1.1 for the SoC's next product: the
+same function, ``BIST_DIAG`` included, the same outline, pins, port budgets,
+modes, scan and memory BIST, with ``core_clk`` at 666.6 ps (Specification,
+Speed grade 1.5 GHz). It is **not signed off**, and no tag marks it yet.
+
+The grade is laid out afresh from release 1.1's RTL with one patch
+(``grade/rtl.patch``), which keeps the BIST mux the only test level on every
+macro pin. Its settings raise synthesis and repair effort, build the clock
+tree from SLVT buffers, keep 25 ps of setup margin at the clock tree stage,
+set the output port drivers beside their pins, and time the final stage on
+OpenROAD's extraction as sign-off does. Trial F10 (commit ``75d79e6``) reads
++15.5 ps of setup at SS and +11.8 ps of hold at FF in the flow's final stage,
+passes the project's own checks and both equivalence proofs, and its hand-off
+views read back within 4.3 ps of flat timing, with an abstract equal to
+release 1.1's pin by pin.
+
+The whole sign-off run r28 on commit ``cddfcbc`` (trial F9's layout) passed
+every group but ``ir``: VDD drops 2.82% against the limit of 2%, at the north
+and south ends of the pin channel between x = 253 and 266 um, where three
+macro clock buffers and video port buffers stand in the outermost rows; VSS
+drops 1.64%. Setup, hold, power, DRC, LVS, bench, coverage, mutants, the
+frozen pins and outline and the rest passed. That run also found trial F9's
+timing model 20.5 ps under flat timing on ``pix_out_data[0]``, which F10
+mended.
+
+Open: the IR drop at those two channel ends, then a whole sign-off of the
+grade's layout and the release run with ``make signoff``. The flow now reads
+release 1.1's disagreement with sign-off as a bank-select path whose wires
+the layout tool's own extraction made 8% heavier; the grade's final stage
+times sign-off's extraction and needs no row of its own.
+
 Release 1.1
 -----------
 

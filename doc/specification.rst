@@ -1257,12 +1257,19 @@ Release 1.1 dropped 1.76% on its worst rail (run r26) at 262.0 mW, 80 mW of
 it in the macros. At 1.5 GHz the cells' switching rises by 1500 / 1410, which
 takes the cells from 182.0 to 193.6 mW, and the macros take 85.1 mW, so by the
 frequency alone the drop scales to 1.76 x 278.7 / 262.0 = 1.87%. The grade has
-3% more cell area than release 1.1, so we expect 1.9%, close to the limit of
-2%. The grid stays as it is. If sign-off reads over the limit, the first step
-is one more M9 pair in each channel pitch, with the feed points of the
-sign-off configuration made again from the grade's DEF. M8 cannot help over
-the middle band, because an M8 strap of the other net would cut the core
-rails' stacked vias.
+3% more cell area than release 1.1, so we expected 1.9%, close to the limit of
+2%, with the grid as it is.
+
+Sign-off read otherwise on trial F9's layout (run r28): 278 mW in all, VSS
+dropping 1.64%, but VDD 2.82% (19.7 mV). The drop is local. Only 50 supply
+pins lie below 1.93%, all at the north and south ends of the pin channel
+between x = 253 and 266 um, in the outermost rows, where three macro clock
+buffers (``BUFx12f_ASAP7_75t_SL``, each placed beside the G2 leaf driver
+nearest its macro) and video port buffers stand together. The fix belongs there: the
+macro clock buffers spread along their channel, or a stronger grid at the
+channel ends. A denser M9 pattern would change the feed points of every
+release, and M8 cannot help over the middle band, because an M8 strap of the
+other net would cut the core rails' stacked vias.
 
 Short paths and their fixes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

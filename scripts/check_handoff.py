@@ -127,6 +127,14 @@ def centre(shape):
     return (shape[1] + shape[3]) / 2, (shape[2] + shape[4]) / 2
 
 
+def same_names(check, pins, others, other):
+    missing = sorted(set(others) - set(pins))
+    extra = sorted(set(pins) - set(others))
+    check.expect(not missing and not extra, f"abstract has the {other}'s pins",
+                 f"{len(pins)} pins" + (f", missing {listed(missing)}" if missing else "") +
+                 (f", not in the {other} {listed(extra)}" if extra else ""))
+
+
 def check_abstract(check, lef_path, def_path):
     width, height, lef_pins, obstructions = read_abstract(lef_path)
     die, def_pins = read_layout_pins(def_path)
@@ -134,11 +142,7 @@ def check_abstract(check, lef_path, def_path):
                  "abstract size is the die", f"{width} x {height} um")
 
     # names, directions, layers and shapes
-    missing = sorted(set(def_pins) - set(lef_pins))
-    extra = sorted(set(lef_pins) - set(def_pins))
-    check.expect(not missing and not extra, "abstract has the layout's pins",
-                 f"{len(lef_pins)} pins" + (f", missing {listed(missing)}" if missing else "") +
-                 (f", not in the layout {listed(extra)}" if extra else ""))
+    same_names(check, lef_pins, def_pins, "layout")
     signals = sorted(name for name, pin in def_pins.items() if pin[1] not in ("POWER", "GROUND") and name in lef_pins)
     turned = [name for name in signals if lef_pins[name][0] != def_pins[name][0]]
     check.expect(not turned, "abstract pin directions match the layout", listed(turned))
@@ -199,11 +203,7 @@ def check_reference(check, lef_path, reference_path):
     ref_width, ref_height, ref_pins, _ = read_abstract(reference_path)
     check.expect(abs(width - ref_width) < EPSILON and abs(height - ref_height) < EPSILON,
                  "abstract size is the reference's", f"{width} x {height} um, reference {ref_width} x {ref_height} um")
-    missing = sorted(set(ref_pins) - set(pins))
-    extra = sorted(set(pins) - set(ref_pins))
-    check.expect(not missing and not extra, "abstract has the reference's pins",
-                 f"{len(pins)} pins" + (f", missing {listed(missing)}" if missing else "") +
-                 (f", not in the reference {listed(extra)}" if extra else ""))
+    same_names(check, pins, ref_pins, "reference")
     shared = sorted(name for name in pins if name in ref_pins and ref_pins[name][1] not in ("POWER", "GROUND"))
     turned = [name for name in shared if pins[name][0] != ref_pins[name][0]]
     check.expect(not turned, "abstract pin directions match the reference", listed(turned))
