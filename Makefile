@@ -199,8 +199,7 @@ ci-function: eco-sources grade-sources
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(CI_FUNCTION_JOBS) --only lock,design,bench --out build/signoff/ci_function_eco
 	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(CI_FUNCTION_JOBS) --only lock,design --out build/signoff/ci_function_1500
-	$(MAKE) --no-print-directory -B constraints/g1500/functional.sdc
-	git diff --exit-code --stat -- constraints/g1500
+	$(MAKE) --no-print-directory grade-constraints-check
 
 # the flow at full size through detailed routing, the final database and GDS, with the placement and
 # routed timing reports of every mode, then the ECO of release 1.1 on it with the same stops
