@@ -208,3 +208,57 @@ Register file           +15.2           +19.9           +36.7
 Hold at FF is at least +10.0 ps in every class in F9 (G2 to macro pins, the
 class whose 50 ps macro hold needs padding) and +11.8 ps in F10 (homography
 engine).
+
+Run r28: the whole sign-off of F9
+---------------------------------
+
+``make signoff-1500 SIGNOFF_ARGS=--record`` in a fresh clone of ``cddfcbc``
+(outside the project's parent folder, so the lock had nothing to compare)
+built release 1.0, release 1.1 and the grade from their RTL, and stopped at
+the grade's hand-off read-back (above). The sign-off command then ran on the
+same build, ``signoff run signoff/zunyite_sfa_1500.toml -j 8 --record``
+(5,643 s), and ended in ``SIGNOFF FAIL zunyite_sfa_1500: 27 passed; failed:
+ir``. It wrote the grade's record into ``runs/signoff.csv``. The project's own
+checks (``make grade-own-checks``) passed on that layout; its equivalence
+proofs ran on F9 in the trials, not in r28.
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 4289 s
+   PASS  slack        66 of 66 items passed, 2667 s
+   PASS  clocks       24 of 24 items passed, 5642 s
+   figures: ... wire_length_um=1.402e+06 power_mw=277.6 period_ns=0.6666 setup_slack_ns=0.013638 hold_slack_ns=0.009919
+
+VDD dropped 2.82% (19.7 mV), VSS 1.64%. Only 50 supply pins lie below 1.93%,
+at the north (40) and south (10) ends of the pin channel between x = 253 and
+266 um, in the outermost rows, among them three macro clock buffers
+(``BUFx12f_ASAP7_75t_SL``) and video port buffers. F10's layout, with its
+output drivers at the pins, dropped 2.06% on VDD and 1.66% on VSS (sign-off's
+power and ir groups alone, on ``75d79e6``), with nine pins below 1.93%, at the
+north end of the same channel (x 265 um, y 247 um), around a leaf clock
+buffer. The fix is open.
+
+Against release 1.1
+-------------------
+
+=========================  ======================  ======================
+Figure                     Release 1.1 (r26)       Grade (r28, F9)
+=========================  ======================  ======================
+Period                     709.2 ps                666.6 ps
+Setup slack, SS            +3.8 ps                 +13.6 ps
+Hold slack, FF             +11.9 ps                +9.9 ps
+SLVT share                 10.7%                   11.7%
+Cells after synthesis      98,268                  97,875
+Cells placed               132,497                 128,908
+Utilization                68.1%                   67.8%
+Wire length                1,411,380 um            1,402,010 um
+Power (TT, workload)       262.0 mW                277.6 mW
+IR drop, worst rail        1.76%                   2.82% (VDD)
+Mean clock arrival, SS     350.9 ps *              302.4 ps
+Port-register skew         25.8 ps                 12.3 ps
+Clock skew                 not recorded            26.2 ps
+=========================  ======================  ======================
+
+\* Release 1.0's routed tree by the flow's clock report; the ECO of release 1.1
+only hung its new registers on that tree. Release 1.1's figures are from its
+README table and record (run r26).

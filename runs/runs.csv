@@ -50,3 +50,4 @@ r27,2026-12-24,557e308,grade trial F6 final,10.47,0.00,10.17,10.87,2595 over adj
 r27,2026-12-24,557e308,grade trial F7 final,14.57,0.00,14.42,7.94,1682 over adjusted capacity (0 over tracks),0,64212,68,11.8,r27_grade_1500.rst
 r27,2026-12-24,cddfcbc,grade trial F9 final,10.06,0.00,12.88,10.01,1796 over adjusted capacity (0 over tracks),0,64203,68,11.7,r27_grade_1500.rst
 r27,2026-12-24,75d79e6,grade trial F10 final,15.81,0.00,15.52,11.76,2006 over adjusted capacity (0 over tracks),0,64236,68,11.7,r27_grade_1500.rst
+r28,2026-12-24,cddfcbc,grade whole sign-off (--record) of trial F9,13.64,,13.64,9.92,1796 over adjusted capacity (0 over tracks),0,64203,68,11.7,r27_grade_1500.rst

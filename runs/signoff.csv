@@ -15,6 +15,22 @@ zunyite_sfa,setup_slack_ns,0.018983
 zunyite_sfa,synth_cells,84046
 zunyite_sfa,timed_endpoints,138944
 zunyite_sfa,wire_length_um,1.29987e+06
+zunyite_sfa_1500,bench_bist_cycles,5144
+zunyite_sfa_1500,bench_cycles,54811
+zunyite_sfa_1500,bench_pixels_per_cycle,3.9
+zunyite_sfa_1500,cell_area_um2,19046.5
+zunyite_sfa_1500,core_area_um2,94725.9
+zunyite_sfa_1500,die_area_um2,95569.1
+zunyite_sfa_1500,excepted_endpoints,5450
+zunyite_sfa_1500,exceptions,11
+zunyite_sfa_1500,hold_slack_ns,0.009919
+zunyite_sfa_1500,max_delays_ns,2.6332
+zunyite_sfa_1500,period_ns,0.6666
+zunyite_sfa_1500,power_mw,277.604
+zunyite_sfa_1500,setup_slack_ns,0.013638
+zunyite_sfa_1500,synth_cells,97875
+zunyite_sfa_1500,timed_endpoints,141863
+zunyite_sfa_1500,wire_length_um,1.40201e+06
 zunyite_sfa_eco1,bench_bist_cycles,5146
 zunyite_sfa_eco1,bench_cycles,54797
 zunyite_sfa_eco1,bench_pixels_per_cycle,3.9

@@ -19,6 +19,10 @@ between them.
 
 ## Targets and results
 
+Release 1.2 is a 1.5 GHz grade of release 1.1 in the same outline and pins
+(Specification, Speed grade 1.5 GHz). It is **not yet signed off**: its first
+whole sign-off run failed on IR drop (see Release 1.2 below and Status).
+
 Release 1.1 adds the BIST diagnosis register `BIST_DIAG` (Interface,
 section Diagnosis) as an ECO on release 1.0's routed database
 (Specification, ECO of release 1.1). It is **signed off**: the release run
@@ -107,7 +111,52 @@ side by side.
 | Equivalence | final netlist equal to the RTL | sign-off equiv and rtl passed (reference netlist against the patched RTL: 289 of 68,213 compare points on random cycles, eight jobs); the ECO's final netlist proved equal to the reference netlist (`make eco-equiv`, exit 0) | r26 |
 | Hand-off views | read back against the layout | `make eco-handoff` read-back passed, largest model difference 10.2 ps | r26 |
 
+### Release 1.2 (1.5 GHz grade), in progress
+
+The grade is release 1.1's RTL with one patch (`grade/rtl.patch`), laid out
+afresh at a `core_clk` period of 666.6 ps in `build/g1500` by release 1.0's
+stage scripts with the grade's settings (`grade/settings.tcl`). Its trials
+are in the run record Release 1.2: the 1.5 GHz grade (run r27, trials F1 to
+F10). Run r28, the whole sign-off of the grade alone on commit `cddfcbc`
+(trial F9's layout; `signoff run signoff/zunyite_sfa_1500.toml -j 8
+--record` in a fresh clone, after `make signoff-1500` had built the layouts
+and stopped at F9's hand-off read-back), passed every group but `ir`. Trial
+F10 (`75d79e6`, the grade's layout now) mended the read-back; it has had the
+project's own checks and proofs, not yet the sign-off command's whole run.
+
+![Routed layout of the 1.5 GHz grade](doc/layout_1500.png)
+
+| Target | Specification | Measured | Run, commit |
+| --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS under the release bars | not reached: r28 failed `ir` (VDD) and passed every other group that ran | r28, `cddfcbc` |
+| Core clock | 666.6 ps (1.5 GHz), setup at SS in `func`, `bist`, `shift` | sign-off: 66 of 66 slack items met, setup +13.6 ps; the flow's final stage: +10.1 ps (F9), +15.5 ps (F10) | r28 (F9); r27 F10, `75d79e6` |
+| Hold | no negative slack at SS and FF | sign-off: +9.9 ps; the flow: +10.0 ps (F9), +11.8 ps (F10) | r28; r27 F10 |
+| IR drop | 2% per rail, 2.66 mW per macro | VDD 2.82% (19.7 mV), VSS 1.64%: **missed** at the ends of one pin channel (x 253 to 266 um); F10's layout: VDD 2.06%, VSS 1.66% (sign-off's power and ir groups alone), still missed | r28; `75d79e6` |
+| Power | (no limit) | 277.6 mW on the workload at TT, 218.6 mW of it in the macros' Liberty (release 1.1: 262.0 mW), an estimate | r28 |
+| Clock tree | port registers within 5% of the period of the mean | mean arrival 302.4 ps at SS, skew 26.2 ps, port-register skew 12.3 ps against 33.3 ps allowed | r28 |
+| Pins, pin order, outline | release 1.1's | sign-off frozen passed (ports, pins, pin order, outline); the abstract equals release 1.1's pin by pin | r28; r27 F10 |
+| Memory BIST, pass-through | under 20,000 cycles; two cycles | 5,148 core cycles at gate level with `BIST_DIAG` 0, 0x8116284D, 0x8316284D, 0x8916284D on planted faults; two cycles | r28 own checks; r27 F10 |
+| Scan | 16 chains within 10% of the mean | 16 chains of 1,320 or 1,321 flops, 42,406 bits shifted and compared | r28; r27 F10 |
+| Macro inputs, read path | one test level; none on the read path | one level on every macro pin (with `grade/rtl.patch`); no test cell on the read path | r28; r27 F10 |
+| SLVT, utilization | at most 25% SLVT | 11.7% of logic cells; 67.8% after routing | r28; r27 F10 |
+| Hand-off views | read back against the layout | F9 failed (`pix_out_data[0]`'s model 20.5 ps under flat timing); F10 passed, largest difference 4.3 ps | r28; r27 F10 |
+| Equivalence | final netlist equal to the RTL | sign-off equiv and rtl passed; the equivalence checker proved the synthesized netlist equal to the patched RTL and the final netlist equal to the synthesized one | r28; r27 F10 |
+
 ## Status
+
+**Release 1.2 (1.5 GHz grade): not signed off.** The whole sign-off run r28
+of the grade alone (commit `cddfcbc`, trial F9's layout) failed `ir`: VDD
+drops 2.82% at the north and south ends of the pin channel between x = 253
+and 266 um, where three macro clock buffers and video port buffers stand in
+the outermost rows; VSS drops 1.64%. Every other group that ran passed. Its
+hand-off read-back failed on the timing model of `pix_out_data[0]`, which
+trial F10 (`75d79e6`) mended by setting the output port drivers beside their
+pins; F10 passes the project's own checks, both equivalence proofs and the
+read-back, and has not had a whole sign-off run. `signoff/pending` lists the
+IR miss (`zunyite_sfa_1500:ir`). Next: spread the buffers at those channel
+ends or strengthen the grid there, a whole sign-off of the grade with
+`--record`, then the release run `make signoff`, which signs off release 1.1
+and the grade, and the tag `v1.2`.
 
 **Release 1.1: signed off.** The release run r26 (`make signoff` with no
 arguments in a fresh clone of `92418cf` beside the project's lock, with an
@@ -128,8 +177,9 @@ of release 1.1: the BIST diagnosis register gives the trials and runs.
 
 One item stays open in `signoff/pending`, outside the sign-off run: the
 flow's own final stage reads -0.25 ps of setup at SS on one endpoint of the
-ECO, an integrator input whose budget counts from the mean clock arrival,
-which the new registers' leaves raised. Sign-off reads +3.8 ps on the same
+ECO, the bank-select input `u_gather.tap_q[167]`, because the layout tool's
+own extraction carries 8% more capacitance on those wires than sign-off's
+(run record Release 1.2). Sign-off reads +3.8 ps on the same
 layout and met all 66 timing items, so only the flow's stop needs the row,
 which is named `zunyite_sfa_eco1-flow:slack` and is not read by the sign-off
 configuration.
@@ -172,6 +222,10 @@ Open or estimated:
 - Release 1.1: the flow's own final stage reads -0.25 ps on one endpoint
   where sign-off reads +3.8 ps (`zunyite_sfa_eco1-flow:slack` in
   `signoff/pending`, see above).
+- Release 1.2: IR drop on VDD (above); crosstalk on the bank-select wires is
+  not analysed, since the sign-off timer grounds coupling capacitance;
+  capture with both clocks in phase is untimed across `hclk` and `core_clk`,
+  as in releases 1.0 and 1.1 (Design review, cases V1 and V4).
 
 RTL freeze: the RTL was frozen as of commit `542e427`. It changed after
 freeze for the clock gates on the lanes, the gather and the buffer control,
@@ -206,8 +260,10 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the function sign-off (lock, design, bench, coverage and mutants,
-and lock, design and bench of release 1.1) beside the flow at full size to
-GDS and the ECO of release 1.1 on it. The flow's own stages, the ECO's
+lock, design and bench of release 1.1, and lock and design of the 1.5 GHz
+grade) beside the flow at full size to GDS with the ECO of release 1.1 on it,
+and beside the grade's flow from synthesis to GDS in `build/g1500`, on five
+jobs, four threads and six threads. The flow's own stages, the ECO's
 included, stop on an SDC
 query that matches nothing, an unconstrained endpoint, an illegal macro, a
 router DRC violation, an open, a loose supply pin, or negative setup or hold
@@ -216,7 +272,8 @@ runs the reference model's self-checks and regenerated vectors, the unit
 benches, the proofs (`make formal`, and `make eco-formal` on release 1.1's
 patched BIST), the early sign-off on the placed DEF,
 the floorplan, pin-order and scan check, the equivalence proofs (the ECO's
-final netlist against its reference netlist among them), the
+final netlist against its reference netlist, and the grade's synthesized
+netlist against its RTL and its final netlist against that, among them), the
 project's own netlist and layout checks, and each check and each stage stop
 once on a damaged input. The sign-off command's layout groups run in
 `make signoff`, not in CI.
@@ -231,7 +288,15 @@ clone of `2046695` with an empty HOME, the ECO proofs (`make eco-formal` and
 `eco-formal-bad`) included, passed in 1,144 s (19.1 minutes). Before the flow's own stops replaced the sign-off layout
 groups in CI, a clean run took 3,127 s (commit `cdec34e`).
 
-`make signoff` rebuilds release 1.0 from the RTL to GDS, checks its final
+`make signoff` runs `make signoff-1.1` and then `make signoff-1500`.
+`make signoff-1500` signs off the 1.5 GHz grade alone: it builds the grade
+from its RTL to GDS in `build/g1500`, release 1.1's views (whose abstract the
+grade's read-back compares pin by pin), the grade's hand-off views with their
+read-back, runs the sign-off command on `signoff/zunyite_sfa_1500.toml`, then
+the project's own checks on the grade's layout (`make grade-own-checks`), its
+equivalence proofs (`make grade-equiv`) and the pin comparison once on a
+moved pin (`make grade-pins-bad`). Any flow target runs in the grade's folder
+as `make grade-TARGET`. `make signoff-1.1` rebuilds release 1.0 from the RTL to GDS, checks its final
 DEF and netlist against the release run's checksums (`runs/release_1_0.md5`),
 runs the ECO of release 1.1 on it (`eco/`: the RTL and testbench patches
 applied to copies under `build/eco`, the patched RTL synthesized as the
@@ -267,8 +332,9 @@ proofs and Verilator builds the port-trace bench.
 | `constraints/` | SDC by mode: `func`, `bist`, `shift` |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing and final scripts |
 | `scripts/` | own checks and helpers |
-| `signoff/` | sign-off configurations of release 1.0 and 1.1, their common part, and the specification's locked limits |
+| `signoff/` | sign-off configurations of releases 1.0, 1.1 and 1.2, their common part, and the specification's locked limits |
 | `eco/` | release 1.1: RTL and testbench patches, the ECO patch script and layout stage, its make include and design file |
+| `grade/` | release 1.2, the 1.5 GHz grade: its settings, RTL patch, make include and design file (constraints in `constraints/g1500`) |
 | `doc/` | specification, interface, microarchitecture, integration notes, verification, design review |
 | `runs/` | table of runs, sign-off records and run notes |
 | `tools/` | tool-specific make include, synthesis script and notes |
