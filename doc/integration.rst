@@ -121,6 +121,13 @@ the read path from ``rd_out`` to the first register in every lane and the
 BIST, and the setup at the macro inputs. No port arc of the models passes a
 macro, since every port path starts or ends at a register.
 
+The 1.5 GHz grade (release 1.2) has views of its own, written by ``make
+grade-views`` into ``build/g1500/handoff/`` with the same names. Its abstract
+is release 1.1's pin for pin, which the grade's read-back checks, so a top
+floorplanned for release 1.1 takes the grade unchanged. Its timing models
+and SDC are for a ``core_clk`` period of 666.6 ps, and its output ports'
+last drivers stand beside their pins.
+
 ``make handoff`` ends with ``make handoff-check``, which reads the views back
 against the routed layout and fails on any mismatch:
 

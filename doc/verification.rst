@@ -569,6 +569,25 @@ check rests some compare points on 20,000 random cycles rather than a proof,
 in lane registers such as ``i1_cross_q``: 2,100 of 66,755 in r13, 299 in
 r16 and 291 in r21.
 
+The 1.5 GHz grade's synthesized netlist, made from its patched RTL, was
+proved equal to that RTL, and its final netlists of trials F6, F7, F9 and F10
+equal to the synthesized one (``make grade-equiv``). The grade's own checks
+(``make grade-own-checks``: scan shift and chains, four-state reset, gate-level
+BIST with the three planted faults, read path, macro inputs, clock gating,
+SLVT share, utilization, clock report and floorplan) passed on F9 in run r28
+and on F10; on F6 and F7 the macro-input check failed (two test levels on 14
+pins), which ``grade/rtl.patch`` mended. The grade runs release 1.1's
+testbench unchanged. In r28 it caught 28 of 30 mutants (93.3%) and 19 of 20
+in control logic (95%), with coverage of 99.3% of lines and 98.2% of
+branches. The survivors were the three changes above: the read gate of bank
+[2][2] always enabled (mutant 5 of that draw), ``sfq_full`` stuck at 0 in the
+integrator's push (28) and the lost reset of a macro's local check copy
+(control mutant 93, which sign-off had proved equivalent in r25 and r26 but
+not in r28). The integrator and ``sfa_mbist`` are unchanged in the grade, so
+the proofs of ``make formal`` and ``make eco-formal`` cover the last two. The
+bank proof behind the first passes on the grade's patched ``sfa_bank`` too
+(``make grade-formal``, in CI).
+
 Not verified
 ------------
 

@@ -119,3 +119,10 @@ grade-pins-bad: grade-views
 		if [ $$status -ne 0 ] && grep -q '^FAIL abstract pin layers and shapes match the reference' \
 		$(GRADE_DIR)/handoff/check/moved_reference.log; then echo "PASS $@: the read-back failed on the moved reference pin"; \
 		else echo "FAIL $@: the read-back did not fail"; exit 1; fi
+
+# The bank proof of tests/formal on the grade's patched sfa_bank: the read gate that a drawn mutant
+# holds open changes no read, as on release 1.1's bank.
+.PHONY: grade-formal
+grade-formal: grade-sources
+	@mkdir -p build/formal/grade_bank
+	@tests/formal/run_proof.sh bank_read build/formal/grade_bank rtl/sfa_bank.sv=$(GRADE_SRC_DIR)/sfa_bank.sv
