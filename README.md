@@ -285,7 +285,11 @@ the landing of commit `4812bdd` passed in 891 s. The CI run on landing
 commit `56e4ac5`, the first with the ECO stage and its final stage, passed in
 1,491 s (24.9 minutes), within the aim. A clean run of `.ci/run` in a fresh
 clone of `2046695` with an empty HOME, the ECO proofs (`make eco-formal` and
-`eco-formal-bad`) included, passed in 1,144 s (19.1 minutes). Before the flow's own stops replaced the sign-off layout
+`eco-formal-bad`) included, passed in 1,144 s (19.1 minutes). With the 1.5 GHz
+grade's flow, equivalence proofs and constraint check added, a clean run of
+`.ci/run` in a fresh clone of `b6be7f2` with an empty HOME passed in 1,458 s
+(24.3 minutes); `88b943c` adds the bank proof on the grade's RTL (`make
+grade-formal`, one second). Before the flow's own stops replaced the sign-off layout
 groups in CI, a clean run took 3,127 s (commit `cdec34e`).
 
 `make signoff` runs `make signoff-1.1` and then `make signoff-1500`.
