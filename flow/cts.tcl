@@ -86,6 +86,7 @@ foreach pin $macro_pins {
     set leaf [lindex $best 1]
     $pin connect [[$leaf findITerm Y] getNet]
     lassign [centre [$leaf getBBox]] lx ly
+    if {$macro_clock_buffer_at_pin} { lassign [list $x $y] lx ly }
     set location [list [expr {$lx / double($dbu)}] [expr {$ly / double($dbu)}]]
     insert_buffer -buffer_cell $macro_clock_buffer -load_pins [list "[string map {\\ {}} $name]/clk"] \
         -location $location -buffer_name clkbuf_macro_$index -net_name clknet_macro_$index

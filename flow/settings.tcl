@@ -73,6 +73,8 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 20
 set clock_max_slew 40
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
+# each macro's clock buffer beside its leaf driver (0) or beside the macro's clock pin (1)
+set macro_clock_buffer_at_pin 0
 set clock_gate_master ICGx1_ASAP7_75t_R
 set setup_margin 5
 set hold_margin 10

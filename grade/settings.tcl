@@ -24,6 +24,10 @@ set output_buffers_at_pins 1
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+# Beside their leaf drivers, four macro clock buffers stood at the north end of the pin channel at
+# x = 253 to 266 um, where VDD dropped 2.06% in trial F10 (2.82% in F9). Beside their macros'
+# clock pins they spread over the channels.
+set macro_clock_buffer_at_pin 1
 
 # repair margins (ps)
 # Long wires of the read path's bank select lost 54 ps from the placement's estimate to global
