@@ -465,10 +465,10 @@ layout, one corner a session (run record Release 1.2).
      - minor
      - The section now scales by the frequency alone (1.87%). Sign-off then
        read 2.82% on VDD at the two ends of one pin channel, where macro
-       clock buffers and port buffers crowd the outermost rows; the section
-       names the local fix, which is not yet made
+       clock buffers and port buffers crowd the outermost rows. Each macro's
+       clock buffer now stands beside its macro's clock pin
      - Sign-off's ``ir`` check in run r28 (failed on VDD, 1.64% on VSS);
-       ``zunyite_sfa_1500:ir`` in ``signoff/pending``
+       its power and ir groups on trial F11 (VDD 1.36%, VSS 1.69%)
    * - V7
      - Classes that fall short at 666.6 ps without a fix in the table
        (``BIST_DIAG``, BIST compare, reset release, tap address).

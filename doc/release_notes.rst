@@ -29,8 +29,15 @@ frozen pins and outline and the rest passed. That run also found trial F9's
 timing model 20.5 ps under flat timing on ``pix_out_data[0]``, which F10
 mended.
 
-Open: the IR drop at those two channel ends, then a whole sign-off of the
-grade's layout and the release run with ``make signoff``. The flow now reads
+Trial F11 (commit ``fab97be``) sets each macro's clock buffer beside its
+macro's clock pin instead of beside its slice's leaf driver, where four of
+them had stood together. On its layout sign-off's power and ir groups read
+VDD 1.36% and VSS 1.69%; the flow's final stage reads +16.2 ps of setup and
++10.9 ps of hold, and the own checks, the equivalence proofs and the
+read-back pass.
+
+Open: a whole sign-off of F11's layout with ``--record`` and the release run
+with ``make signoff``. The flow now reads
 release 1.1's disagreement with sign-off as a bank-select path whose wires
 the layout tool's own extraction made 8% heavier; the grade's final stage
 times sign-off's extraction and needs no row of its own.

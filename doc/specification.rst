@@ -1223,8 +1223,9 @@ Clock, Vt and hold
 ~~~~~~~~~~~~~~~~~~
 
 The tree keeps release 1.0's structure (root at the die centre, macros on
-buffers of their own beside their slice's G2 leaf, skew target 20 ps, slew
-limit 40 ps) but is built from SLVT buffers. The clock gates stay RVT
+buffers of their own, skew target 20 ps, slew limit 40 ps) but is built from
+SLVT buffers, and each macro's buffer stands beside the macro's clock pin,
+not beside its slice's G2 leaf (section IR drop). The clock gates stay RVT
 (``ICGx1_ASAP7_75t_R``), the only size the library has.
 
 =======================  ===========================  ===========================
@@ -1270,6 +1271,12 @@ macro clock buffers spread along their channel, or a stronger grid at the
 channel ends. A denser M9 pattern would change the feed points of every
 release, and M8 cannot help over the middle band, because an M8 strap of the
 other net would cut the core rails' stacked vias.
+
+The cause was four macro clock buffers of 30 to 37 uW each, which stood
+together beside the leaf drivers of their slices' G2 registers. The grade
+therefore sets each macro's clock buffer beside its macro's clock pin, where
+the buffers spread over the channels. On that layout (trial F11) sign-off's
+power and ir groups read VDD 1.36% and VSS 1.69%, with the grid unchanged.
 
 Short paths and their fixes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

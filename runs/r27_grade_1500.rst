@@ -1,12 +1,13 @@
 Release 1.2: the 1.5 GHz grade
 ==============================
 
-Run r27 is the series of trials F1 to F10 that took release 1.1's RTL to a
+Run r27 is the series of trials F1 to F11 that took release 1.1's RTL to a
 routed layout at a ``core_clk`` period of 666.6 ps (Specification, Speed
 grade 1.5 GHz). Every trial built the grade afresh from synthesis in a folder
 of its own under ``build/``, with eight threads (F10 with six), from the
-working tree between commits ``773cd45`` and ``75d79e6``; trial F9's settings
-are those of ``cddfcbc`` and F10's those of ``75d79e6``. Run r28 is the whole
+working tree between commits ``773cd45`` and ``fab97be``; trial F9's settings
+are those of ``cddfcbc``, F10's those of ``75d79e6`` and F11's those of
+``fab97be``. Run r28 is the whole
 sign-off of the grade on ``cddfcbc``, the layout of F9.
 Figures are the flow's own unless a line names sign-off. The path classes
 are those of ``scripts/path_classes.tcl`` (``make path-classes``), one corner
@@ -33,6 +34,8 @@ F7    as F6, the cones ahead of the BIST muxes kept  -14.9        -28.3        +
 F9    as F7 with the grade's RTL patch, rings of     +1.2         -8.8         +10.1       +10.0
       wire opened after the routed repair
 F10   as F9, output port drivers beside their pins   +4.2         -4.9         +15.5       +11.7
+F11   as F10, each macro's clock buffer beside the   +7.2         +0.1         +16.2       +10.9
+      macro's clock pin
 ===== ============================================== ============ ============ =========== ==========
 
 Setup is the worse of ``func`` and ``bist`` at SS after each stage's repair,
@@ -236,7 +239,15 @@ at the north (40) and south (10) ends of the pin channel between x = 253 and
 output drivers at the pins, dropped 2.06% on VDD and 1.66% on VSS (sign-off's
 power and ir groups alone, on ``75d79e6``), with nine pins below 1.93%, at the
 north end of the same channel (x 265 um, y 247 um), around a leaf clock
-buffer. The fix is open.
+buffer. Those pins belong to four macro clock buffers (30 to 37 uW each) that
+stood together beside the leaf drivers of their slices' G2 registers, 0.585 mW
+in the channel's north end against 0.11 to 0.39 mW at the ends of its
+neighbours. F11 sets each macro's clock buffer beside its macro's clock pin
+instead. Sign-off's power and ir groups alone then read VDD 1.36% (at an
+output port driver, x 265 um, y 1 um) and VSS 1.69% on ``fab97be``'s layout.
+F11's own checks, both equivalence proofs and its hand-off read-back (largest
+difference 4.2 ps) pass, and releases 1.0 and 1.1 rebuild with their
+checksums. No whole sign-off of F11 has run yet.
 
 Against release 1.1
 -------------------

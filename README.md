@@ -21,7 +21,8 @@ between them.
 
 Release 1.2 is a 1.5 GHz grade of release 1.1 in the same outline and pins
 (Specification, Speed grade 1.5 GHz). It is **not yet signed off**: its first
-whole sign-off run failed on IR drop (see Release 1.2 below and Status).
+whole sign-off run failed on IR drop, which trial F11 has since mended; no
+whole sign-off of that layout has run (see Release 1.2 below and Status).
 
 Release 1.1 adds the BIST diagnosis register `BIST_DIAG` (Interface,
 section Diagnosis) as an ECO on release 1.0's routed database
@@ -121,40 +122,42 @@ F10). Run r28, the whole sign-off of the grade alone on commit `cddfcbc`
 (trial F9's layout; `signoff run signoff/zunyite_sfa_1500.toml -j 8
 --record` in a fresh clone, after `make signoff-1500` had built the layouts
 and stopped at F9's hand-off read-back), passed every group but `ir`. Trial
-F10 (`75d79e6`, the grade's layout now) mended the read-back; it has had the
-project's own checks and proofs, not yet the sign-off command's whole run.
+F10 (`75d79e6`) mended the read-back, and trial F11 (`fab97be`, the grade's
+layout now) the IR drop; F11 has had the project's own checks and proofs and
+sign-off's power and ir groups, not yet the sign-off command's whole run.
 
 ![Routed layout of the 1.5 GHz grade](doc/layout_1500.png)
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Sign-off | SIGNOFF PASS under the release bars | not reached: r28 failed `ir` (VDD) and passed every other group that ran | r28, `cddfcbc` |
-| Core clock | 666.6 ps (1.5 GHz), setup at SS in `func`, `bist`, `shift` | sign-off: 66 of 66 slack items met, setup +13.6 ps; the flow's final stage: +10.1 ps (F9), +15.5 ps (F10) | r28 (F9); r27 F10, `75d79e6` |
-| Hold | no negative slack at SS and FF | sign-off: +9.9 ps; the flow: +10.0 ps (F9), +11.8 ps (F10) | r28; r27 F10 |
-| IR drop | 2% per rail, 2.66 mW per macro | VDD 2.82% (19.7 mV), VSS 1.64%: **missed** at the ends of one pin channel (x 253 to 266 um); F10's layout: VDD 2.06%, VSS 1.66% (sign-off's power and ir groups alone), still missed | r28; `75d79e6` |
+| Core clock | 666.6 ps (1.5 GHz), setup at SS in `func`, `bist`, `shift` | sign-off: 66 of 66 slack items met, setup +13.6 ps; the flow's final stage: +10.1 ps (F9), +15.5 ps (F10), +16.2 ps (F11) | r28 (F9); r27 F10, F11 |
+| Hold | no negative slack at SS and FF | sign-off: +9.9 ps; the flow: +10.0 ps (F9), +11.8 ps (F10), +10.9 ps (F11) | r28; r27 F10, F11 |
+| IR drop | 2% per rail, 2.66 mW per macro | F11: VDD 1.36%, VSS 1.69% (sign-off's power and ir groups alone); r28 on F9 had missed with VDD 2.82% at the ends of one pin channel, F10 with 2.06% | `fab97be`; r28; `75d79e6` |
 | Power | (no limit) | 277.6 mW on the workload at TT, 218.6 mW of it in the macros' Liberty (release 1.1: 262.0 mW), an estimate | r28 |
 | Clock tree | port registers within 5% of the period of the mean | mean arrival 302.4 ps at SS, skew 26.2 ps, port-register skew 12.3 ps against 33.3 ps allowed | r28 |
 | Pins, pin order, outline | release 1.1's | sign-off frozen passed (ports, pins, pin order, outline); the abstract equals release 1.1's pin by pin | r28; r27 F10 |
 | Memory BIST, pass-through | under 20,000 cycles; two cycles | 5,148 core cycles at gate level with `BIST_DIAG` 0, 0x8116284D, 0x8316284D, 0x8916284D on planted faults; two cycles | r28 own checks; r27 F10 |
 | Scan | 16 chains within 10% of the mean | 16 chains of 1,320 or 1,321 flops, 42,406 bits shifted and compared | r28; r27 F10 |
 | Macro inputs, read path | one test level; none on the read path | one level on every macro pin (with `grade/rtl.patch`); no test cell on the read path | r28; r27 F10 |
-| SLVT, utilization | at most 25% SLVT | 11.7% of logic cells; 67.8% after routing | r28; r27 F10 |
-| Hand-off views | read back against the layout | F9 failed (`pix_out_data[0]`'s model 20.5 ps under flat timing); F10 passed, largest difference 4.3 ps | r28; r27 F10 |
+| SLVT, utilization | at most 25% SLVT | 11.7% of logic cells (F9, F10), 13.0% (F11); 67.8% after routing | r28; r27 F10, F11 |
+| Hand-off views | read back against the layout | F9 failed (`pix_out_data[0]`'s model 20.5 ps under flat timing); F10 and F11 passed, largest difference 4.3 and 4.2 ps | r28; r27 F10, F11 |
 | Equivalence | final netlist equal to the RTL | sign-off equiv and rtl passed; the equivalence checker proved the synthesized netlist equal to the patched RTL and the final netlist equal to the synthesized one | r28; r27 F10 |
 
 ## Status
 
 **Release 1.2 (1.5 GHz grade): not signed off.** The whole sign-off run r28
 of the grade alone (commit `cddfcbc`, trial F9's layout) failed `ir`: VDD
-drops 2.82% at the north and south ends of the pin channel between x = 253
-and 266 um, where three macro clock buffers and video port buffers stand in
-the outermost rows; VSS drops 1.64%. Every other group that ran passed. Its
-hand-off read-back failed on the timing model of `pix_out_data[0]`, which
-trial F10 (`75d79e6`) mended by setting the output port drivers beside their
-pins; F10 passes the project's own checks, both equivalence proofs and the
-read-back, and has not had a whole sign-off run. `signoff/pending` lists the
-IR miss (`zunyite_sfa_1500:ir`). Next: spread the buffers at those channel
-ends or strengthen the grid there, a whole sign-off of the grade with
+dropped 2.82% at the north and south ends of the pin channel between x = 253
+and 266 um, where macro clock buffers stood together beside their leaf
+drivers; VSS dropped 1.64%. Every other group that ran passed. Its hand-off
+read-back failed on the timing model of `pix_out_data[0]`, which trial F10
+(`75d79e6`) mended by setting the output port drivers beside their pins.
+Trial F11 (`fab97be`) sets each macro's clock buffer beside its macro's clock
+pin: sign-off's power and ir groups read VDD 1.36% and VSS 1.69% on it, and it
+passes the project's own checks, both equivalence proofs and the read-back.
+F11 has not had a whole sign-off run, and the grade's record in
+`runs/signoff.csv` is r28's, of F9. Next: a whole sign-off of the grade with
 `--record`, then the release run `make signoff`, which signs off release 1.1
 and the grade, and the tag `v1.2`.
 
@@ -222,7 +225,7 @@ Open or estimated:
 - Release 1.1: the flow's own final stage reads -0.25 ps on one endpoint
   where sign-off reads +3.8 ps (`zunyite_sfa_eco1-flow:slack` in
   `signoff/pending`, see above).
-- Release 1.2: IR drop on VDD (above); crosstalk on the bank-select wires is
+- Release 1.2: no whole sign-off of its current layout (above); crosstalk on the bank-select wires is
   not analysed, since the sign-off timer grounds coupling capacitance;
   capture with both clocks in phase is untimed across `hclk` and `core_clk`,
   as in releases 1.0 and 1.1 (Design review, cases V1 and V4).
