@@ -15,7 +15,7 @@ $(PNR_DIR)/1_floorplan.odb: $(NETLIST) $(SDC_FILES) flow/settings.tcl flow/setup
 	mkdir -p $(PNR_DIR)
 	/usr/bin/time -v $(PNR) flow/floorplan.tcl > $(PNR_DIR)/1_floorplan.log 2>&1
 
-$(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def &: $(PNR_DIR)/1_floorplan.odb flow/settings.tcl flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/keep.tcl
+$(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def $(PNR_DIR)/scan_chains.txt &: $(PNR_DIR)/1_floorplan.odb flow/settings.tcl flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/keep.tcl
 	/usr/bin/time -v $(PNR) flow/place.tcl > $(PNR_DIR)/2_place.log 2>&1
 
 $(PNR_DIR)/2_place_%.rpt: $(PNR_DIR)/2_place.odb constraints/%.sdc flow/report.tcl
