@@ -178,39 +178,41 @@ Worst path of each class
 ------------------------
 
 Setup at SS in ``func``, release 1.1's final layout at 709.2 ps against the
-grade's (trials F9 and F10) at 666.6 ps. The grade's columns already carry
-the 42.6 ps cut.
+grade's (trials F9, F10 and F11) at 666.6 ps. The grade's columns already
+carry the 42.6 ps cut. F11's column is from ``make path-classes`` on F11's
+final database, run after the trial.
 
-======================  ==============  ==============  ==============
-Class                   Release 1.1     Grade, F9       Grade, F10
-======================  ==============  ==============  ==============
-Tap address to G2       +47.1           +33.9           +38.6
-G2 to macro pins        +80.3           +19.7           +31.8
-Macro to G3             +310.9          +128.1          +131.8
-Bank select to taps     -0.25           +53.5           +39.5
-``gyro_*``              +0.7            +12.2           +18.1
-``vid_*``               +36.1           +11.0           +15.4
-``pix_in_*``            +16.1           +16.9           +18.8
-``pix_out_*``           +32.1           +23.7           +39.1
-AHB and ``hresetn``     +48.4           +37.3           +34.1
-Reset release           +20.6           +75.2           +67.6
-``BIST_DIAG`` cones     +2.7            +33.2           +33.9
-BIST compare            +29.0           +55.0           +48.9
-Integrator              +15.2           +24.8           +26.9
-Homography engine       +13.6           +21.7           +20.9
-Homography, other       +19.2           +37.7           +33.3
-Lane divider            +13.6           +21.4           +18.3
-Lane interpolator       +9.7            +30.6           +30.0
-Lanes, other            +15.3           +21.7           +28.0
-Gather                  +46.2           +49.3           +50.7
-Row buffer              +34.9           +24.4           +24.1
-Output packer           +34.2           +111.2          +99.6
-Register file           +15.2           +19.9           +36.7
-======================  ==============  ==============  ==============
+======================  ==============  ==============  ==============  ==============
+Class                   Release 1.1     Grade, F9       Grade, F10      Grade, F11
+======================  ==============  ==============  ==============  ==============
+Tap address to G2       +47.1           +33.9           +38.6           +45.5
+G2 to macro pins        +80.3           +19.7           +31.8           +36.6
+Macro to G3             +310.9          +128.1          +131.8          +128.9
+Bank select to taps     -0.25           +53.5           +39.5           +45.5
+``gyro_*``              +0.7            +12.2           +18.1           +17.6
+``vid_*``               +36.1           +11.0           +15.4           +15.7
+``pix_in_*``            +16.1           +16.9           +18.8           +18.6
+``pix_out_*``           +32.1           +23.7           +39.1           +36.9
+AHB and ``hresetn``     +48.4           +37.3           +34.1           +38.6
+Reset release           +20.6           +75.2           +67.6           +70.5
+``BIST_DIAG`` cones     +2.7            +33.2           +33.9           +43.9
+BIST compare            +29.0           +55.0           +48.9           +55.3
+Integrator              +15.2           +24.8           +26.9           +32.2
+Homography engine       +13.6           +21.7           +20.9           +27.2
+Homography, other       +19.2           +37.7           +33.3           +46.1
+Lane divider            +13.6           +21.4           +18.3           +23.0
+Lane interpolator       +9.7            +30.6           +30.0           +35.4
+Lanes, other            +15.3           +21.7           +28.0           +35.1
+Gather                  +46.2           +49.3           +50.7           +43.3
+Row buffer              +34.9           +24.4           +24.1           +44.1
+Output packer           +34.2           +111.2          +99.6           +104.3
+Register file           +15.2           +19.9           +36.7           +18.9
+======================  ==============  ==============  ==============  ==============
 
 Hold at FF is at least +10.0 ps in every class in F9 (G2 to macro pins, the
 class whose 50 ps macro hold needs padding) and +11.8 ps in F10 (homography
-engine).
+engine). In F11 the least is +10.9 ps (tap address to G2) and every other
+class has at least +11.9 ps.
 
 Run r28: the whole sign-off of F9
 ---------------------------------
