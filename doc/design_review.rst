@@ -468,7 +468,10 @@ layout, one corner a session (run record Release 1.2).
        clock buffers and port buffers crowd the outermost rows. Each macro's
        clock buffer now stands beside its macro's clock pin
      - Sign-off's ``ir`` check in run r28 (failed on VDD, 1.64% on VSS);
-       its power and ir groups on trial F11 (VDD 1.36%, VSS 1.69%)
+       its power and ir groups on trial F11 (VDD 1.36%, VSS 1.69%); the
+       release run r29 on F11's layout (ir passed; the clocks check failed
+       on the slew that the moved buffers' wire gave one leaf, 61.7 ps at
+       TT, listed in ``signoff/pending``)
    * - V7
      - Classes that fall short at 666.6 ps without a fix in the table
        (``BIST_DIAG``, BIST compare, reset release, tap address).

@@ -1,46 +1,49 @@
 Release notes
 =============
 
-Release 1.2 (in progress)
--------------------------
+Release 1.2 (not signed off)
+----------------------------
 
 Release 1.2 is a 1.5 GHz grade of release 1.1 for the SoC's next product: the
 same function, ``BIST_DIAG`` included, the same outline, pins, port budgets,
 modes, scan and memory BIST, with ``core_clk`` at 666.6 ps (Specification,
-Speed grade 1.5 GHz). It is **not signed off**, and no tag marks it yet.
+Speed grade 1.5 GHz). It is **not signed off**, and no tag marks it.
 
 The grade is laid out afresh from release 1.1's RTL with one patch
 (``grade/rtl.patch``), which keeps the BIST mux the only test level on every
 macro pin. Its settings raise synthesis and repair effort, build the clock
 tree from SLVT buffers, keep 25 ps of setup margin at the clock tree stage,
-set the output port drivers beside their pins, and time the final stage on
-OpenROAD's extraction as sign-off does. Trial F10 (commit ``75d79e6``) reads
-+15.5 ps of setup at SS and +11.8 ps of hold at FF in the flow's final stage,
-passes the project's own checks and both equivalence proofs, and its hand-off
-views read back within 4.3 ps of flat timing, with an abstract equal to
-release 1.1's pin by pin.
+set the output port drivers beside their pins and each macro's clock buffer
+beside its macro's clock pin, and time the final stage on OpenROAD's
+extraction as sign-off does.
 
-The whole sign-off run r28 on commit ``cddfcbc`` (trial F9's layout) passed
-every group but ``ir``: VDD drops 2.82% against the limit of 2%, at the north
-and south ends of the pin channel between x = 253 and 266 um, where three
-macro clock buffers and video port buffers stand in the outermost rows; VSS
-drops 1.64%. Setup, hold, power, DRC, LVS, bench, coverage, mutants, the
-frozen pins and outline and the rest passed. That run also found trial F9's
-timing model 20.5 ps under flat timing on ``pix_out_data[0]``, which F10
-mended.
+The release run r29 (``make signoff`` with no arguments in a fresh clone of
+commit ``e9ae714`` beside the project's lock, with an empty build folder and
+an empty HOME) signed off release 1.1 again and then failed the grade on one
+group: ``SIGNOFF FAIL zunyite_sfa_1500: 29 passed; failed: clocks``. Thirteen
+clock pins reach 61.7 ps of slew at TT against the limit of 60 ps: the
+registers of one leaf buffer (BUFx4) that trial F11, the layout in r29,
+loads with about 245 um of wire to three macro clock buffers at their macros'
+pins. Every other group passed under the release bars, the lock and the
+record among them: setup +16.1 ps at SS, hold +10.9 ps at FF, 66 of 66 timing
+items, IR drop VDD 1.36% and VSS 1.69% (2.66 mW a macro), power 277.8 mW
+(estimate), port-register skew 13.6 ps, frozen pins, pin order and outline,
+routing, DRC, LVS, bench, coverage and mutants. The grade's hand-off views
+were read back in r29 (abstract equal to release 1.1's pin by pin, largest
+model difference 4.2 ps). Its own checks and equivalence proofs passed on
+F11's identical layout in the trial, not in r29, where make stopped at the
+verdict.
 
-Trial F11 (commit ``fab97be``) sets each macro's clock buffer beside its
-macro's clock pin instead of beside its slice's leaf driver, where four of
-them had stood together. On its layout sign-off's power and ir groups read
-VDD 1.36% and VSS 1.69%; the flow's final stage reads +16.2 ps of setup and
-+10.9 ps of hold, and the own checks, the equivalence proofs and the
-read-back pass.
+Earlier, the whole sign-off run r28 on trial F9's layout (``cddfcbc``) had
+failed only ``ir`` (VDD 2.82%), which F11 mended by moving the macro clock
+buffers from their leaf drivers, where four stood together, to their macros'
+clock pins; that move caused r29's slew miss. The planned fix sizes each leaf
+driver that feeds a macro clock buffer at its pin, then needs a whole
+sign-off with ``--record``, the release run and the tag ``v1.2``.
 
-Open: a whole sign-off of F11's layout with ``--record`` and the release run
-with ``make signoff``. The flow now reads
-release 1.1's disagreement with sign-off as a bank-select path whose wires
-the layout tool's own extraction made 8% heavier; the grade's final stage
-times sign-off's extraction and needs no row of its own.
+The flow now reads release 1.1's disagreement with sign-off as a bank-select
+path whose wires the layout tool's own extraction made 8% heavier; the
+grade's final stage times sign-off's extraction and needs no row of its own.
 
 Release 1.1
 -----------

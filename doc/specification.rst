@@ -1277,6 +1277,12 @@ together beside the leaf drivers of their slices' G2 registers. The grade
 therefore sets each macro's clock buffer beside its macro's clock pin, where
 the buffers spread over the channels. On that layout (trial F11) sign-off's
 power and ir groups read VDD 1.36% and VSS 1.69%, with the grid unchanged.
+The wire from each leaf driver to its macros' buffers then loads that
+driver: in the release run r29 on F11's layout, one BUFx4 leaf with three
+macro buffers 55 to 102 um away gave 13 of its registers 61.7 ps of clock
+slew at TT, over the limit of 60 ps. Each leaf driver that feeds a macro
+clock buffer at its pin is therefore sized to the macro buffer's BUFx12f
+(trial F12).
 
 Short paths and their fixes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -588,6 +588,14 @@ the proofs of ``make formal`` and ``make eco-formal`` cover the last two. The
 bank proof behind the first passes on the grade's patched ``sfa_bank`` too
 (``make grade-formal``, in CI).
 
+In the release run r29 (``make signoff`` on ``e9ae714``) sign-off's bench,
+coverage, mutants, equiv, rtl and gatesim groups passed on the grade (F11's
+layout; 28 of 30 mutants and 19 of 20 in control, the same survivors) and on
+release 1.1, where the control mutant 93 survived too rather than being
+proved equivalent as in r25 and r26. The grade's own checks and equivalence
+proofs did not run in r29, since make stopped at the grade's sign-off
+verdict; they passed on F11's identical layout in the trial.
+
 Not verified
 ------------
 

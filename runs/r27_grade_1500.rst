@@ -8,7 +8,8 @@ of its own under ``build/``, with eight threads (F10 with six), from the
 working tree between commits ``773cd45`` and ``fab97be``; trial F9's settings
 are those of ``cddfcbc``, F10's those of ``75d79e6`` and F11's those of
 ``fab97be``. Run r28 is the whole
-sign-off of the grade on ``cddfcbc``, the layout of F9.
+sign-off of the grade on ``cddfcbc``, the layout of F9, and run r29 the
+release run on ``e9ae714``, whose grade is F11's layout.
 Figures are the flow's own unless a line names sign-off. The path classes
 are those of ``scripts/path_classes.tcl`` (``make path-classes``), one corner
 a session.
@@ -249,27 +250,80 @@ instead. Sign-off's power and ir groups alone then read VDD 1.36% (at an
 output port driver, x 265 um, y 1 um) and VSS 1.69% on ``fab97be``'s layout.
 F11's own checks, both equivalence proofs and its hand-off read-back (largest
 difference 4.2 ps) pass, and releases 1.0 and 1.1 rebuild with their
-checksums. No whole sign-off of F11 has run yet.
+checksums. The release run r29 (below) is the whole sign-off of F11.
+
+Run r29: the release run
+------------------------
+
+``make signoff`` with no arguments (the release bars, eight sign-off jobs) in
+a fresh clone of ``e9ae714`` beside the project's lock, with an empty build
+folder and an empty HOME, from 10:15 to 13:36 UTC (3 h 21 min). While release
+1.1's sign-off ran, ``make grade-layout`` built the grade's layout in the same
+clone (12 minutes, eight threads), which ``make signoff`` then found up to
+date; its final DEF and netlist are identical to trial F11's (MD5
+``1086c2de…`` and ``e17b0f0c…``).
+
+Release 1.1 passed again: ``SIGNOFF PASS zunyite_sfa_eco1: 30 passed`` with
+the lock, frozen (6 of 6), goals (8 of 8) and record (18 of 18) passing, the
+same setup (+3.8 ps), hold (+11.9 ps), power (261.97 mW) and wire length as
+r26; IR VDD 1.56%, VSS 1.76%. Its own checks (``make eco-checks``) and its
+equivalence proof (``make eco-equiv``, exit 0) passed. Its mutant run caught
+19 of 20 in control (95%), where r26 had proved the 20th, the lost reset of a
+macro's local check copy, equivalent; ``make eco-formal`` covers it.
+
+The grade failed one group:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        66 of 66 items passed, 1980 s
+   PASS  ir           2 of 2 items passed, 3591 s
+   FAIL  clocks       21 of 24 items passed, 4248 s
+           fail slew/func/TT: 61.696 ps (at most 60), u_rowbuf.g_row[1].g_col[0].u_bank.addr_q[2]$_DFF_P_/CLK; 13 of 21138 pins over
+   PASS  routing      6 of 6 items passed, 4808 s
+   SIGNOFF FAIL zunyite_sfa_1500 (not signed off): 29 passed; failed: clocks; not applicable: antenna, rebuilt, levels, faults
+
+Every other group passed under the release bars: setup +16.1 ps (SS,
+``vid_in_data[145]``), hold +10.9 ps (FF), IR VDD 1.36% and VSS 1.69%, power
+277.8 mW, port-register skew 13.6 ps against 33.3 ps allowed (mean arrival
+297.3 ps at SS), record 18 of 18 figures within 2% of r28's, frozen ports,
+pins, pin order and outline unchanged, mutants 28 of 30 and 19 of 20 in
+control, coverage 99.3% and 98.2%. The grade's own checks and equivalence
+proofs did not run in r29, since make stopped at the sign-off verdict; they
+passed on trial F11's identical layout (above).
+
+The cause is trial F11's own change. The 13 pins are the registers on the
+leaf net of ``clkbuf_leaf_92_core_clk_root23145``, a BUFx4 at x = 116 um in
+the north row, which is the nearest G2 leaf driver for macros [0][0], [1][0]
+and [2][0] (101.8, 88.2 and 54.8 um away, by the clock stage's log). Beside
+their leaf driver, their macro clock buffers (BUFx12f) took that wire on
+their own output nets; at their macros' clock pins, as F11 sets them, about
+245 um of wire and three buffer inputs hang on the BUFx4's net. The flow's
+stops judge setup and hold, not clock slew, so F11's flow passed. The
+planned fix, trial F12, keeps each macro clock buffer at its pin (the IR fix)
+and sizes each leaf driver that feeds one to BUFx12f; a whole sign-off and
+a release run follow it. The grade's pending row ``zunyite_sfa_1500:clocks``
+lists the miss.
 
 Against release 1.1
 -------------------
 
 =========================  ======================  ======================
-Figure                     Release 1.1 (r26)       Grade (r28, F9)
+Figure                     Release 1.1 (r26)       Grade (r29, F11)
 =========================  ======================  ======================
 Period                     709.2 ps                666.6 ps
-Setup slack, SS            +3.8 ps                 +13.6 ps
-Hold slack, FF             +11.9 ps                +9.9 ps
-SLVT share                 10.7%                   11.7%
+Setup slack, SS            +3.8 ps                 +16.1 ps
+Hold slack, FF             +11.9 ps                +10.9 ps
+SLVT share                 10.7%                   13.0% (F11 trial)
 Cells after synthesis      98,268                  97,875
-Cells placed               132,497                 128,908
-Utilization                68.1%                   67.8%
-Wire length                1,411,380 um            1,402,010 um
-Power (TT, workload)       262.0 mW                277.6 mW
-IR drop, worst rail        1.76%                   2.82% (VDD)
-Mean clock arrival, SS     350.9 ps *              302.4 ps
-Port-register skew         25.8 ps                 12.3 ps
-Clock skew                 not recorded            26.2 ps
+Cells placed               132,497                 128,908 (r28, F9)
+Utilization                68.1%                   67.8% (r28, F9)
+Wire length                1,411,380 um            1.4021e6 um
+Power (TT, workload)       262.0 mW                277.8 mW
+IR drop, worst rail        1.76%                   1.69% (VSS)
+Mean clock arrival, SS     350.9 ps *              297.3 ps (port registers)
+Port-register skew         25.8 ps                 13.6 ps
+Clock skew                 not recorded            26.2 ps (r28, F9)
 =========================  ======================  ======================
 
 \* Release 1.0's routed tree by the flow's clock report; the ECO of release 1.1

@@ -52,3 +52,5 @@ r27,2026-12-24,cddfcbc,grade trial F9 final,10.06,0.00,12.88,10.01,1796 over adj
 r27,2026-12-24,75d79e6,grade trial F10 final,15.81,0.00,15.52,11.76,2006 over adjusted capacity (0 over tracks),0,64236,68,11.7,r27_grade_1500.rst
 r28,2026-12-24,cddfcbc,grade whole sign-off (--record) of trial F9,13.64,,13.64,9.92,1796 over adjusted capacity (0 over tracks),0,64203,68,11.7,r27_grade_1500.rst
 r27,2026-12-24,fab97be,grade trial F11 final,16.21,0.00,17.56,10.93,1704 over adjusted capacity (0 over tracks),0,64246,68,13.0,r27_grade_1500.rst
+r29,2026-12-24,e9ae714,release run (make signoff) release 1.1: SIGNOFF PASS,3.76,,3.76,11.90,779 over adjusted capacity (0 over tracks),0,64514,68,10.7,r27_grade_1500.rst
+r29,2026-12-24,e9ae714,release run (make signoff) grade = trial F11: SIGNOFF FAIL (clocks),16.12,,16.12,10.85,1704 over adjusted capacity (0 over tracks),0,64246,68,13.0,r27_grade_1500.rst

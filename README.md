@@ -20,9 +20,11 @@ between them.
 ## Targets and results
 
 Release 1.2 is a 1.5 GHz grade of release 1.1 in the same outline and pins
-(Specification, Speed grade 1.5 GHz). It is **not yet signed off**: its first
-whole sign-off run failed on IR drop, which trial F11 has since mended; no
-whole sign-off of that layout has run (see Release 1.2 below and Status).
+(Specification, Speed grade 1.5 GHz). It is **not yet signed off**: the
+release run r29 (`make signoff` on commit `e9ae714`) signed off release 1.1
+again and failed the grade on one group, clock slew at TT (61.7 ps on 13 pins
+against 60 ps), with every other group passing (see Release 1.2 below and
+Status).
 
 Release 1.1 adds the BIST diagnosis register `BIST_DIAG` (Interface,
 section Diagnosis) as an ECO on release 1.0's routed database
@@ -112,56 +114,70 @@ side by side.
 | Equivalence | final netlist equal to the RTL | sign-off equiv and rtl passed (reference netlist against the patched RTL: 289 of 68,213 compare points on random cycles, eight jobs); the ECO's final netlist proved equal to the reference netlist (`make eco-equiv`, exit 0) | r26 |
 | Hand-off views | read back against the layout | `make eco-handoff` read-back passed, largest model difference 10.2 ps | r26 |
 
-### Release 1.2 (1.5 GHz grade), in progress
+### Release 1.2 (1.5 GHz grade), release run r29 on commit `e9ae714`: not signed off
 
 The grade is release 1.1's RTL with one patch (`grade/rtl.patch`), laid out
 afresh at a `core_clk` period of 666.6 ps in `build/g1500` by release 1.0's
 stage scripts with the grade's settings (`grade/settings.tcl`). Its trials
 are in the run record Release 1.2: the 1.5 GHz grade (run r27, trials F1 to
-F10). Run r28, the whole sign-off of the grade alone on commit `cddfcbc`
-(trial F9's layout; `signoff run signoff/zunyite_sfa_1500.toml -j 8
---record` in a fresh clone, after `make signoff-1500` had built the layouts
-and stopped at F9's hand-off read-back), passed every group but `ir`. Trial
-F10 (`75d79e6`) mended the read-back, and trial F11 (`fab97be`, the grade's
-layout now) the IR drop; F11 has had the project's own checks and proofs and
-sign-off's power and ir groups, not yet the sign-off command's whole run.
+F11). Its figures come from the release run r29 (`make signoff`, no
+arguments: the release bars with eight sign-off jobs, in a fresh clone of
+`e9ae714` beside the project's lock, with an empty build folder and an empty
+HOME, 3 h 21 min), unless the row names another run. In r29 the grade's
+layout was built by `make grade-layout` in the same clone while release
+1.1's sign-off ran, and `make signoff` found it up to date; it is trial F11's
+layout (identical final DEF and netlist). The record that the release bars
+compare with was written by the whole sign-off run r28 on trial F9's layout
+(`cddfcbc`); r29's figures lie within its 2% (18 of 18 items).
 
 ![Routed layout of the 1.5 GHz grade](doc/layout_1500.png)
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS under the release bars | not reached: r28 failed `ir` (VDD) and passed every other group that ran | r28, `cddfcbc` |
-| Core clock | 666.6 ps (1.5 GHz), setup at SS in `func`, `bist`, `shift` | sign-off: 66 of 66 slack items met, setup +13.6 ps; the flow's final stage: +10.1 ps (F9), +15.5 ps (F10), +16.2 ps (F11) | r28 (F9); r27 F10, F11 |
-| Hold | no negative slack at SS and FF | sign-off: +9.9 ps; the flow: +10.0 ps (F9), +11.8 ps (F10), +10.9 ps (F11) | r28; r27 F10, F11 |
-| IR drop | 2% per rail, 2.66 mW per macro | F11: VDD 1.36%, VSS 1.69% (sign-off's power and ir groups alone); r28 on F9 had missed with VDD 2.82% at the ends of one pin channel, F10 with 2.06% | `fab97be`; r28; `75d79e6` |
-| Power | (no limit) | 277.6 mW on the workload at TT, 218.6 mW of it in the macros' Liberty (release 1.1: 262.0 mW), an estimate | r28 |
-| Clock tree | port registers within 5% of the period of the mean | mean arrival 302.4 ps at SS, skew 26.2 ps, port-register skew 12.3 ps against 33.3 ps allowed | r28 |
-| Pins, pin order, outline | release 1.1's | sign-off frozen passed (ports, pins, pin order, outline); the abstract equals release 1.1's pin by pin | r28; r27 F10 |
-| Memory BIST, pass-through | under 20,000 cycles; two cycles | 5,148 core cycles at gate level with `BIST_DIAG` 0, 0x8116284D, 0x8316284D, 0x8916284D on planted faults; two cycles | r28 own checks; r27 F10 |
-| Scan | 16 chains within 10% of the mean | 16 chains of 1,320 or 1,321 flops, 42,406 bits shifted and compared | r28; r27 F10 |
-| Macro inputs, read path | one test level; none on the read path | one level on every macro pin (with `grade/rtl.patch`); no test cell on the read path | r28; r27 F10 |
-| SLVT, utilization | at most 25% SLVT | 11.7% of logic cells (F9, F10), 13.0% (F11); 67.8% after routing | r28; r27 F10, F11 |
-| Hand-off views | read back against the layout | F9 failed (`pix_out_data[0]`'s model 20.5 ps under flat timing); F10 and F11 passed, largest difference 4.3 and 4.2 ps | r28; r27 F10, F11 |
-| Equivalence | final netlist equal to the RTL | sign-off equiv and rtl passed; the equivalence checker proved the synthesized netlist equal to the patched RTL and the final netlist equal to the synthesized one | r28; r27 F10 |
+| Sign-off | SIGNOFF PASS under the release bars, release 1.1 still passing | **not met**: SIGNOFF FAIL zunyite_sfa_1500, 29 passed, failed `clocks` (listed in `signoff/pending`); lock, record 18 of 18 and frozen passed; release 1.1 SIGNOFF PASS in the same run | r29, `e9ae714` |
+| Clock slew | 60 ps at TT | **61.7 ps on 13 of 21,138 clock pins**, the registers of one leaf buffer (BUFx4) that trial F11's macro clock buffers at their pins load with about 245 um of wire | r29 |
+| Core clock | 666.6 ps (1.5 GHz), setup at SS in `func`, `bist`, `shift` | sign-off: 66 of 66 slack items met, setup +16.1 ps (SS); the flow's final stage +16.2 ps | r29; r27 F11 |
+| Hold | no negative slack at SS and FF | sign-off: +10.9 ps (FF) | r29 |
+| IR drop | 2% per rail, 2.66 mW per macro | VDD 1.36%, VSS 1.69% (r28 on F9 had missed with VDD 2.82%) | r29; r28 |
+| Power | (no limit) | 277.8 mW on the workload at TT (release 1.1: 262.0 mW), an estimate | r29 |
+| Clock tree | port registers within 5% of the period of the mean | mean arrival of the port registers 297.3 ps at SS, port-register skew 13.6 ps against 33.3 ps allowed | r29 |
+| Pins, pin order, outline | release 1.1's | sign-off frozen passed (ports, pins, pin order, outline); the hand-off read-back found the abstract equal to release 1.1's pin by pin | r29 |
+| Memory BIST, pass-through | under 20,000 cycles; two cycles | 5,144 cycles (RTL bench); 5,148 core cycles at gate level with `BIST_DIAG` 0, 0x8116284D, 0x8316284D, 0x8916284D on planted faults; two cycles | r29 bench; r27 F11 own checks |
+| Scan | 16 chains within 10% of the mean | 16 chains of 1,320 or 1,321 flops, 42,406 bits shifted and compared | r27 F10, F11 own checks |
+| Macro inputs, read path | one test level; none on the read path | one level on every macro pin (with `grade/rtl.patch`); no test cell on the read path | r27 F11 own checks |
+| SLVT, utilization | at most 25% SLVT | 13.0% of logic cells (F11); 67.8% after routing (F9) | r27 F11; r28 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.3% and 98.2%; 28 of 30 (93.3%) and 19 of 20 in control (95%) | r29 |
+| Hand-off views | read back against the layout | passed, every item (abstract equal to release 1.1's: size, 940 pins, directions, layers and shapes; pin order); largest model difference 4.2 ps (`vid_out_data[0]`, SS) | r29 |
+| Equivalence | final netlist equal to the RTL | sign-off equiv and rtl passed (326 of 68,213 compare points on random cycles); the equivalence checker proved F11's synthesized netlist equal to the patched RTL and its final netlist equal to the synthesized one | r29; r27 F11 |
 
 ## Status
 
-**Release 1.2 (1.5 GHz grade): not signed off.** The whole sign-off run r28
-of the grade alone (commit `cddfcbc`, trial F9's layout) failed `ir`: VDD
-dropped 2.82% at the north and south ends of the pin channel between x = 253
-and 266 um, where macro clock buffers stood together beside their leaf
-drivers; VSS dropped 1.64%. Every other group that ran passed. Its hand-off
-read-back failed on the timing model of `pix_out_data[0]`, which trial F10
-(`75d79e6`) mended by setting the output port drivers beside their pins.
-Trial F11 (`fab97be`) sets each macro's clock buffer beside its macro's clock
-pin: sign-off's power and ir groups read VDD 1.36% and VSS 1.69% on it, and it
-passes the project's own checks, both equivalence proofs and the read-back.
-F11 has not had a whole sign-off run, and the grade's record in
-`runs/signoff.csv` is r28's, of F9. Next: a whole sign-off of the grade with
-`--record`, then the release run `make signoff`, which signs off release 1.1
-and the grade, and the tag `v1.2`.
+**Release 1.2 (1.5 GHz grade): not signed off.** The release run r29
+(`make signoff` with no arguments in a fresh clone of `e9ae714` beside the
+project's lock, with an empty build folder and an empty HOME, 3 h 21 min)
+signed off release 1.1 again (SIGNOFF PASS, 30 passed; own checks and
+equivalence proof passed) and then ended the grade in `SIGNOFF FAIL
+zunyite_sfa_1500 (not signed off): 29 passed; failed: clocks`: 13 of 21,138
+clock pins reach 61.7 ps of slew at TT against 60 ps, in every mode. Lock,
+record (18 of 18 within 2% of r28's), frozen, slack (66 of 66), IR drop
+(VDD 1.36%, VSS 1.69%), routing, DRC, LVS and every other group passed, and
+the grade's hand-off views read back. The 13 pins are the registers of one
+leaf buffer, a BUFx4, that trial F11's change loads with about 245 um of wire
+to three macro clock buffers now at their macros' pins; F11 moved them there
+to mend the IR drop that r28 (F9) had missed. The flow's own stops judge
+setup and hold but not clock slew, so F11's flow passed. Since make stopped
+at that verdict, the grade's own checks and equivalence proofs did not run
+in r29; they passed on F11's identical layout in the trial. The row
+`zunyite_sfa_1500:clocks` in `signoff/pending` lists the miss. The planned
+fix (trial F12, in `flow/cts.tcl` behind the grade's setting) sizes each
+leaf driver that feeds a macro clock buffer at its pin to the macro clock
+buffer's BUFx12f; it needs a flow run, a whole sign-off with `--record` and
+the release run before the tag `v1.2`.
 
-**Release 1.1: signed off.** The release run r26 (`make signoff` with no
+**Release 1.1: signed off**, and signed off again in r29 with the same
+timing, power, IR and record figures (its mutant run caught 19 of 20 in
+control, where r26 had proved the 20th equivalent; `make eco-formal` covers
+it). The release run r26 (`make signoff` with no
 arguments in a fresh clone of `92418cf` beside the project's lock, with an
 empty build folder and an empty HOME, 1 h 48 min) rebuilt release 1.0 with
 the release run's checksums, ran the ECO, wrote its GDS and hand-off views
@@ -225,7 +241,8 @@ Open or estimated:
 - Release 1.1: the flow's own final stage reads -0.25 ps on one endpoint
   where sign-off reads +3.8 ps (`zunyite_sfa_eco1-flow:slack` in
   `signoff/pending`, see above).
-- Release 1.2: no whole sign-off of its current layout (above); crosstalk on the bank-select wires is
+- Release 1.2: clock slew at TT missed on 13 pins in r29 (above, and its
+  row in `signoff/pending`); crosstalk on the bank-select wires is
   not analysed, since the sign-off timer grounds coupling capacitance;
   capture with both clocks in phase is untimed across `hclk` and `core_clk`,
   as in releases 1.0 and 1.1 (Design review, cases V1 and V4).
@@ -240,9 +257,11 @@ outline stays as fixed at freeze, from the synthesized cell area of
 
 ## Hand-off
 
-`make handoff` writes release 1.0's views into `build/handoff/`, and `make
-eco-handoff` release 1.1's into `build/eco/handoff/` (read back in r26 with
-every item passed, largest model difference 10.2 ps); the Integration notes, section
+`make handoff` writes release 1.0's views into `build/handoff/`, `make
+eco-handoff` release 1.1's into `build/eco/handoff/` (read back in r26 and
+r29 with every item passed, largest model difference 10.2 ps), and `make
+grade-views` the 1.5 GHz grade's into `build/g1500/handoff/` (read back in
+r29, largest difference 4.2 ps, abstract equal to release 1.1's pin by pin); the Integration notes, section
 Hand-off views, give each view's corner, how it is made and what rests on the
 macro's typical view.
 
