@@ -67,6 +67,7 @@ foreach inst [$block getInsts] {
     }
 }
 set index 0
+set fed_leaves [dict create]
 foreach pin $macro_pins {
     set macro [$pin getInst]
     set name [$macro getName]
@@ -86,12 +87,24 @@ foreach pin $macro_pins {
     set leaf [lindex $best 1]
     $pin connect [[$leaf findITerm Y] getNet]
     lassign [centre [$leaf getBBox]] lx ly
-    if {$macro_clock_buffer_at_pin} { lassign [list $x $y] lx ly }
+    if {$macro_clock_buffer_at_pin} {
+        lassign [list $x $y] lx ly
+        dict set fed_leaves [$leaf getName] $leaf
+    }
     set location [list [expr {$lx / double($dbu)}] [expr {$ly / double($dbu)}]]
     insert_buffer -buffer_cell $macro_clock_buffer -load_pins [list "[string map {\\ {}} $name]/clk"] \
         -location $location -buffer_name clkbuf_macro_$index -net_name clknet_macro_$index
     puts [format "cts: %s on %s, %.1f um from its driver" $name [$leaf getName] [expr {[lindex $best 0] / double($dbu)}]]
     incr index
+}
+# With the macro clock buffers at their pins, the wire to them, up to 100 um, loads the leaf
+# drivers instead: one BUFx4 with three of them gave 61.7 ps of clock slew at TT on its own
+# registers (limit 60). Each leaf driver that feeds a macro clock buffer gets that buffer's size.
+dict for {name leaf} $fed_leaves {
+    if {[[$leaf getMaster] getName] ne $macro_clock_buffer} {
+        puts "cts: $name sized from [[$leaf getMaster] getName] to $macro_clock_buffer, it feeds macro clock buffers at their pins"
+        replace_cell [get_cells [string map {\\ {}} $name]] $macro_clock_buffer
+    }
 }
 detailed_placement
 

@@ -37,6 +37,8 @@ F9    as F7 with the grade's RTL patch, rings of     +1.2         -8.8         +
 F10   as F9, output port drivers beside their pins   +4.2         -4.9         +15.5       +11.7
 F11   as F10, each macro's clock buffer beside the   +7.2         +0.1         +16.2       +10.9
       macro's clock pin
+F12   as F11, each leaf driver that feeds a macro    +1.6         +19.1        +16.6       +11.6
+      clock buffer sized to BUFx12f
 ===== ============================================== ============ ============ =========== ==========
 
 Setup is the worse of ``func`` and ``bist`` at SS after each stage's repair,
