@@ -37,9 +37,11 @@ verdict.
 Earlier, the whole sign-off run r28 on trial F9's layout (``cddfcbc``) had
 failed only ``ir`` (VDD 2.82%), which F11 mended by moving the macro clock
 buffers from their leaf drivers, where four stood together, to their macros'
-clock pins; that move caused r29's slew miss. The planned fix sizes each leaf
-driver that feeds a macro clock buffer at its pin, then needs a whole
-sign-off with ``--record``, the release run and the tag ``v1.2``.
+clock pins; that move caused r29's slew miss. Trial F12 (``e96b615``) sizes
+each leaf driver that feeds a macro clock buffer at its pin to BUFx12f; its
+flow passes every stop, and sign-off's power, ir and slack groups pass on it,
+but its clock slew has not yet been measured by sign-off. A whole sign-off
+with ``--record``, the release run and the tag ``v1.2`` remain.
 
 The flow now reads release 1.1's disagreement with sign-off as a bank-select
 path whose wires the layout tool's own extraction made 8% heavier; the

@@ -307,6 +307,16 @@ and sizes each leaf driver that feeds one to BUFx12f; a whole sign-off and
 a release run follow it. The grade's pending row ``zunyite_sfa_1500:clocks``
 lists the miss.
 
+Trial F12 (``e96b615``) makes that change. Its clock stage sized ten leaf
+drivers (BUFx4 and BUFx6f) to BUFx12f; its flow passed every stop, with
++16.6 ps of setup at SS and +11.6 ps of hold at FF in the final stage, and
+gave the identical final DEF at six and eight threads. Sign-off's power and
+ir groups alone on F12's layout (``--only power,ir``): power 278.1 mW, VDD
+1.49%, VSS 1.70%, both passing. Sign-off's slack group on F12
+(``--only clocks,slack``) passed 66 of 66 timing items after 1,550 s; its
+clocks check, the one that failed in r29, had not ended when this record was
+written, so F12's clock slew is not yet measured by sign-off.
+
 Against release 1.1
 -------------------
 

@@ -54,3 +54,4 @@ r28,2026-12-24,cddfcbc,grade whole sign-off (--record) of trial F9,13.64,,13.64,
 r27,2026-12-24,fab97be,grade trial F11 final,16.21,0.00,17.56,10.93,1704 over adjusted capacity (0 over tracks),0,64246,68,13.0,r27_grade_1500.rst
 r29,2026-12-24,e9ae714,release run (make signoff) release 1.1: SIGNOFF PASS,3.76,,3.76,11.90,779 over adjusted capacity (0 over tracks),0,64514,68,10.7,r27_grade_1500.rst
 r29,2026-12-24,e9ae714,release run (make signoff) grade = trial F11: SIGNOFF FAIL (clocks),16.12,,16.12,10.85,1704 over adjusted capacity (0 over tracks),0,64246,68,13.0,r27_grade_1500.rst
+r27,2026-12-24,e96b615,grade trial F12 final,16.56,0.00,17.64,11.57,,0,,,,r27_grade_1500.rst

@@ -168,11 +168,18 @@ to mend the IR drop that r28 (F9) had missed. The flow's own stops judge
 setup and hold but not clock slew, so F11's flow passed. Since make stopped
 at that verdict, the grade's own checks and equivalence proofs did not run
 in r29; they passed on F11's identical layout in the trial. The row
-`zunyite_sfa_1500:clocks` in `signoff/pending` lists the miss. The planned
-fix (trial F12, in `flow/cts.tcl` behind the grade's setting) sizes each
-leaf driver that feeds a macro clock buffer at its pin to the macro clock
-buffer's BUFx12f; it needs a flow run, a whole sign-off with `--record` and
-the release run before the tag `v1.2`.
+`zunyite_sfa_1500:clocks` in `signoff/pending` lists the miss. Trial F12
+(`e96b615`, in `flow/cts.tcl` behind the grade's setting, so releases 1.0
+and 1.1 keep their trees) sizes each leaf driver that feeds a macro clock
+buffer at its pin to BUFx12f (ten leaves). Its flow passed every stop
+(+16.6 ps setup at SS, +11.6 ps hold at FF, identical at six and eight
+threads); sign-off's power and ir groups alone passed on it (VDD 1.49%, VSS
+1.70%, 278.1 mW) and its slack group passed 66 of 66 items, but its clocks
+check had not ended when this was written, so F12's clock slew is not yet
+measured. Next: sign-off's clocks check on F12, a whole sign-off with
+`--record`, the release run and the tag `v1.2`. The grade's layout that
+`make grade-layout` now builds is F12's; the picture and the figures above are
+F11's, from r29.
 
 **Release 1.1: signed off**, and signed off again in r29 with the same
 timing, power, IR and record figures (its mutant run caught 19 of 20 in
