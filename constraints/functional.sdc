@@ -70,7 +70,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk] ;# asynch
 # starts where its hclk budget ends.
 set_max_delay [expr {1300 + $core_period}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk]
 
-# core_rst_n is asynchronous, and while scan_mode is low it drives only the clear pins of the reset
-# synchroniser u_core_rst. Its assertion and release are bounded like a crossing.
+# core_rst_n is asynchronous. While scan_mode is low it drives the clear pins of the reset
+# synchroniser u_core_rst, whose output also closes pix_in_ready, gyro_ready and pix_out_valid
+# through gates, so those three outputs fall as soon as core_rst_n falls. Its assertion and release
+# are bounded like a crossing.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n] ;# asynchronous reset input, bounded above
