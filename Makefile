@@ -120,6 +120,7 @@ include tools/units.mk
 include tests/formal/formal.mk
 include tests/port_traces.mk
 include eco/eco.mk
+include eco2/eco2.mk
 include scripts/eco_checks.mk
 include scripts/paths.mk
 include grade/grade.mk
@@ -193,19 +194,21 @@ ci-model:
 	python3 model/make_cases.py > build/make_cases.log
 	git diff --exit-code --stat -- tests/cases
 
-# bench, coverage and mutants on the RTL, with the locked limits compared, and the grade's generated
-# constraints made again unchanged
-ci-function: eco-sources grade-sources
+# bench, coverage and mutants on the RTL, with the locked limits compared, the bench on release 1.3's
+# patched RTL, and the grade's generated constraints made again unchanged
+ci-function: eco2-sources grade-sources
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(CI_FUNCTION_JOBS) --only lock,design,bench --out build/signoff/ci_function_eco
+	signoff run $(ECO2_SIGNOFF_CONFIG) -j $(CI_FUNCTION_JOBS) --only lock,design,bench --out build/signoff/ci_function_eco2
 	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(CI_FUNCTION_JOBS) --only lock,design --out build/signoff/ci_function_1500
 	$(MAKE) --no-print-directory grade-constraints-check
 
 # the flow at full size through detailed routing, the final database and GDS, with the placement and
-# routed timing reports of every mode, then the ECO of release 1.1 on it with the same stops
+# routed timing reports of every mode, then the ECO of release 1.1 on it and the ECO of release 1.3 on
+# that, with the same stops
 ci-flow:
 	$(MAKE) --no-print-directory -j 1 THREADS=$(CI_FLOW_THREADS) place route final gds
 	$(MAKE) --no-print-directory -j 1 THREADS=$(CI_FLOW_THREADS) eco-final
+	$(MAKE) --no-print-directory -j 1 THREADS=$(CI_FLOW_THREADS) eco2-final
 
 # the 1.5 GHz grade from its synthesis to its final database and GDS, with the same stops
 ci-grade-flow:
@@ -224,6 +227,7 @@ ci-equiv:
 	$(MAKE) --no-print-directory -j 1 equiv-synth
 	$(MAKE) --no-print-directory -j 1 equiv-layout EQUIV_STAGE=6_final
 	$(MAKE) --no-print-directory -j 1 eco-equiv
+	$(MAKE) --no-print-directory -j 1 eco2-equiv
 
 # the project's own checks on the routed design, and each once on a damaged input
 ci-checks:
@@ -336,20 +340,23 @@ stage-slack-bad:
 	@cd $(STAGE_DIR)/slack && $(call stage_run,$(STAGE_DIR)/slack,flow/final.tcl,6_final.log); \
 		$(call stage_expect_failure,6_final.log,slack setup/bist)
 
-# The whole sign-off of release 1.1 and of the 1.5 GHz grade, one after the other. Release 1.1:
-# release 1.0's stages to GDS, the ECO on its routed database, the ECO's GDS and hand-off views, the
-# sign-off command on the ECO's configuration in every mode and group, then the project's own checks
-# on the ECO's layout and its equivalence proof. It runs outside CI. With no arguments it applies the
-# release bars, as the release runs did: nothing may stand open, and the figures are compared with
-# runs/signoff.csv. SIGNOFF_ARGS=--record writes that record. signoff-1.1 and signoff-1500 sign off
-# one of the two, and signoff-1.0 signs off release 1.0 itself, on build/pnr.
+# The whole sign-off of release 1.3: release 1.0's stages to GDS, the ECO of release 1.1 on its routed
+# database, the ECO of release 1.3 on that, the latter's GDS and hand-off views, the sign-off command on
+# its configuration in every mode and group, then the project's own checks on its layout and its
+# equivalence proof. It runs outside CI. With no arguments it applies the release bars: nothing may
+# stand open, and the figures are compared with runs/signoff.csv. SIGNOFF_ARGS=--record writes that
+# record. signoff-1.1 signs off release 1.1 on its own layout, signoff-1.0 release 1.0 on build/pnr,
+# and signoff-1500 the 1.5 GHz grade.
 SIGNOFF_ARGS ?= --release
 SIGNOFF_RUN_JOBS ?= 8
 ECO_SIGNOFF_CONFIG := signoff/zunyite_sfa_eco1.toml
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1500
-signoff:
-	$(MAKE) --no-print-directory -j 1 signoff-1.1
-	$(MAKE) --no-print-directory -j 1 signoff-1500
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.3 signoff-1500
+signoff: signoff-1.3
+
+signoff-1.3: final gds eco2-sources eco2-handoff
+	signoff run $(ECO2_SIGNOFF_CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory eco2-checks
+	$(MAKE) --no-print-directory eco2-equiv
 
 signoff-1.1: final gds eco-sources eco-handoff
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS)
@@ -359,7 +366,7 @@ signoff-1.1: final gds eco-sources eco-handoff
 # The 1.5 GHz grade alone: its layout, views and pin comparison with release 1.1, whose views it
 # therefore builds too, the sign-off command on the grade's configuration, then the project's own
 # checks on the grade's layout and its equivalence proofs.
-signoff-1500: grade-views eco-sources
+signoff-1500: grade-views eco2-sources
 	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory grade-own-checks
 	$(MAKE) --no-print-directory grade-equiv
@@ -376,6 +383,10 @@ doc/layout.png: $(PNR_DIR)/final.png
 
 # the same for release 1.1's layout, after the ECO
 doc/layout_eco1.png: $(ECO_PNR_DIR)/final.png
+	convert $< -resize 640x -colors 64 $@
+
+# the same for release 1.3's layout, after its ECO
+doc/layout_eco2.png: $(ECO2_PNR_DIR)/final.png
 	convert $< -resize 640x -colors 64 $@
 
 # the same for the 1.5 GHz grade's layout

@@ -39,7 +39,8 @@ ECO_PNR_DIR := $(ECO_DIR)/pnr
 ECO_EDITS := $(ECO_PNR_DIR)/eco_edits.tcl
 
 # The final stage's stops read signoff/pending under a name of their own, apart from the sign-off
-# command's rows of the ECO's configuration: the two extractions differ by a few picoseconds.
+# command's rows of the ECO's configuration. The stage times OpenROAD's extraction, as sign-off does:
+# the layout tool's own carried 8% more capacitance on the bank-select wires of this layout.
 ECO_NAME := zunyite_sfa_eco1-flow
 
 .PHONY: eco-patch eco-route eco-final
@@ -69,7 +70,8 @@ $(ECO_PNR_DIR)/5_route.odb $(ECO_PNR_DIR)/5_route.def $(ECO_PNR_DIR)/scan_chains
 
 $(ECO_PNR_DIR)/6_final.odb $(ECO_PNR_DIR)/6_final.def $(ECO_PNR_DIR)/6_final.v $(ECO_PNR_DIR)/6_final.spef &: \
 		$(ECO_PNR_DIR)/5_route.odb flow/final.tcl
-	PNR_DIR=$(ECO_PNR_DIR) TOP=$(ECO_NAME) /usr/bin/time -v $(PNR) flow/final.tcl > $(ECO_PNR_DIR)/6_final.log 2>&1
+	PNR_DIR=$(ECO_PNR_DIR) TOP=$(ECO_NAME) FINAL_EXTRACTOR=openroad /usr/bin/time -v $(PNR) flow/final.tcl \
+		> $(ECO_PNR_DIR)/6_final.log 2>&1
 endif
 
 ECO_LAYOUT_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff -o $(ECO_PNR_DIR)/5_route.odb

@@ -1,5 +1,6 @@
-# ECO of release 1.1 on the routed database of release 1.0: the cones of eco/eco_patch.py wired in,
-# placed around the start cells, clocked, stitched into the scan chains, repaired and routed
+# A functional ECO on a routed database (release 1.1 on release 1.0, release 1.3 on release 1.1): the
+# cones of eco/eco_patch.py wired in, placed around the start cells, clocked, stitched into the scan
+# chains, repaired and routed
 
 source flow/settings.tcl
 source flow/corners.tcl
@@ -19,9 +20,15 @@ set eco_enable_loads 4
 set eco_setup_margin 20
 
 set out $::env(ECO_PNR_DIR)
+# names of the new cells and nets, as eco/eco_patch.py gives them
+set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco1_"}]
 read_db $::env(ECO_START_DIR)/6_final.odb
 set_dont_use $::env(PNR_DONT_USE)
-set_dont_use *_ASAP7_75t_SL
+# The repair keeps to RVT and LVT, unless the ECO allows SLVT (ECO_SLVT=1): release 1.3's cones
+# replace SLVT chains of the start logic, on which the BIST start arrived 85 ps before its edge.
+if {![info exists ::env(ECO_SLVT)] || !$::env(ECO_SLVT)} {
+    set_dont_use *_ASAP7_75t_SL
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 
@@ -117,7 +124,7 @@ proc patch_net {reference} {
             set term [$inst findITerm $pin]
             set net [$term getNet]
             if {$net eq "NULL"} {
-                set net [odb::dbNet_create $block "eco1_[$inst getId]_$pin"]
+                set net [odb::dbNet_create $block "$::prefix[$inst getId]_$pin"]
                 attach $term $net
             }
         }
@@ -193,10 +200,51 @@ global_connect
 foreach inst [$block getInsts] {
     if {[dict exists $start_cells [plain [$inst getName]]]} { $inst setPlacementStatus LOCKED }
 }
-# The new gates keep a site free on each side, for the router's way into their pins in the crowd
-# beside the macros' read registers.
-global_placement -incremental -density $eco_place_density
-set_placement_padding -instances [get_cells eco1_*] -left 1 -right 1
+# A large patch is spread by the placer. A small one (ECO_PLACE=centroid) is set cell by cell at the
+# mean of the centres of its nets, each net placed at the mean of its other pins, in a few rounds
+# for cells that feed each other: the placer's spreading took such cells up to 100 um from their
+# logic in a trial. The new gates keep a site free on each side, for the router's way into their
+# pins in the crowd beside the macros' read registers.
+if {[info exists ::env(ECO_PLACE)] && $::env(ECO_PLACE) eq "centroid"} {
+    set placed [dict create]
+    for {set round 0} {$round < 4} {incr round} {
+        foreach inst $new_cells {
+            set sum_x 0
+            set sum_y 0
+            set nets 0
+            foreach term [$inst getITerms] {
+                set net [$term getNet]
+                if {$net eq "NULL" || [$term getSigType] ne "SIGNAL"} continue
+                set x 0
+                set y 0
+                set pins 0
+                foreach other [$net getITerms] {
+                    set peer [$other getInst]
+                    if {$peer eq $inst} continue
+                    if {![dict exists $start_cells [plain [$peer getName]]] && ![dict exists $placed $peer]} continue
+                    lassign [centre $peer] peer_x peer_y
+                    incr x $peer_x
+                    incr y $peer_y
+                    incr pins
+                }
+                if {$pins == 0} continue
+                incr sum_x [expr {$x / $pins}]
+                incr sum_y [expr {$y / $pins}]
+                incr nets
+            }
+            if {$nets == 0} continue
+            set width [[$inst getMaster] getWidth]
+            set height [[$inst getMaster] getHeight]
+            $inst setLocation [expr {$sum_x / $nets - $width / 2}] [expr {$sum_y / $nets - $height / 2}]
+            $inst setPlacementStatus PLACED
+            dict set placed $inst 1
+        }
+    }
+    puts "eco: [dict size $placed] of [llength $new_cells] new cells set at the centres of their nets"
+} else {
+    global_placement -incremental -density $eco_place_density
+}
+set_placement_padding -instances [get_cells ${prefix}*] -left 1 -right 1
 detailed_placement
 check_placement
 
@@ -289,10 +337,10 @@ dict for {cell members} $groups {
                     set best_length $length
                 }
             }
-            set name "eco1_clock_leaf_$buffers"
+            set name "${prefix}clock_leaf_$buffers"
             if {$free} {
-                set delay [odb::dbInst_create $block $delay_master "eco1_clock_delay_$buffers"]
-                set delayed [odb::dbNet_create $block "eco1_clock_delay_${buffers}_out"]
+                set delay [odb::dbInst_create $block $delay_master "${prefix}clock_delay_$buffers"]
+                set delayed [odb::dbNet_create $block "${prefix}clock_delay_${buffers}_out"]
                 attach [$delay findITerm A] $branch
                 [$delay findITerm Y] connect $delayed
                 $delay setLocation {*}$here
@@ -496,7 +544,7 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placed"} {
 set held_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
-    if {[dict exists $touched [$net getName]] || [string match eco1_* [$net getName]]} continue
+    if {[dict exists $touched [$net getName]] || [string match ${prefix}* [$net getName]]} continue
     $net setDoNotTouch 1
     lappend held_nets $net
 }

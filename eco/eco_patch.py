@@ -2,13 +2,14 @@
 """Functional ECO patch: the fan-in cones of new and changed registers, taken from the reference netlist."""
 
 import argparse
+import hashlib
 import re
 import sys
 from collections import defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
-from netlist import CLOCK_GATE, NetlistError, Netlist, read_lef  # noqa: E402
+from netlist import CLOCK_GATE, NetlistError, Netlist, open_text, read_lef  # noqa: E402
 
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 
@@ -75,6 +76,283 @@ def function(master):
     return re.sub(r"x\d+\w*_ASAP7_75t_\w+$", "", master)
 
 
+# random input patterns of the signatures, one bit each
+PATTERNS = 512
+MASK = (1 << PATTERNS) - 1
+
+
+def read_functions(paths):
+    """{cell without its flavour: {output pin: Python expression on the dict v}} from Liberty files."""
+    functions = {}
+    cell = pin = None
+    for path in paths:
+        for line in open_text(path):
+            if match := re.match(r"\s*cell\s*\(\s*(\S+?)\s*\)", line):
+                cell = re.sub(r"_ASAP7_75t_\w+$", "", match[1])
+            elif match := re.match(r"\s*pin\s*\(\s*(\S+?)\s*\)", line):
+                pin = match[1]
+            elif match := re.match(r'\s*function\s*:\s*"([^"]*)"', line):
+                expression = match[1].strip()
+                if expression in ("0", "1"):
+                    expression = "MASK" if expression == "1" else "0"
+                else:
+                    expression = re.sub(r"[A-Za-z_]\w*", lambda name: f'v["{name[0]}"]', expression)
+                    expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+                functions.setdefault(cell, {})[pin] = compile(f"({expression}) & MASK", f"{cell}/{pin}", "eval")
+    if not functions:
+        raise NetlistError("no cell function found in the Liberty files")
+    return functions
+
+
+def random_value(key):
+    return int.from_bytes(hashlib.shake_256(key.encode()).digest(PATTERNS // 8), "little")
+
+
+class Signatures:
+    """Values of every net of a netlist on random patterns, where ports and the outputs of registers,
+    clock gates and macros, named alike in both netlists, take the same random values."""
+
+    def __init__(self, netlist, functions):
+        self.netlist = netlist
+        self.functions = functions
+        self.values = {}
+
+    def of(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            if current.startswith("'"):
+                self.values[current] = MASK if current == "'1" else 0
+                stack.pop()
+                continue
+            driver = self.netlist.driver.get(current)
+            if driver is None:
+                raise NetlistError(f"{self.netlist.path}: net {current} has no driver")
+            instance, pin = driver
+            if instance == "port":
+                self.values[current] = random_value(f"port {pin}")
+                stack.pop()
+                continue
+            if instance.master.is_sequential:
+                self.values[current] = random_value(f"{instance.name}/{pin}")
+                stack.pop()
+                continue
+            cell = re.sub(r"_ASAP7_75t_\w+$", "", instance.master.name)
+            if cell not in self.functions or pin not in self.functions[cell]:
+                raise NetlistError(f"no Liberty function for {instance.master.name}/{pin}")
+            inputs = self.netlist.inputs(instance)
+            missing = [source for _, source in inputs if source not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            values = {input_pin: self.values[source] for input_pin, source in inputs}
+            self.values[current] = eval(self.functions[cell][pin], {"MASK": MASK, "v": values})
+            stack.pop()
+        return self.values[net]
+
+
+def gate_value(functions, instance, pin, values):
+    cell = re.sub(r"_ASAP7_75t_\w+$", "", instance.master.name)
+    return eval(functions[cell][pin], {"MASK": MASK, "v": values})
+
+
+def find_rewires(reference, layout, reference_values, layout_values, changed, equivalents, functions):
+    """Single-net rewires of the layout: the paths from one layout net to changed registers take one
+    net of the reference in its place, new or found in the layout by its values, where that alone
+    makes changed registers right on every pattern. Gates on those paths that also feed other
+    registers are cloned. Each is (layout net, reference net, cloned gates, moved inputs as
+    (instance, pin, old net), register pins made right, layout nets whose function changes)."""
+    pins = {key: layout.instances[key[0]].pins[key[1]] for key in changed}
+    wanted = {key: reference_values.of(reference.instances[key[0]].pins[key[1]]) for key in changed}
+
+    def combinational(driver):
+        return driver is not None and driver[0] != "port" and not driver[0].master.is_sequential
+
+    # the changed pins' fan-in in the layout
+    cone = set()
+    stack = list(pins.values())
+    while stack:
+        net = stack.pop()
+        if net in cone or net.startswith("'"):
+            continue
+        cone.add(net)
+        driver = layout.driver.get(net)
+        if combinational(driver):
+            stack.extend(source for _, source in layout.inputs(driver[0]))
+
+    # nets whose every load reaches changed pins only
+    only_changed = {}
+
+    def reaches_only_changed(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in only_changed:
+                stack.pop()
+                continue
+            result = True
+            pending = []
+            for instance, pin in layout.loads.get(current, []):
+                if instance == "port":
+                    result = False
+                elif instance.master.is_sequential:
+                    result = result and (instance.name, pin) in pins
+                else:
+                    for output in layout.outputs(instance):
+                        if output not in only_changed:
+                            pending.append(output)
+                        else:
+                            result = result and only_changed[output]
+            if pending and result:
+                stack.extend(pending)
+                continue
+            only_changed[current] = result
+            stack.pop()
+        return only_changed[net]
+
+    # nets with a path to a changed pin
+    to_changed = {}
+
+    def reaches_target(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in to_changed:
+                stack.pop()
+                continue
+            result = False
+            pending = []
+            for instance, pin in layout.loads.get(current, []):
+                if instance == "port":
+                    continue
+                if instance.master.is_sequential:
+                    result = result or (instance.name, pin) in pins
+                else:
+                    for output in layout.outputs(instance):
+                        if output in to_changed:
+                            result = result or to_changed[output]
+                        else:
+                            pending.append(output)
+            if pending and not result:
+                stack.extend(pending)
+                continue
+            to_changed[current] = result
+            stack.pop()
+        return to_changed[net]
+
+    # new nets of the reference in the changed cones, by the number of changed pins above them
+    above = defaultdict(set)
+    for key in sorted(pins):
+        stack = [reference.instances[key[0]].pins[key[1]]]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen or net.startswith("'"):
+                continue
+            seen.add(net)
+            value = reference_values.of(net)
+            if value in (0, MASK):
+                continue
+            above[net].add(key)
+            driver = reference.driver.get(net)
+            if value not in equivalents and combinational(driver):
+                stack.extend(source for _, source in reference.inputs(driver[0]))
+    candidates = sorted(above, key=lambda net: (-len(above[net]), net))
+
+    rewires = []
+    taken = set()
+    for new_net, inverted in [(net, inverted) for net in candidates[:80] for inverted in (False, True)]:
+        targets = {key for key in above[new_net] if key not in taken}
+        if not targets:
+            continue
+        value = reference_values.of(new_net) ^ (MASK if inverted else 0)
+        difference = 0
+        for key in targets:
+            difference |= wanted[key] ^ layout_values.of(pins[key])
+        best = None
+        for net in sorted(cone):
+            driver = layout.driver.get(net)
+            if driver is None or driver[0] == "port" or ((layout_values.of(net) ^ value) & difference) == 0:
+                continue
+            # Gates on the paths from the net to the target pins. A gate whose outputs reach other
+            # registers as well is cloned onto the new net; the first gate that reaches changed
+            # registers only takes its input from the clone or the new net.
+            region = []
+            visited = set()
+            stack = [(net, False, None)]
+            order = []
+            while stack:
+                current, done, gate = stack.pop()
+                if done:
+                    order.append(gate)
+                    continue
+                for load, _ in layout.loads.get(current, []):
+                    if load == "port" or load.master.is_sequential or load.name in visited:
+                        continue
+                    outputs = layout.outputs(load)
+                    if not any(reaches_target(output) for output in outputs):
+                        continue
+                    visited.add(load.name)
+                    region.append(load)
+                    stack.append((None, True, load))
+                    for output in outputs:
+                        stack.append((output, False, None))
+                if len(region) > 300:
+                    break
+            if not region or len(region) > 300:
+                continue
+            order.reverse()
+            shared = {gate.name for gate in region
+                      if not all(reaches_only_changed(output) for output in layout.outputs(gate))}
+            values = {net: value}
+            for gate in order:
+                inputs = {pin: values[source] if source in values else layout_values.of(source)
+                          for pin, source in layout.inputs(gate)}
+                for output_pin, output in ((pin, name) for pin, name in gate.pins.items()
+                                           if gate.master.direction(pin) == "OUTPUT"):
+                    values[output] = gate_value(functions, gate, output_pin, inputs)
+            fixed = set()
+            for key in targets:
+                now = values.get(pins[key], layout_values.of(pins[key]))
+                if now == wanted[key]:
+                    fixed.add(key)
+            if not fixed:
+                continue
+            # Only gates with a path to a register made right are cloned or rewired: the others die
+            # with the old cones of the changed registers, which get cones of their own.
+            useful = set()
+            for gate in reversed(order):
+                for output in layout.outputs(gate):
+                    for load, pin in layout.loads.get(output, []):
+                        if load == "port":
+                            continue
+                        if (load.name, pin) in fixed or (not load.master.is_sequential and load.name in useful):
+                            useful.add(gate.name)
+            # moved inputs: of unshared gates and target registers, from the net or a cloned gate
+            clones = [gate for gate in order if gate.name in shared and gate.name in useful]
+            sources = {net} | {output for gate in clones for output in layout.outputs(gate)}
+            moves = []
+            for gate in order:
+                if gate.name in shared or gate.name not in useful:
+                    continue
+                moves.extend((gate, pin, source) for pin, source in layout.inputs(gate) if source in sources)
+            for key in sorted(fixed):
+                if pins[key] in sources:
+                    moves.append((layout.instances[key[0]], key[1], pins[key]))
+            altered = {output for gate in order if gate.name not in shared and gate.name in useful
+                       for output in layout.outputs(gate)}
+            score = (len(fixed), -len(clones), -len(moves))
+            if best is None or score > best[0]:
+                best = (score, (net, (new_net, inverted), clones, moves, fixed, altered))
+        if best is not None:
+            rewires.append(best[1])
+            taken |= best[1][4]
+    return rewires
+
+
 class Sharing:
     """Gates of the layout that a reference gate can share: same function on the same nets, where
     a net counts through non-inverting buffers back to its source."""
@@ -111,6 +389,13 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--compare", nargs="*", default=["u_mbist.", "u_regs."],
                         help="prefixes of the registers whose cone leaves are compared")
+    parser.add_argument("--liberty", nargs="*", default=[],
+                        help="Liberty files of the combinational cells: with them, a register whose input computes "
+                             "another function on random patterns counts as changed, and a net of a cone that "
+                             "computes the same function as a net of the layout is taken from the layout")
+    parser.add_argument("--rewire", action="store_true",
+                        help="with --liberty, first look for layout nets whose loads in the changed cones can move "
+                             "to one new net")
     parser.add_argument("--prefix", default="eco1_", help="prefix of the names of new gates and nets")
     parser.add_argument("--output", required=True, help="Tcl file of the edits")
     parser.add_argument("--summary", required=True)
@@ -165,7 +450,48 @@ def main():
             if reference_cones.leaf_set(net) != layout_cones.leaf_set(twin.pins[pin]):
                 changed.add((name, pin))
 
-    # targets: every data pin of a new register, and the changed pins
+    # With the cells' functions, every register of both netlists is compared on random patterns, which
+    # finds a change that keeps the cone's leaves, and the layout's nets are indexed by their values.
+    equivalents = {}
+    all_equivalents = defaultdict(list)
+    simulated = 0
+    if args.liberty:
+        functions = read_functions(args.liberty)
+        reference_values = Signatures(reference, functions)
+        layout_values = Signatures(layout, functions)
+        for name, instance in sorted(reference.instances.items()):
+            twin = layout.instances.get(name)
+            if not instance.master.is_sequential or instance.master.is_block or name in new or twin is None:
+                continue
+            for pin, net in data_pins(instance):
+                if pin not in twin.pins:
+                    raise NetlistError(f"{name}/{pin} is missing in the layout")
+                simulated += 1
+                if reference_values.of(net) != layout_values.of(twin.pins[pin]):
+                    changed.add((name, pin))
+        # Port nets are left out: a port keeps its input buffer in front of its logic.
+        for net in sorted(layout.driver):
+            if net.startswith("'") or layout.driver[net][0] == "port":
+                continue
+            value = layout_values.of(net)
+            if value not in (0, MASK):
+                all_equivalents[value].append(net)
+
+        for value, nets in all_equivalents.items():
+            equivalents[value] = nets[0]
+
+    # Rewires first, so that only the changed registers that no single rewire mends get their cones.
+    rewires = []
+    if args.liberty and args.rewire:
+        rewires = find_rewires(reference, layout, reference_values, layout_values, changed, equivalents, functions)
+        for _, _, _, _, fixed, altered in rewires:
+            changed -= fixed
+            for value in [value for value, net in equivalents.items() if net in altered]:
+                del equivalents[value]
+            for value in all_equivalents:
+                all_equivalents[value] = [net for net in all_equivalents[value] if net not in altered]
+
+    # targets: every data pin of a new register, the changed pins and the rewires' new nets
     targets = [(name, pin, net) for name in new for pin, net in data_pins(reference.instances[name])]
     targets += [(name, pin, reference.instances[name].pins[pin]) for name, pin in sorted(changed)]
 
@@ -198,12 +524,60 @@ def main():
             raise NetlistError(f"cone leaf {leaf[1]} is missing in the layout")
         return f"{{pin {{{leaf[1]}}} {leaf[2]}}}"
 
-    def copy(net):
+    # A net of a cone whose values equal those of a layout net, constants aside, is taken from the layout.
+    shared = {}
+
+    # A changed register's cone takes layout nets from the register's own old cone only: a net of the
+    # same function elsewhere may lie on a slower path (a BIST start path lost 60 ps so in a trial).
+    # Of several such nets, the one fewest gates from the register is taken (the root of the core
+    # reset's tree cost an output port 22 ps in a trial, where its new loads took a buffer).
+    def layout_cone(net):
+        depth = {net: 0}
+        frontier = [net]
+        while frontier:
+            following = []
+            for current in frontier:
+                driver = layout.driver.get(current)
+                if driver is None or driver[0] == "port" or driver[0].master.is_sequential:
+                    continue
+                for _, source in layout.inputs(driver[0]):
+                    if source not in depth and not source.startswith("'"):
+                        depth[source] = depth[current] + 1
+                        following.append(source)
+            frontier = following
+        return depth
+
+    # A new register's cone takes, of the layout nets of one function, a leaf that already feeds
+    # cells of the register's own unit and no buffer: the first by name was the root of the core
+    # reset's tree, where the new loads cost an output port 22 ps in a trial, and a leaf elsewhere
+    # lay far from the new cells.
+    def near(value, unit):
+        def feeds(layout_net, buffers):
+            loads = [load for load, _ in layout.loads.get(layout_net, []) if load != "port"]
+            return any(load.name.startswith(unit) for load in loads) and \
+                (buffers or not any(BUFFER.match(load.master.name) for load in loads))
+        for buffers in (False, True):
+            for layout_net in all_equivalents.get(value, []):
+                if feeds(layout_net, buffers):
+                    return layout_net
+        return equivalents[value]
+
+    def copy(net, allowed=None, unit=None):
         stack = [(net, False)]
         while stack:
             current, expanded = stack.pop()
-            if reference_cones.leaf_of(current) is not None:
+            if reference_cones.leaf_of(current) is not None or current in shared:
                 continue
+            if equivalents and not expanded:
+                value = reference_values.of(current)
+                if allowed is None and value in equivalents:
+                    shared[current] = near(value, unit) if unit else equivalents[value]
+                    continue
+                within = sorted((allowed[layout_net], layout_net) for layout_net in all_equivalents.get(value, [])
+                                if layout_net in allowed) if allowed is not None else []
+                if within:
+                    shared[current] = within[0][1]
+                    continue
             instance, _ = reference_cones.driver(current)
             if instance.name in gates:
                 continue
@@ -215,13 +589,18 @@ def main():
             for _, source in reference.inputs(instance):
                 stack.append((source, False))
 
-    for _, _, net in targets:
-        copy(net)
+    for name, pin, net in targets:
+        if equivalents and name not in new:
+            copy(net, layout_cone(layout.instances[name].pins[pin]))
+        else:
+            copy(net, unit=name.split(".")[0] + ".")
+    for _, (new_net, _), _, _, _, _ in rewires:
+        copy(new_net)
 
     # Gates whose function the layout already computes on the same nets are not copied: their
     # output is taken from the layout (the reset bypass of the core reset synchroniser, say).
+    by_value = len(shared)
     sharing = Sharing(layout)
-    shared = {}
 
     def layout_net(net):
         """The layout's source net of a reference net, or None where the net is new."""
@@ -265,6 +644,11 @@ def main():
         out.write("set eco_gates {\n")
         for instance in order:
             out.write(f"    {{{gates[instance.name]} {instance.master.name}}}\n")
+        for number, (_, (_, inverted), clones, _, _, _) in enumerate(rewires):
+            for gate in clones:
+                out.write(f"    {{{args.prefix}clone_{gate.name.strip('_')} {gate.master.name}}}\n")
+            if inverted:
+                out.write(f"    {{{args.prefix}rewire_inverter_{number} INVx1_ASAP7_75t_R}}\n")
         out.write("}\n\nset eco_registers {\n")
         for name in new:
             root = clocks[name]
@@ -284,6 +668,32 @@ def main():
                 out.write(f"    {{{{{name}}} {pin} {net_reference(net)}}}\n")
         for name, pin in sorted(changed):
             out.write(f"    {{{{{name}}} {pin} {net_reference(reference.instances[name].pins[pin])}}}\n")
+        for number, (net, (new_net, inverted), clones, moves, _, _) in enumerate(rewires):
+            clone_nets = {output: f"{args.prefix}clone_net_{number}_{index}_{position}"
+                          for index, gate in enumerate(clones) for position, output in enumerate(layout.outputs(gate))}
+            taken_net = net_reference(new_net)
+            if inverted:
+                out.write(f"    {{{args.prefix}rewire_inverter_{number} A {taken_net}}}\n")
+                out.write(f"    {{{args.prefix}rewire_inverter_{number} Y {{new {args.prefix}rewire_net_{number}}}}}\n")
+                taken_net = f"{{new {args.prefix}rewire_net_{number}}}"
+
+            def rewired(source):
+                if source == net:
+                    return taken_net
+                if source in clone_nets:
+                    return f"{{new {clone_nets[source]}}}"
+                driver = layout.driver[source]
+                if driver[0] == "port":
+                    return f"{{port {driver[1]}}}"
+                return f"{{pin {{{driver[0].name}}} {driver[1]}}}"
+
+            for gate in clones:
+                for pin, source in sorted(gate.pins.items()):
+                    target = f"{{new {clone_nets[source]}}}" if source in clone_nets and \
+                        gate.master.direction(pin) == "OUTPUT" else rewired(source)
+                    out.write(f"    {{{args.prefix}clone_{gate.name.strip('_')} {pin} {target}}}\n")
+            for instance, pin, source in moves:
+                out.write(f"    {{{{{instance.name}}} {pin} {rewired(source)}}}\n")
         out.write("}\n")
 
     area = sum(instance.master.area for instance in order) + sum(
@@ -297,6 +707,14 @@ def main():
         for name, pin in sorted(changed):
             out.write(f"  changed {name}/{pin}\n")
         out.write(f"registers compared {compared}\n")
+        out.write(f"register pins compared on random patterns {simulated}\n")
+        out.write(f"cone nets taken from the layout by their values {by_value}\n")
+        for net, (new_net, inverted), clones, moves, fixed, _ in rewires:
+            out.write(f"rewire: layout net {net} takes reference net {new_net}{' inverted' if inverted else ''} "
+                      f"on its paths to {len(fixed)} "
+                      f"register pins, {len(clones)} gates cloned, {len(moves)} inputs moved\n")
+            for name, pin in sorted(fixed):
+                out.write(f"  made right {name}/{pin}\n")
         out.write(f"gates copied {len(order)}\n")
         out.write(f"gates shared with the layout {len(gates) - len(order)}\n")
         out.write(f"new nets {len(new_nets)}\n")

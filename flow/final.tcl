@@ -18,8 +18,10 @@ write_def $::env(PNR_DIR)/6_final.def
 write_verilog -remove_cells $physical_only_masters $::env(PNR_DIR)/6_final.v
 
 # ASAP7 has one set of extraction rules, so one SPEF serves both corners. With final_extractor set
-# to openroad, OpenROAD's extractor writes it from the DEF, as sign-off extracts it.
+# to openroad, OpenROAD's extractor writes it from the DEF, as sign-off extracts it. The ECO stages
+# ask for that in FINAL_EXTRACTOR.
 set spef $::env(PNR_DIR)/6_final.spef
+if {[info exists ::env(FINAL_EXTRACTOR)]} { set final_extractor $::env(FINAL_EXTRACTOR) }
 if {$final_extractor eq "openroad"} {
     exec env EXTRACT_DEF=$::env(PNR_DIR)/6_final.def EXTRACT_SPEF=$spef \
         openroad -exit -no_splash -threads $::env(THREADS) flow/extract.tcl > $::env(PNR_DIR)/6_final_extract.log 2>@1

@@ -47,7 +47,7 @@
   "bench": {
     "top": "zunyite_sfa_tb",
     "files": [
-      "build/eco/tb/zunyite_sfa_tb.sv"
+      "build/eco2/tb/zunyite_sfa_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -1,11 +1,11 @@
-# Release 1.2: the 1.5 GHz speed grade of release 1.1 (Specification, Speed grade 1.5 GHz).
-# Release 1.1's RTL (rtl/ with eco/rtl.patch, then grade/rtl.patch where one exists) is synthesized
+# Release 1.2: the 1.5 GHz speed grade (Specification, Speed grade 1.5 GHz), with release 1.3's function.
+# Release 1.3's RTL (rtl/ with eco/rtl.patch and eco2/rtl.patch, then grade/rtl.patch) is synthesized
 # and laid out afresh by release 1.0's make rules and stage scripts, which make runs in the grade's
 # own folder build/g1500. That folder links every file of the project except three things:
 # flow/settings.tcl there holds release 1.0's settings and then the grade's; constraints/ there
 # holds copies, in which func.sdc and bist.sdc are the grade's (constraints/g1500); and build there is
 # the folder itself, so that the grade's synthesis, layout, hand-off views and checks land in
-# build/g1500/synth, pnr, handoff and checks. Releases 1.0 and 1.1 keep their folders and files.
+# build/g1500/synth, pnr, handoff and checks. Releases 1.0, 1.1 and 1.3 keep their folders and files.
 
 GRADE_DIR := build/g1500
 GRADE_SRC_DIR := $(GRADE_DIR)/src
@@ -36,10 +36,10 @@ grade-constraints-check:
 	@$(call grade_functional_sdc,build/g1500_functional.sdc)
 	@cmp $(GRADE_FUNCTIONAL_SDC) build/g1500_functional.sdc && echo "PASS $(GRADE_FUNCTIONAL_SDC) is as its rule makes it"
 
-# the grade's RTL: release 1.1's patched copy, and the grade's own patch after it where one exists
-$(GRADE_SRC_DIR)/.patched: $(ECO_RTL_DIR)/.patched $(wildcard grade/rtl.patch)
+# the grade's RTL: release 1.3's patched copy, and the grade's own patch after it where one exists
+$(GRADE_SRC_DIR)/.patched: $(ECO2_RTL_DIR)/.patched $(wildcard grade/rtl.patch)
 	rm -rf $(GRADE_SRC_DIR) && mkdir -p $(GRADE_SRC_DIR)
-	cp -p $(ECO_RTL_FILES) $(GRADE_SRC_DIR)/
+	cp -p $(ECO2_RTL_FILES) $(GRADE_SRC_DIR)/
 	if [ -e grade/rtl.patch ]; then patch --no-backup-if-mismatch -s -d $(GRADE_SRC_DIR) -p1 < grade/rtl.patch; fi
 	touch $@
 

@@ -1,4 +1,4 @@
-# The project's own checks on the layout of the release 1.1 ECO
+# The project's own checks on the layouts of the ECOs of releases 1.1 and 1.3
 
 ECO_CHECK_LAYOUT ?= $(ECO_PNR_DIR)
 ECO_CHECKS_DIR ?= $(ECO_DIR)/checks
@@ -22,3 +22,18 @@ eco-checks: $(ECO_RTL_DIR)/.patched
 
 eco-checks-bad: $(ECO_RTL_DIR)/.patched
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j 1 checks-bad $(ECO_CHECK_VARIABLES)
+
+# The same checks on the layout of release 1.3, the ECO on release 1.1's layout, whose outline, rows
+# and placement are release 1.0's as well
+ECO2_CHECK_VARIABLES = CHECK_STAGE=6_final CHECK_LAYOUT=$(ECO2_PNR_DIR) CHECKS_DIR=$(ECO2_DIR)/checks \
+	XPROP_RTL="$(ECO2_RTL_FILES)" XPROP_BAD_SOURCE=$(ECO2_RTL_DIR)/sfa_mbist.sv \
+	FLOORPLAN_DEF=$(ECO_BASE_DIR)/1_floorplan.def CLOCK_ODB=$(ECO2_PNR_DIR)/6_final.odb \
+	CLOCK_BAD_ODB=$(ECO_BASE_DIR)/2_place.odb BIST_DIAG_EXPECT=$(BIST_DIAG_STUCK1)
+
+.PHONY: eco2-checks eco2-checks-bad
+
+eco2-checks: $(ECO2_RTL_DIR)/.patched
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j 1 checks $(ECO2_CHECK_VARIABLES)
+
+eco2-checks-bad: $(ECO2_RTL_DIR)/.patched
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j 1 checks-bad $(ECO2_CHECK_VARIABLES)
