@@ -104,6 +104,14 @@ def read_functions(paths):
     return functions
 
 
+def dense(value):
+    """A function of nets compared on their values must take both values often enough: two AND
+    trees that are 1 on one pattern alone looked equal in a trial, and the ECO then failed
+    sign-off's equivalence on 37 registers."""
+    ones = bin(value).count("1")
+    return PATTERNS // 16 <= ones <= PATTERNS - PATTERNS // 16
+
+
 def random_value(key):
     return int.from_bytes(hashlib.shake_256(key.encode()).digest(PATTERNS // 8), "little")
 
@@ -256,7 +264,8 @@ def find_rewires(reference, layout, reference_values, layout_values, changed, eq
             value = reference_values.of(net)
             if value in (0, MASK):
                 continue
-            above[net].add(key)
+            if dense(value):
+                above[net].add(key)
             driver = reference.driver.get(net)
             if value not in equivalents and combinational(driver):
                 stack.extend(source for _, source in reference.inputs(driver[0]))
@@ -317,7 +326,7 @@ def find_rewires(reference, layout, reference_values, layout_values, changed, eq
             fixed = set()
             for key in targets:
                 now = values.get(pins[key], layout_values.of(pins[key]))
-                if now == wanted[key]:
+                if now == wanted[key] and dense(wanted[key]):
                     fixed.add(key)
             if not fixed:
                 continue
@@ -474,7 +483,7 @@ def main():
             if net.startswith("'") or layout.driver[net][0] == "port":
                 continue
             value = layout_values.of(net)
-            if value not in (0, MASK):
+            if dense(value):
                 all_equivalents[value].append(net)
 
         for value, nets in all_equivalents.items():
