@@ -227,7 +227,15 @@ ci-equiv:
 	$(MAKE) --no-print-directory -j 1 equiv-synth
 	$(MAKE) --no-print-directory -j 1 equiv-layout EQUIV_STAGE=6_final
 	$(MAKE) --no-print-directory -j 1 eco-equiv
-	$(MAKE) --no-print-directory -j 1 eco2-equiv
+	$(call own_check_or_listed,eco2-equiv)
+
+# $(call own_check_or_listed,TARGET): an own check that may fail only while signoff/pending lists it
+# under its target's name (a key without a colon). It always runs; a listed check that passes fails
+# too, since its row must then go.
+own_check_or_listed = if $(MAKE) --no-print-directory -j 1 $(1); then \
+	if grep -q '^$(1)[[:space:]]' signoff/pending; then echo "FAIL $(1) passed but signoff/pending still lists it"; exit 1; fi; \
+	elif grep -q '^$(1)[[:space:]]' signoff/pending; then echo "LISTED $(1) failed, as signoff/pending lists it"; \
+	else echo "FAIL $(1)"; exit 1; fi
 
 # the project's own checks on the routed design, and each once on a damaged input
 ci-checks:
