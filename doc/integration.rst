@@ -17,10 +17,14 @@ Clock          Period       Source
 both in shift  10 ns        tester, through the chip's scan clock mux
 =============  ===========  ===========================================================
 
-``core_rst_n`` may be asserted asynchronously and is synchronised inside the
-block. ``hresetn`` must be released on an ``hclk`` edge, as AHB-Lite requires,
-because it is used as a synchronous reset of the register bus. The two resets
-are independent, and either may be asserted alone while the other domain runs.
+``core_rst_n`` may be released asynchronously and is synchronised inside the
+block. ``pix_in_ready``, ``gyro_ready`` and ``pix_out_valid`` fall as soon as
+``core_rst_n`` falls, so ``core_rst_n`` must be asserted together with the
+resets of the sensor receiver, the sensor hub and the depth demodulator, or
+synchronously to ``core_clk``. ``hresetn`` must be released on an ``hclk``
+edge, as AHB-Lite requires, because it is used as a synchronous reset of the
+register bus. The two resets are independent, and either may be asserted alone
+while the other domain runs.
 
 Port timing
 -----------
@@ -68,12 +72,13 @@ functional clocks and needs no tester pins. The registers are in
 :doc:`interface`, section Registers. A run is started by writing 1 to
 ``BIST_CTRL``, and ``BIST_STATUS`` is then read until ``busy`` (bit 0) falls.
 A finished run reads 0x6 (``done`` and ``pass``) or 0x2 (``done`` with a
-failed macro), and ``BIST_FAIL`` then has bit m set for each failed macro m.
+failed macro), with bit 3 also set if a start was refused while the run was
+busy. ``BIST_FAIL`` then has bit m set for each failed macro m.
 From release 1.1, ``BIST_DIAG`` then gives the first failing macro, word,
 bit, March element and background, which the test floor logs for diagnosis.
-A start that the core refuses reads 0x8. On a routed netlist the gate-level
-BIST check read ``done`` 5,148 ``core_clk`` cycles after the start, which is
-3.65 us at the nominal clock.
+A start that the core refuses, or one written while the core is in reset,
+reads 0x8. On a routed netlist the gate-level BIST check read ``done`` 5,148
+``core_clk`` cycles after the start, which is 3.65 us at the nominal clock.
 
 Hand-off views
 --------------

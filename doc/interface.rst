@@ -56,12 +56,22 @@ Port                 Dir    Bits   Clock     Edge    Meaning
 ``scan_out``         out    16     both      East
 ===================  =====  =====  ========  ======  =========================================
 
+``pix_in_ready`` depends only on the block's state, never on the word offered.
+It is low in core reset and during a BIST run, while a further row start could
+not be taken (the next row's place holds a needed row, the row-time ring is
+full or the subframe queue is full), and for six cycles after each accepted
+gyroscope sample and up to nine after each subframe start, so any word of a row
+may wait. A sample and a subframe start accepted in the same cycle take their
+cycles one after the other. ``gyro_ready`` is low in core reset and for the same
+cycles after each accepted sample or subframe start.
+
 Registers
 ---------
 
 The registers are 32-bit words on ``hclk``. Every transfer completes with zero
 wait states and an OKAY response; the size is ignored, so a byte or halfword
-write writes the whole word. Unmapped addresses read 0 and ignore writes.
+write writes the whole word. Unmapped addresses read 0 and ignore writes, and
+``APPLY`` and ``BIST_CTRL`` read 0.
 
 =======  ===============  ======  ============  ================================================
 Offset   Name             Access  Reset         Fields
@@ -74,8 +84,10 @@ Offset   Name             Access  Reset         Fields
 0x014    ``FY``           RW      0x44C0        [15:0] fy
 0x018    ``CX``           RW      0x2800        [15:0] cx
 0x01C    ``CY``           RW      0x1E00        [15:0] cy
-0x020    ``IFX``          RW      0x0EE5_00EE   [30:0] round(2^38 / fx)
-0x024    ``IFY``          RW      0x0EE5_00EE   [30:0] round(2^38 / fy)
+0x020    ``IFX``          RW      0x0EE5_00EE   [30:0] round(2^38 / fx), for fx > 128 px
+                                                (``FX`` at least 0x0801)
+0x024    ``IFY``          RW      0x0EE5_00EE   [30:0] round(2^38 / fy), for fy > 128 px
+                                                (``FY`` at least 0x0801)
 0x028    ``OFFSET``       RW      0             [31:0] signed time offset in ticks
 0x040    ``BIST_CTRL``    WO                    [0] write 1: start
 0x044    ``BIST_STATUS``  RO      0             [0] busy, [1] done, [2] pass, [3] refused
@@ -103,10 +115,13 @@ is out of reset. An accepted start sets ``busy`` and clears ``done``, ``pass``,
 ``refused`` and ``BIST_FAIL`` at once, so that a status read in the next
 transfer never shows an older run's result. ``busy`` stays high until the core
 has either refused the start, which sets ``refused`` and leaves ``done`` low,
-or finished the run, which sets ``done`` and ``pass`` and loads ``BIST_FAIL``.
+or finished the run, which sets ``done``, sets ``pass`` when no macro failed and
+loads ``BIST_FAIL``.
 A start written while a run is busy or the core is in reset is refused at
-once. The core refuses a start while the aligner holds rows, has output in
-flight or a subframe queued.
+once, which sets ``refused`` and changes nothing else. The core refuses a start
+while the aligner holds rows that an output row still to be issued needs, has
+output in flight or a subframe queued. A core reset clears ``busy`` and every
+result but ``refused``.
 
 Diagnosis
 ~~~~~~~~~
@@ -187,7 +202,10 @@ Resets
 Event                           What is seen
 ==============================  ======================================================
 ``core_rst_n`` low              ``pix_in_ready`` and ``gyro_ready`` low; output
-                                stops mid-row; ``STATUS[0]`` high; BIST results clear
+                                stops mid-row; ``STATUS[0]`` high; BIST results clear;
+                                ``STATUS`` and ``BIST_STATUS`` show the reset in every
+                                read that ends 4 or more ``hclk`` cycles after
+                                ``core_rst_n`` falls
 ``core_rst_n`` rises            the applied set is sent again; pixel words are accepted
                                 and discarded until a reference subframe starts with
                                 the set held
@@ -196,6 +214,12 @@ Event                           What is seen
 ``hresetn`` rises               registers at reset values; an AHB transfer in the first
                                 cycle is served
 ==============================  ======================================================
+
+A read that ends sooner can still show the state before the reset,
+``STATUS[1]`` included. Software that resets the core and then polls
+``STATUS[1]`` for the resent set must start polling no sooner. Otherwise it can
+take the old state for the resent set and send its reference subframe before
+the set has arrived, and the aligner then discards that frame.
 
 The video pass-through has no reset. ``vid_out_*`` equals ``vid_in_*`` of two
 ``core_clk`` cycles earlier in every cycle in which the clock runs.

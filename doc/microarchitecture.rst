@@ -35,8 +35,9 @@ Each bank slice holds ``u_sram`` (``sfa_sram_256x128``), which holds
 
 ``scan_out`` is tied low in the RTL, and chains are stitched after placement.
 ``core_idle`` is the AND of the ``idle`` outputs of the row buffer, gather,
-lanes and output packer, of the homography's ``sfq_empty``, and of no pixel
-word being taken in that cycle.
+lanes and output packer, of the homography's ``sfq_empty``, and of no row being
+stored in that cycle (the row buffer's ``rt_push``), since a stored row start
+would open a row under the run. Discarded words do not count.
 
 sfa_integrator
 --------------

@@ -1,6 +1,37 @@
 Release notes
 =============
 
+Release 1.3 (not signed off)
+----------------------------
+
+Release 1.3 mends two faults of the BIST start in release 1.1, which showed at
+the ports. A start written while an unsynchronised aligner was taking and
+discarding pixel words at full rate was refused, since any word taken in the
+start's cycle counted as activity; now only a row that the row buffer stores
+does. And a start followed within about 20 core cycles by a core reset ran
+its March C- test after the reset, with ``pix_in_ready`` low for 5,127 cycles
+and ``BIST_STATUS`` reading 0; now a request raised before a core reset is
+never taken after it, for the configuration as well as for a start (Interface,
+sections BIST and Resets; Specification, Configuration and resets). Nothing
+else changes at the ports or registers.
+
+Release 1.3 is an ECO on release 1.1's routed database, with the RTL,
+constraints and flow of releases 1.0 and 1.1 unchanged (Specification, ECO of
+release 1.3). The bench's ``bist_reset`` run gained both cases, each of which
+fails on release 1.1's RTL. It is **not signed off**, and no tag marks
+it.
+
+The whole sign-off run r31 on the ECO's trial G9 passed lock, size, design,
+structure, bench, coverage and frozen, and the hand-off views read back, but
+failed equivalence on 37 registers of the BIST controller's start logic: the
+ECO patch had taken a layout net of a sparse function for one of the
+reference, since the two agreed on every random pattern. Trial G10 compares
+only functions that take each value often enough, but the project's own
+equivalence proof still finds 35 points of the BIST controller that differ,
+and its flow reads -1.32 ps of setup at SS on two paths near the register
+file; both are listed in ``signoff/pending``, and G10 has had no whole
+sign-off run.
+
 Release 1.2 (not signed off)
 ----------------------------
 
@@ -88,12 +119,10 @@ layout.
   function run (the lost reset of a macro's local check copy) is proved
   unable to reach ``BIST_DIAG`` (``make eco-formal``).
 
-Open: the flow's own final stage reads -0.25 ps of setup at SS on one
-endpoint, an integrator input whose budget counts from the mean clock
-arrival, where sign-off reads +3.8 ps on the same layout; the flow's stop
-keeps a row of its own in ``signoff/pending``
-(``zunyite_sfa_eco1-flow:slack``), which the sign-off run does not read.
-The estimates of release 1.0 (below) hold for release 1.1 too. The trials
+The ECO's final stage, as release 1.3's commits build it, times OpenROAD's
+extraction as sign-off does and reads +0.86 ps of setup at SS on release
+1.1's unchanged layout (sign-off: +3.8 ps). The estimates of release 1.0
+(below) hold for release 1.1 too. The trials
 that led to the ECO are in the run record ECO of release 1.1: the BIST
 diagnosis register.
 

@@ -75,10 +75,11 @@ Gyroscope rate         16-bit signed        2^-12 rad/s per LSB (+-8 rad/s)
 Rotation angle         Q1.30, 32 bits       radians
 Focal length fx, fy    16-bit unsigned      pixels, 4 fraction bits
 Principal point        16-bit unsigned      pixels, 4 fraction bits
-Inverse focal length   31-bit unsigned      ``round(2^38 / f)``; ``f >= 128``
+Inverse focal length   31-bit unsigned      ``round(2^38 / f)``, for f > 128 px
+                                            (``FX`` and ``FY`` at least
+                                            0x0801)
 Pixel sample           16 bits              bits 11:0 used, 15:12 ignored
-Matrix H00 H01 H10     Q3.28, 32 bits
-H11
+H00 H01 H10 H11        Q3.28, 32 bits
 H02 H12, XS YS         Q14.17, 32 bits      pixels
 H20 H21 H22, WS        Q1.30, 32 bits
 Source position x, y   unsigned, 8          after the divide
@@ -107,7 +108,8 @@ ignored on other words.
   after its 960th row, or at the next ``pix_in_sof``, whichever comes first.
   Rows after the 960th without a new ``pix_in_sof`` are discarded.
 - Words beyond 320 in a row are discarded. A row ends at the next
-  ``pix_in_sol``. The bench always sends whole rows of 320 words.
+  ``pix_in_sol``. Output pixels whose taps fall in words that a short row did
+  not send are undefined. The bench always sends whole rows of 320 words.
 - ``pix_in_sol`` is implied by ``pix_in_sof``. A word with ``pix_in_sof`` and
   not ``pix_in_sol`` is still taken as a row start, and its ``pix_in_time`` is
   the row's readout time.
@@ -146,9 +148,10 @@ ended, and its last macro write has reached the macro.
 The input never overwrites a row that an unfinished output row still needs.
 The oldest needed row is row ``max(0, v - 20)`` of the subframe whose row ``v``
 is the lowest unfinished output row; when every output row of that subframe has
-been issued, it is row 0 of the next subframe. ``pix_in_ready`` is low for a
-row-start word whose place would hold a needed row, that is when 48 places are
-already between the oldest needed row and the new row.
+been issued, it is row 0 of the next subframe. A further row start cannot be
+taken while its place would hold a needed row, that is while 48 places are
+held from the oldest needed row to the newest stored one (``pix_in_ready`` in
+:doc:`interface`, section Ports).
 
 Rotation
 --------
@@ -176,21 +179,22 @@ set and aligns the zero pose with the reference subframe's row 0::
 with ``offset`` from the new active set. Extrapolating this entry to row 0 gives
 exactly zero, so the reference pose no longer depends on where the last sample
 fell. It then pushes a subframe entry ``{theta, omega, ts, ref, active set}``
-into the two-entry subframe queue. ``pix_in_ready`` is low for a subframe-start
-word while the queue is full or the integrator is busy. A subframe that starts
-before any reference subframe since synchronisation cannot occur.
+into the two-entry subframe queue. A subframe start cannot be taken while the
+queue is full or the integrator is busy (``pix_in_ready`` in :doc:`interface`,
+section Ports). A subframe that starts before any reference subframe since
+synchronisation cannot occur.
 
 Homography builder
 ------------------
 
 The builder takes row times from the 28-entry row-time ring in order. Each
-stored row pushes its time at its row start, with a flag for row 0, and
-``pix_in_ready`` is low for a row-start word while the ring is full. At a
-row-0 entry the builder pops the subframe queue (waiting while it is empty) and
-sets ``v = 0``; otherwise ``v`` counts up. For each row it runs the program
-below on signed 32-bit values with one shared multiplier, and offers the result
-to the sequencer through a one-row buffer, so that row ``v+1`` is built while the
-lanes run row ``v``.
+stored row pushes its time at its row start, with a flag for row 0. A row start
+cannot be taken while the ring is full (``pix_in_ready`` in :doc:`interface`,
+section Ports). At a row-0 entry the builder pops the subframe queue (waiting
+while it is empty) and sets ``v = 0``; otherwise ``v`` counts up. For each row
+it runs the program below on signed 32-bit values with one shared multiplier,
+and offers the result to the sequencer through a one-row buffer, so that row
+``v+1`` is built while the lanes run row ``v``.
 
 Operations: ``MUL d,a,b,s`` is ``d = sat32((a * b) >>> s)`` on the full 64-bit
 product; ``ADD d,a,b`` is ``d = sat32(a + b)``; ``SUB d,a,b`` is
@@ -292,7 +296,9 @@ bits ``16i+15:16i`` of word ``k``. ``pix_out_sol`` marks word 0 of every row,
 ``pix_out_sof`` word 0 of row 0, and ``pix_out_ref`` word 0 of row 0 of a
 reference subframe. Output rows of a subframe follow in order, ``N`` of them,
 and subframes follow in input order. With ``pix_out_ready`` held high and no
-conflicts the block gives ``LANES`` pixels a cycle, up to four.
+conflicts the block gives ``LANES`` pixels a cycle within a row, up to four,
+and pauses eight cycles between rows, so four lanes give a row in 328 cycles,
+3.90 pixels a cycle over whole rows.
 
 Memory BIST
 -----------
@@ -304,9 +310,10 @@ background (0 is all zeros) and then with a checkerboard (0 is
 issues per cycle, 5,120 in all, and a run takes under 5,300 core cycles from
 start to done. Each macro's read data is compared in its G3 register two cycles
 after the read, and a mismatch sets that macro's fail bit. A run is refused
-while the aligner holds rows, has output in flight or a subframe entry queued,
-while a run is going, or while the core is in reset. During a run
-``pix_in_ready`` is low, and afterwards the aligner is unsynchronised.
+while the aligner holds rows that an output row still to be issued needs, has
+output in flight or a subframe entry queued, while a run is going, or while the
+core is in reset. During a run ``pix_in_ready`` is low, and afterwards the
+aligner is unsynchronised.
 
 From release 1.1 the controller also keeps the first failure of a run for
 ``BIST_DIAG`` (:doc:`interface`, section Diagnosis). Beside each macro, a
@@ -332,6 +339,15 @@ uses it from the next reference subframe, for every subframe of that frame. The
 applied set is sent whenever the core reports that it holds no set (after any
 core reset) and after every ``APPLY``. A core reset therefore brings back the
 last applied set, never values written without ``APPLY``.
+
+A request of the register side (the set, or a BIST start) that was raised
+before a core reset can still reach the core after it, because the register
+side learns of the reset only from the core's synchronised report. The
+register side drops both requests when the report arrives, and a set on its
+way is sent again once the core is out of reset, while a BIST start is lost.
+The core's receivers take a request only after they have seen it low since the
+register side answered the report, so no request from before a reset is taken
+after it.
 
 ======================  ==========================================================
 Reset                   Effect
@@ -997,9 +1013,12 @@ paths are bounded in both directions by ``set_max_delay`` of one core period
 (709.2 ps) without clock latency, and their hold is not timed, because the
 clocks are asynchronous. ``hresetn`` also enters the core through the
 synchroniser ``u_regs.u_fabric_reset_sync``, and is bounded at 1,300 + 709.2 =
-2,009.2 ps from the port, one core period beyond its bus budget. ``core_rst_n``
-drives only the clear pins of ``u_core_rst`` while ``scan_mode`` is low, and
-its assertion and release are bounded by one core period like a crossing. In
+2,009.2 ps from the port, one core period beyond its bus budget. While
+``scan_mode`` is low, ``core_rst_n`` drives the clear pins of ``u_core_rst``,
+whose output also closes ``pix_in_ready``, ``gyro_ready`` and ``pix_out_valid``
+through logic alone. Paths from ``core_rst_n`` are bounded by one core period
+like a crossing, but those three ports fall as soon as ``core_rst_n`` falls,
+with no clock edge between (:doc:`integration`, section Clocks and resets). In
 shift mode the clocks form one domain, so the lockup latches are timed.
 
 Power grid
@@ -1108,6 +1127,67 @@ pins, pin order, outline                 unchanged
 
 The ECO costs 1,570 um2 of new cells on the 94,726 um2 core, and the
 utilization after routing goes from 66% to 68%.
+
+ECO of release 1.3
+------------------
+
+Release 1.3 mends two faults of the BIST start after release 1.1 was signed
+off, so it is made as an ECO on release 1.1's routed database, the way release
+1.1 was made on release 1.0's. A start no longer counts a discarded pixel word
+as activity: ``core_idle`` reads the row buffer's ``rt_push`` (a row stored in
+that cycle) in place of any word taken. And a request of the register side
+that was raised before a core reset is not taken after it (Configuration and
+resets): the register side drops the set's request as well as the start's when
+the core's reset report arrives, and keeps the set pending, and both receivers
+of the core hold a flag from reset until they have seen their request low
+after the report was answered. The change is ``eco2/rtl.patch`` and
+``eco2/tb.patch``, applied after release 1.1's patches to copies under
+``build/eco2``, and the patched RTL synthesized with release 1.0's settings is
+the reference netlist. ``make`` rebuilds release 1.0 and release 1.1 first,
+and release 1.1's final DEF and netlist must match the checksums of its
+release run (``runs/release_1_1.md5``).
+
+A change this small would be lost in whole cones, so ``eco/eco_patch.py``
+compares the two netlists on 512 random patterns. Ports and the outputs of
+registers, clock gates and macros, which keep their names in both netlists,
+take the same random values, and every gate is evaluated from its Liberty
+function. Of 21,383 register inputs, 202 compute another function in the
+reference, exactly the registers behind the mends. 119 of them need no new
+cone: in two places, the loads of one layout net on its paths to changed
+registers move to one net of the reference (the enable of 116 ``transmit_q``
+registers, for example, now follows the new ``cfg_raise``). The other 83 take
+their cones from the reference, where every net whose function a net of the
+register's old cone already computes is taken from the layout. Nets are
+compared only where their function takes each value on at least 32 of the
+512 patterns, since two sparse functions can agree on every pattern and still
+differ; this is not enough where a dense function differs from its old version
+only on a sparse term, and the ECO's equivalence proof still fails on such
+cones of the BIST start (``signoff/pending``). That leaves 124 gates, one inverter and the two new flags, and 49
+gates of release 1.1 lose their last load and are removed. The new cells are set at the centres of their nets and
+legalized among the held start cells, and the repair may use SLVT cells here,
+because the start path that the patch rebuilds ran through SLVT cells in
+release 1.1. The flow's final stage times OpenROAD's extraction, as sign-off
+does.
+
+Release 1.1's rule, 1.5 times the patch, would give about 190 cells added
+(1.5 x 127) and about 780 nets rerouted (1.5 x about 520: the new nets, the
+nearly 290 nets of release 1.1 that the patch reads, the nearly 90 nets whose
+loads move and about ten clock leaf, scan and scan enable nets). Trial G9, an
+earlier layout of the same change, added 452 cells and rerouted 2,659 nets in
+sign-off's frozen check, because the repair of the touched nets added 214 hold
+buffers and about 120 other buffers, each of which splits a net. The targets
+are therefore 1.5 times G9's figures, a bound on the ECO's growth rather than
+a prediction from the patch:
+
+=======================================  ==============================
+Figure (sign-off ``frozen`` check)       Target
+=======================================  ==============================
+start cells moved or resized             0
+start cells removed                      at most 49 (the dead gates)
+cells added                              at most 680 (1.5 x 452)
+nets rerouted                            at most 4,000 (1.5 x 2,659)
+pins, pin order, outline                 unchanged
+=======================================  ==============================
 
 Speed grade 1.5 GHz
 -------------------

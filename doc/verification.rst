@@ -214,6 +214,29 @@ bench writes, since the bench may not reach inside the design.
      - ``BIST_DIAG`` 0 in the first read after each reset and after each
        accepted start, and exact again on the next run
 
+Release 1.3's testbench adds ``eco2/tb.patch`` after ``eco/tb.patch`` (``make
+eco2-sources``), and its design file ``eco2/design.json`` keeps the twelve runs
+above, since the sign-off command allows no more. The ``bist_reset`` run goes
+on, after its own cases and a reset of both domains, with the two cases of the
+BIST start:
+
+- a start written while word 201 of the second of three plain rows is on the
+  port of an unsynchronised aligner, one word a cycle: ``busy`` in the next
+  transfer, then 0x6 with ``BIST_FAIL`` and ``BIST_DIAG`` 0, every word before
+  the start taken at once, the word on the port held for at least 5,120
+  cycles, and every word after the run taken at once;
+- for each offset of 0 to 19 core cycles after a start write's data phase,
+  ``core_rst_n`` low for two cycles: two plain rows from 40 cycles after the
+  release taken at once, ``BIST_STATUS`` 0 in every read, and after the sweep a
+  new start that runs to 0x6.
+
+Both cases failed on release 1.1's RTL (0x8 after 28 cycles; words held for
+5,090 cycles after the release at offsets 0 to 13, 15 and 16) and pass on release 1.3's,
+in Verilator and in the four-state simulator (run record ECO of release 1.3).
+Each check of the two cases was also seen to fail on a damaged copy of the
+bench or the RTL (no reset pulse, a planted stuck-at fault, a late start, a
+``pix_in_ready`` dropped one cycle in 16, a ``busy`` bit read as 0).
+
 R5 is also covered by the run record Trial synthesis and the lane count. R6
 and R7 are layout findings, covered by sign-off timing and by the SLVT share
 and clock checks below. In the whole sign-off runs r02, r08, r12, r13,

@@ -21,3 +21,7 @@ because r21 and r22 rebuilt r20's global-route DEF exactly (equal checksums).
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by
 the sign-off command itself.
+
+``release_1_0.md5`` and ``release_1_1.md5`` hold the checksums of the final
+DEF and netlist of each release's layout, as its release run wrote them. An
+ECO's make rule checks its start against the previous release's file.

@@ -55,3 +55,9 @@ r27,2026-12-24,fab97be,grade trial F11 final,16.21,0.00,17.56,10.93,1704 over ad
 r29,2026-12-24,e9ae714,release run (make signoff) release 1.1: SIGNOFF PASS,3.76,,3.76,11.90,779 over adjusted capacity (0 over tracks),0,64514,68,10.7,r27_grade_1500.rst
 r29,2026-12-24,e9ae714,release run (make signoff) grade = trial F11: SIGNOFF FAIL (clocks),16.12,,16.12,10.85,1704 over adjusted capacity (0 over tracks),0,64246,68,13.0,r27_grade_1500.rst
 r27,2026-12-24,e96b615,grade trial F12 final,16.56,0.00,17.64,11.57,,0,,,,r27_grade_1500.rst
+r30,2026-12-25,eb8efbf,eco trial G1 global route (whole cones; working tree),-246.76,-12738.00,,,,,,,,r30_eco_bist_start.rst
+r30,2026-12-25,eb8efbf,eco trial G3 final (working tree),-54.70,,-54.70,11.90,,0,,,,r30_eco_bist_start.rst
+r30,2026-12-25,eb8efbf,eco trial G5 final (working tree),-0.44,,-0.44,11.90,,0,,,,r30_eco_bist_start.rst
+r30,2026-12-25,b57141d,eco trial G9 final,1.16,0.00,1.96,6.05,,0,,,,r30_eco_bist_start.rst
+r31,2026-12-25,dab4ebe,whole sign-off (--record) of eco trial G9: stopped after equiv failed,1.16,0.00,1.96,6.05,,0,,,,r30_eco_bist_start.rst
+r30,2026-12-25,14b5df4,eco trial G10 final,-1.32,,-1.32,11.90,,0,,,,r30_eco_bist_start.rst

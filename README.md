@@ -19,16 +19,23 @@ between them.
 
 ## Targets and results
 
-Release 1.2 is a 1.5 GHz grade of release 1.1 in the same outline and pins
-(Specification, Speed grade 1.5 GHz). It is **not yet signed off**: the
-release run r29 (`make signoff` on commit `e9ae714`) signed off release 1.1
-again and failed the grade on one group, clock slew at TT (61.7 ps on 13 pins
-against 60 ps), with every other group passing (see Release 1.2 below and
-Status).
+Release 1.3 mends two faults of the BIST start of release 1.1 (a start
+refused while discarded pixel words arrive, and a start that runs after a core
+reset that should have dropped it) as an ECO on release 1.1's routed database
+(Specification, ECO of release 1.3). It is **not signed off** (see Status): the
+whole sign-off run r31 on the ECO's trial G9 failed equivalence on 37
+registers of the BIST start logic, and the mended layout, trial G10, has had
+no whole sign-off run. Its figures follow release 1.1's table below.
+
+Release 1.2 is a 1.5 GHz grade in the same outline and pins (Specification,
+Speed grade 1.5 GHz). It is **not signed off**: the release run r29 (`make
+signoff` on commit `e9ae714`) failed it on one group, clock slew at TT (61.7
+ps on 13 pins against 60 ps), with every other group passing (see Release 1.2
+below and Status). Its RTL is now release 1.3's.
 
 Release 1.1 adds the BIST diagnosis register `BIST_DIAG` (Interface,
 section Diagnosis) as an ECO on release 1.0's routed database
-(Specification, ECO of release 1.1). It is **signed off**: the release run
+(Specification, ECO of release 1.1). It was **signed off**: the release run
 r26 on commit `92418cf` ended in SIGNOFF PASS under the release bars (see
 Status). The second table gives release 1.1's figures; the first table is
 release 1.0's and stays as it was.
@@ -95,7 +102,7 @@ side by side.
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Sign-off | SIGNOFF PASS under the release bars, the frozen check passing | SIGNOFF PASS, 30 passed (lock, record and goals among them), nothing open; record 16 of 16 figures within 2% of r25's; frozen 6 of 6 | r26, `92418cf`; r25 `56e4ac5` (28 passed, record written) |
-| Core clock | 709.2 ps (1.41 GHz), setup at SS in `func`, `bist`, `shift` | worst setup slack +3.8 ps (func and bist at SS), 66 of 66 timing items met; the flow's own final stage reads -0.25 ps on one endpoint (its stop's row in `signoff/pending`) | r26 |
+| Core clock | 709.2 ps (1.41 GHz), setup at SS in `func`, `bist`, `shift` | worst setup slack +3.8 ps (func and bist at SS), 66 of 66 timing items met | r26 |
 | Hold | no negative slack at SS and FF | worst hold slack +11.9 ps (FF) | r26 |
 | Port timing | budgets from the mean clock arrival | port-register skew 25.8 ps against 35.5 ps allowed (`core_clk`, SS) | r26 |
 | ECO: start cells | none moved or resized, only the dead gates removed (Specification, ECO of release 1.1) | 0 moved, 0 resized, 164 removed | r26 |
@@ -113,6 +120,29 @@ side by side.
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 99.3% and 98.2%; 28 of 30 (93.3%) and 20 of 20 in control, one more proved equivalent; survivors as in release 1.0, covered by `make formal` | r26 |
 | Equivalence | final netlist equal to the RTL | sign-off equiv and rtl passed (reference netlist against the patched RTL: 289 of 68,213 compare points on random cycles, eight jobs); the ECO's final netlist proved equal to the reference netlist (`make eco-equiv`, exit 0) | r26 |
 | Hand-off views | read back against the layout | `make eco-handoff` read-back passed, largest model difference 10.2 ps | r26 |
+
+### Release 1.3 (ECO), trial G10 and run r31: not signed off
+
+Release 1.3's layout is trial G10, which `make eco2-final` builds on release
+1.1's rebuilt layout in the working build folder (run record ECO of release
+1.3, trials G1 to G10). The whole sign-off run r31 (`make signoff
+SIGNOFF_ARGS=--record` in a fresh clone beside the project's lock, with an
+empty build folder and an empty HOME, started on `b57141d` and fast-forwarded
+to `dab4ebe`, which changes only the ECO's targets, before its sign-off step)
+ran on the earlier trial G9. Its clean rebuild gave G9's final DEF and netlist
+exactly, as did a run of the ECO stage at four threads.
+
+![Routed layout of release 1.3 (trial G9)](doc/layout_eco2.png)
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS, the frozen check passing | **not met**: r31 on G9 passed lock, size, design, structure, bench (16 of 16), coverage and frozen (6 of 6), then failed `equiv` (37 registers of `u_mbist`'s start logic differ from the synthesized netlist) and was stopped; G10 has had no whole sign-off run | r31 (G9) |
+| BIST start | the Interface's rules on refusal and on resets | bench run `bist_reset` with a start on discarded words and a core reset swept over 20 cycles: passes on the patched RTL, fails on release 1.1's | r31 bench; r30 |
+| Core clock | 709.2 ps (1.41 GHz), setup at SS | the flow's final stage on G10: -1.32 ps at SS in `func` and `bist` (listed in `signoff/pending`), +124.4 ps at FF; G9: +1.16 ps; sign-off's slack group has not finished on G10 | r30 G10, G9 |
+| Hold | no negative slack at SS and FF | the flow's final stage on G10: +11.9 ps (FF) | r30 G10 |
+| ECO: start cells | none moved or resized, only the dead gates removed | G10: 0 moved, 0 resized, 49 removed (ECO stage); G9 in r31's frozen check: 452 cells added, 2,659 nets rerouted | r30 G10; r31 |
+| Equivalence | final netlist equal to the RTL | G10: the flow's own proof (`make eco2-equiv`) of the final netlist against the reference netlist ended INCONCLUSIVE (exit 2) with 35 points that differ, `u_mbist.fail_q[0]` to `[31]` among them (row `eco2-equiv` in `signoff/pending`); G9: sign-off equiv failed on 37 registers | r30 G10; r31 |
+| Hand-off views | read back against the layout | G9: passed, largest model difference 9.3 ps | r31 |
 
 ### Release 1.2 (1.5 GHz grade), release run r29 on commit `e9ae714`: not signed off
 
@@ -152,6 +182,28 @@ compare with was written by the whole sign-off run r28 on trial F9's layout
 
 ## Status
 
+**Release 1.3: not signed off.** The BIST start mends (a start refused while
+discarded pixel words arrive; a start run after a core reset that should have
+dropped it, and the same retake in the configuration receiver) are in
+`eco2/rtl.patch`, with both cases in the bench's `bist_reset` run, which fails
+on release 1.1's RTL and passes on release 1.3's. The ECO on release 1.1's
+routed database rebuilds release 1.1 exactly (`runs/release_1_1.md5`). The
+whole sign-off run r31 on trial G9 failed `equiv`: 37 registers of the BIST
+controller's start logic differed from the synthesized netlist, because the
+ECO patch had taken two sparse functions that agreed on every random pattern
+for one net. Trial G10 compares only nets that take each value on at least 32
+of 512 patterns, but its own equivalence proof still finds 35 points that
+differ, `u_mbist.fail_q[0]` to `[31]` among them (row `eco2-equiv` in
+`signoff/pending`, which CI honours): a difference between the old and the
+new start that shows on too few random patterns passes the patch's
+comparison, dense functions included. Its flow's final stage reads -1.32 ps of setup at SS
+on the crossing path from `u_regs.cfg_req_q` to its synchroniser and -0.46 ps
+on `gyro_ready`, listed as `zunyite_sfa_eco2-flow:slack:setup/*/SS` in
+`signoff/pending`; every other stop passed (hold +11.9 ps at FF). Next: a patch that
+proves each shared net equal (or shares only structurally equal gates), then
+those two paths, a whole sign-off run with `--record` on the mended
+layout, then the release run. `make signoff` runs release 1.3's sign-off.
+
 **Release 1.2 (1.5 GHz grade): not signed off.** The release run r29
 (`make signoff` with no arguments in a fresh clone of `e9ae714` beside the
 project's lock, with an empty build folder and an empty HOME, 3 h 21 min)
@@ -178,8 +230,10 @@ threads); sign-off's power and ir groups alone passed on it (VDD 1.49%, VSS
 check had not ended when this was written, so F12's clock slew is not yet
 measured. Next: sign-off's clocks check on F12, a whole sign-off with
 `--record`, the release run and the tag `v1.2`. The grade's layout that
-`make grade-layout` now builds is F12's; the picture and the figures above are
-F11's, from r29.
+`make grade-layout` now builds is F12's on release 1.3's RTL (every stop of its
+flow passed at six threads, setup +17.7 ps at SS, hold +11.8 ps at FF); the
+picture and the figures above are F11's, from r29, on release 1.1's RTL.
+`make signoff` no longer runs the grade; `make signoff-1500` does.
 
 **Release 1.1: signed off**, and signed off again in r29 with the same
 timing, power, IR and record figures (its mutant run caught 19 of 20 in
@@ -201,14 +255,9 @@ had failed parasitics, electrical, slack, power and IR on bracketed register
 names and unbuffered port inputs, which `df7da5b` mended; the run record ECO
 of release 1.1: the BIST diagnosis register gives the trials and runs.
 
-One item stays open in `signoff/pending`, outside the sign-off run: the
-flow's own final stage reads -0.25 ps of setup at SS on one endpoint of the
-ECO, the bank-select input `u_gather.tap_q[167]`, because the layout tool's
-own extraction carries 8% more capacitance on those wires than sign-off's
-(run record Release 1.2). Sign-off reads +3.8 ps on the same
-layout and met all 66 timing items, so only the flow's stop needs the row,
-which is named `zunyite_sfa_eco1-flow:slack` and is not read by the sign-off
-configuration.
+The ECO's final stage now times OpenROAD's extraction, as sign-off does, and
+reads +0.86 ps of setup at SS on release 1.1's unchanged layout, so its stop
+needs no row in `signoff/pending`.
 
 **Release 1.0: signed off.** The release run r22 on the layout of commit `c00a465` ended
 in SIGNOFF PASS under the release bars (29 checks passed, record 18 of 18
@@ -245,9 +294,6 @@ Open or estimated:
   proof; the equivalence checker's proofs cover the whole netlist with scan
   held off. For release 1.1 the figure is 289 of 68,213 in r26 (`make
   signoff`, eight sign-off jobs) and in r25.
-- Release 1.1: the flow's own final stage reads -0.25 ps on one endpoint
-  where sign-off reads +3.8 ps (`zunyite_sfa_eco1-flow:slack` in
-  `signoff/pending`, see above).
 - Release 1.2: clock slew at TT missed on 13 pins in r29 (above, and its
   row in `signoff/pending`); crosstalk on the bank-select wires is
   not analysed, since the sign-off timer grounds coupling capacitance;
@@ -266,7 +312,8 @@ outline stays as fixed at freeze, from the synthesized cell area of
 
 `make handoff` writes release 1.0's views into `build/handoff/`, `make
 eco-handoff` release 1.1's into `build/eco/handoff/` (read back in r26 and
-r29 with every item passed, largest model difference 10.2 ps), and `make
+r29 with every item passed, largest model difference 10.2 ps), `make
+eco2-handoff` release 1.3's into `build/eco2/handoff/` (read back on trial G9 in r31, largest model difference 9.3 ps), and `make
 grade-views` the 1.5 GHz grade's into `build/g1500/handoff/` (read back in
 r29, largest difference 4.2 ps, abstract equal to release 1.1's pin by pin); the Integration notes, section
 Hand-off views, give each view's corner, how it is made and what rests on the
@@ -289,9 +336,9 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the function sign-off (lock, design, bench, coverage and mutants,
-lock, design and bench of release 1.1, and lock and design of the 1.5 GHz
-grade) beside the flow at full size to GDS with the ECO of release 1.1 on it,
-and beside the grade's flow from synthesis to GDS in `build/g1500`, on five
+lock, design and bench of release 1.3, and lock and design of the 1.5 GHz
+grade) beside the flow at full size to GDS with the ECOs of releases 1.1 and
+1.3 on it, and beside the grade's flow from synthesis to GDS in `build/g1500`, on five
 jobs, four threads and six threads. The flow's own stages, the ECO's
 included, stop on an SDC
 query that matches nothing, an unconstrained endpoint, an illegal macro, a
@@ -321,8 +368,16 @@ grade's flow, equivalence proofs and constraint check added, a clean run of
 grade-formal`, one second). Before the flow's own stops replaced the sign-off layout
 groups in CI, a clean run took 3,127 s (commit `cdec34e`).
 
-`make signoff` runs `make signoff-1.1` and then `make signoff-1500`.
-`make signoff-1500` signs off the 1.5 GHz grade alone: it builds the grade
+`make signoff` runs `make signoff-1.3`: release 1.0 and the ECO of release
+1.1 rebuilt as below, release 1.1's final DEF and netlist checked against
+its release run's checksums (`runs/release_1_1.md5`), the ECO of release 1.3
+on it (`eco2/`: its patches applied after release 1.1's to copies under
+`build/eco2`, the patched RTL synthesized as the reference netlist, the ECO
+stage and the flow's final stage), the ECO's GDS and hand-off views with
+their read-back, the whole sign-off on `signoff/zunyite_sfa_eco2.toml`, the
+own checks on its layout (`make eco2-checks`) and its equivalence proof
+(`make eco2-equiv`). `make eco2-except` writes the frozen check's list of the
+dead gates that the stage removes. `make signoff-1500` signs off the 1.5 GHz grade alone: it builds the grade
 from its RTL to GDS in `build/g1500`, release 1.1's views (whose abstract the
 grade's read-back compares pin by pin), the grade's hand-off views with their
 read-back, runs the sign-off command on `signoff/zunyite_sfa_1500.toml`, then
@@ -365,8 +420,9 @@ proofs and Verilator builds the port-trace bench.
 | `constraints/` | SDC by mode: `func`, `bist`, `shift` |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing and final scripts |
 | `scripts/` | own checks and helpers |
-| `signoff/` | sign-off configurations of releases 1.0, 1.1 and 1.2, their common part, and the specification's locked limits |
-| `eco/` | release 1.1: RTL and testbench patches, the ECO patch script and layout stage, its make include and design file |
+| `signoff/` | sign-off configurations of releases 1.0, 1.1, 1.2 and 1.3, their common part, and the specification's locked limits |
+| `eco/` | release 1.1: RTL and testbench patches, the ECO patch script and layout stage that release 1.3 uses too, its make include and design file |
+| `eco2/` | release 1.3: RTL and testbench patches on release 1.1's, its make include and design file |
 | `grade/` | release 1.2, the 1.5 GHz grade: its settings, RTL patch, make include and design file (constraints in `constraints/g1500`) |
 | `doc/` | specification, interface, microarchitecture, integration notes, verification, design review |
 | `runs/` | table of runs, sign-off records and run notes |
