@@ -571,13 +571,43 @@ def main():
                     return layout_net
         return equivalents[value]
 
+    # A net is taken from the layout only where every net below it could be too: a net above new
+    # logic can agree with its old version on the random patterns where the new logic differs too
+    # rarely to show (the BIST start in a trial, whose proof then failed on 35 points).
+    clean = {}
+
+    def is_clean(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in clean:
+                stack.pop()
+                continue
+            if reference_cones.leaf_of(current) is not None:
+                clean[current] = True
+                stack.pop()
+                continue
+            value = reference_values.of(current)
+            if not dense(value) or value not in all_equivalents:
+                clean[current] = False
+                stack.pop()
+                continue
+            inputs = [source for _, source in reference.inputs(reference_cones.driver(current)[0])]
+            pending = [source for source in inputs if source not in clean]
+            if pending:
+                stack.extend(pending)
+                continue
+            clean[current] = all(clean[source] for source in inputs)
+            stack.pop()
+        return clean[net]
+
     def copy(net, allowed=None, unit=None):
         stack = [(net, False)]
         while stack:
             current, expanded = stack.pop()
             if reference_cones.leaf_of(current) is not None or current in shared:
                 continue
-            if equivalents and not expanded:
+            if equivalents and not expanded and is_clean(current):
                 value = reference_values.of(current)
                 if allowed is None and value in equivalents:
                     shared[current] = near(value, unit) if unit else equivalents[value]
