@@ -25,12 +25,11 @@ The whole sign-off run r31 on the ECO's trial G9 passed lock, size, design,
 structure, bench, coverage and frozen, and the hand-off views read back, but
 failed equivalence on 37 registers of the BIST controller's start logic: the
 ECO patch had taken a layout net of a sparse function for one of the
-reference, since the two agreed on every random pattern. Trial G10 compares
-only functions that take each value often enough, but the project's own
-equivalence proof still finds 35 points of the BIST controller that differ,
-and its flow reads -1.32 ps of setup at SS on two paths near the register
-file; both are listed in ``signoff/pending``, and G10 has had no whole
-sign-off run.
+reference, since the two agreed on every random pattern. The present layout,
+trial G11, takes a layout net only where every net below it could be taken
+too. Its equivalence proof has not ended with a verdict (its budget ran out
+with no differing point reported), its flow reads -24.69 ps of setup at SS,
+both are listed in ``signoff/pending``, and it has had no whole sign-off run.
 
 Release 1.2 (not signed off)
 ----------------------------

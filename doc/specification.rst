@@ -1160,30 +1160,29 @@ their cones from the reference, where every net whose function a net of the
 register's old cone already computes is taken from the layout. Nets are
 compared only where their function takes each value on at least 32 of the
 512 patterns, since two sparse functions can agree on every pattern and still
-differ; this is not enough where a dense function differs from its old version
-only on a sparse term, and the ECO's equivalence proof still fails on such
-cones of the BIST start (``signoff/pending``). That leaves 124 gates, one inverter and the two new flags, and 49
-gates of release 1.1 lose their last load and are removed. The new cells are set at the centres of their nets and
+differ. A net is also taken from the layout only where every net below it
+could be: a dense net above new logic can agree with its old version where
+the new logic differs too rarely to show. That leaves 874 gates (mostly the
+compare trees under the BIST start, copied whole) and the two new flags, and
+956 gates of release 1.1 lose their last load and are removed. The ECO's
+equivalence proof has not yet ended with a verdict on this layout
+(``signoff/pending``). The new cells are set at the centres of their nets and
 legalized among the held start cells, and the repair may use SLVT cells here,
 because the start path that the patch rebuilds ran through SLVT cells in
 release 1.1. The flow's final stage times OpenROAD's extraction, as sign-off
 does.
 
-Release 1.1's rule, 1.5 times the patch, would give about 190 cells added
-(1.5 x 127) and about 780 nets rerouted (1.5 x about 520: the new nets, the
-nearly 290 nets of release 1.1 that the patch reads, the nearly 90 nets whose
-loads move and about ten clock leaf, scan and scan enable nets). Trial G9, an
-earlier layout of the same change, added 452 cells and rerouted 2,659 nets in
-sign-off's frozen check, because the repair of the touched nets added 214 hold
+Trial G9, an earlier layout of the same change with 120 patch cells, added
+452 cells and rerouted 2,659 nets in sign-off's frozen check, because the repair of the touched nets added 214 hold
 buffers and about 120 other buffers, each of which splits a net. The targets
-are therefore 1.5 times G9's figures, a bound on the ECO's growth rather than
-a prediction from the patch:
+were set at 1.5 times G9's figures. Trial G11, this release's layout, adds 877
+patch cells, so it exceeds them; its frozen figures have not been measured:
 
 =======================================  ==============================
 Figure (sign-off ``frozen`` check)       Target
 =======================================  ==============================
 start cells moved or resized             0
-start cells removed                      at most 49 (the dead gates)
+start cells removed                      at most 956 (the dead gates)
 cells added                              at most 680 (1.5 x 452)
 nets rerouted                            at most 4,000 (1.5 x 2,659)
 pins, pin order, outline                 unchanged

@@ -58,6 +58,10 @@ G8      a new register's cone shares nets that feed its own  -8.8 ps         not
         unit (the same nets as G5)
 G9      of the nets of one function in a register's old      -8.8 ps         +1.16 ps
         cone, the one fewest gates from the register
+G10     only functions that take each value on 32 of 512     -8.5 ps         -1.32 ps
+        patterns compared (after r31)
+G11     a net taken from the layout only where every net     -36.9 ps        -24.69 ps
+        below it could be; 874 gates copied, 956 removed
 ======  ===================================================  ==============  ============
 
 G1 copied whole cones: a changed register's cone counted as changed when its
@@ -143,3 +147,15 @@ the start term does, on too few patterns to show. Sharing by values needs a
 proof of each shared net, or sharing only structurally equal gates, before
 the ECO can be judged again. This is listed as ``eco2-equiv`` in
 ``signoff/pending``; no whole sign-off run has judged G10.
+
+G11 takes a net from the layout only where every net below it could be taken
+too, so that no shared net sits above new logic. That copies the compare
+trees under the BIST start again (874 gates, 956 removed), and the flow's
+final stage reads -24.69 ps of setup at SS. Its equivalence proof ended::
+
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation
+   used up its share at 259 s; no-proof no relation between the registers was found
+
+with no differing point reported, where G10's reported 35. G11 is the layout
+that the committed scripts build; the proof, the setup miss and a whole
+sign-off run remain.

@@ -24,7 +24,7 @@ refused while discarded pixel words arrive, and a start that runs after a core
 reset that should have dropped it) as an ECO on release 1.1's routed database
 (Specification, ECO of release 1.3). It is **not signed off** (see Status): the
 whole sign-off run r31 on the ECO's trial G9 failed equivalence on 37
-registers of the BIST start logic, and the mended layout, trial G10, has had
+registers of the BIST start logic, and the mended layout, trial G11, has had
 no whole sign-off run. Its figures follow release 1.1's table below.
 
 Release 1.2 is a 1.5 GHz grade in the same outline and pins (Specification,
@@ -121,11 +121,11 @@ side by side.
 | Equivalence | final netlist equal to the RTL | sign-off equiv and rtl passed (reference netlist against the patched RTL: 289 of 68,213 compare points on random cycles, eight jobs); the ECO's final netlist proved equal to the reference netlist (`make eco-equiv`, exit 0) | r26 |
 | Hand-off views | read back against the layout | `make eco-handoff` read-back passed, largest model difference 10.2 ps | r26 |
 
-### Release 1.3 (ECO), trial G10 and run r31: not signed off
+### Release 1.3 (ECO), trial G11 and run r31: not signed off
 
-Release 1.3's layout is trial G10, which `make eco2-final` builds on release
+Release 1.3's layout is trial G11, which `make eco2-final` builds on release
 1.1's rebuilt layout in the working build folder (run record ECO of release
-1.3, trials G1 to G10). The whole sign-off run r31 (`make signoff
+1.3, trials G1 to G11). The whole sign-off run r31 (`make signoff
 SIGNOFF_ARGS=--record` in a fresh clone beside the project's lock, with an
 empty build folder and an empty HOME, started on `b57141d` and fast-forwarded
 to `dab4ebe`, which changes only the ECO's targets, before its sign-off step)
@@ -136,12 +136,12 @@ exactly, as did a run of the ECO stage at four threads.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS, the frozen check passing | **not met**: r31 on G9 passed lock, size, design, structure, bench (16 of 16), coverage and frozen (6 of 6), then failed `equiv` (37 registers of `u_mbist`'s start logic differ from the synthesized netlist) and was stopped; G10 has had no whole sign-off run | r31 (G9) |
+| Sign-off | SIGNOFF PASS, the frozen check passing | **not met**: r31 on G9 passed lock, size, design, structure, bench (16 of 16), coverage and frozen (6 of 6), then failed `equiv` (37 registers of `u_mbist`'s start logic differ from the synthesized netlist) and was stopped; G11 has had no whole sign-off run | r31 (G9) |
 | BIST start | the Interface's rules on refusal and on resets | bench run `bist_reset` with a start on discarded words and a core reset swept over 20 cycles: passes on the patched RTL, fails on release 1.1's | r31 bench; r30 |
-| Core clock | 709.2 ps (1.41 GHz), setup at SS | the flow's final stage on G10: -1.32 ps at SS in `func` and `bist` (listed in `signoff/pending`), +124.4 ps at FF; G9: +1.16 ps; sign-off's slack group has not finished on G10 | r30 G10, G9 |
-| Hold | no negative slack at SS and FF | the flow's final stage on G10: +11.9 ps (FF) | r30 G10 |
-| ECO: start cells | none moved or resized, only the dead gates removed | G10: 0 moved, 0 resized, 49 removed (ECO stage); G9 in r31's frozen check: 452 cells added, 2,659 nets rerouted | r30 G10; r31 |
-| Equivalence | final netlist equal to the RTL | G10: the flow's own proof (`make eco2-equiv`) of the final netlist against the reference netlist ended INCONCLUSIVE (exit 2) with 35 points that differ, `u_mbist.fail_q[0]` to `[31]` among them (row `eco2-equiv` in `signoff/pending`); G9: sign-off equiv failed on 37 registers | r30 G10; r31 |
+| Core clock | 709.2 ps (1.41 GHz), setup at SS | the flow's final stage on G11: -24.69 ps at SS in `func` and `bist` (listed in `signoff/pending`); G10: -1.32 ps; G9: +1.16 ps; sign-off's slack group has not run on G11 | r30 G10, G9 |
+| Hold | no negative slack at SS and FF | the flow's final stage on G11: +11.9 ps (FF) | r30 G11 |
+| ECO: start cells | none moved or resized, only the dead gates removed | G11: 0 moved, 0 resized, 956 removed, 877 patch cells (ECO stage); G9 in r31's frozen check: 452 cells added, 2,659 nets rerouted | r30 G10, G11; r31 |
+| Equivalence | final netlist equal to the RTL | G11: the flow's own proof (`make eco2-equiv`) ended INCONCLUSIVE (exit 2), its budget used up with no differing point reported; G10: 35 points differed, `u_mbist.fail_q[0]` to `[31]` among them (row `eco2-equiv` in `signoff/pending`) | r30 G10; r31 |
 | Hand-off views | read back against the layout | G9: passed, largest model difference 9.3 ps | r31 |
 
 ### Release 1.2 (1.5 GHz grade), release run r29 on commit `e9ae714`: not signed off
@@ -191,17 +191,18 @@ routed database rebuilds release 1.1 exactly (`runs/release_1_1.md5`). The
 whole sign-off run r31 on trial G9 failed `equiv`: 37 registers of the BIST
 controller's start logic differed from the synthesized netlist, because the
 ECO patch had taken two sparse functions that agreed on every random pattern
-for one net. Trial G10 compares only nets that take each value on at least 32
-of 512 patterns, but its own equivalence proof still finds 35 points that
-differ, `u_mbist.fail_q[0]` to `[31]` among them (row `eco2-equiv` in
-`signoff/pending`, which CI honours): a difference between the old and the
-new start that shows on too few random patterns passes the patch's
-comparison, dense functions included. Its flow's final stage reads -1.32 ps of setup at SS
-on the crossing path from `u_regs.cfg_req_q` to its synchroniser and -0.46 ps
-on `gyro_ready`, listed as `zunyite_sfa_eco2-flow:slack:setup/*/SS` in
-`signoff/pending`; every other stop passed (hold +11.9 ps at FF). Next: a patch that
-proves each shared net equal (or shares only structurally equal gates), then
-those two paths, a whole sign-off run with `--record` on the mended
+for one net. Trial G10 compared only nets that take each value on at least 32
+of 512 patterns, but its own equivalence proof still found 35 points that
+differ, `u_mbist.fail_q[0]` to `[31]` among them: a dense net above the new
+start logic can agree with its old version on every pattern. Trial G11, this
+release's layout, takes a net from the layout only where every net below it
+could be too, so it copies 874 gates and removes 956. Its own equivalence
+proof ended INCONCLUSIVE (exit 2) with its budget used up and no differing
+point reported (row `eco2-equiv` in `signoff/pending`, which CI honours), and
+its flow's final stage reads -24.69 ps of setup at SS in `func` and `bist`
+(row `zunyite_sfa_eco2-flow:slack:setup/*/SS`); every other stop passed (hold
++11.9 ps at FF). Next: a proof with a larger budget or a cut at the changed
+nets, the setup miss, a whole sign-off run with `--record` on the mended
 layout, then the release run. `make signoff` runs release 1.3's sign-off.
 
 **Release 1.2 (1.5 GHz grade): not signed off.** The release run r29
