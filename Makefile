@@ -184,7 +184,7 @@ CI_GRADE_THREADS ?= 6
 
 ci:
 	$(MAKE) --no-print-directory -j 3 ci-function ci-flow ci-grade-flow
-	$(MAKE) --no-print-directory -j 4 ci-model units formal formal-bad eco-formal eco-formal-bad grade-formal ci-early check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory -j 4 ci-model units formal formal-bad eco-formal eco-formal-bad grade-formal ci-early check-floorplan check-floorplan-bad eco-proof-case
 	$(MAKE) --no-print-directory -j 4 ci-equiv ci-checks stage-checks-bad ci-grade
 	@echo "ci: all steps passed"
 

@@ -56,7 +56,7 @@ $(ECO_DIR)/start.md5: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v runs/release_1
 	md5sum --check runs/release_1_0.md5
 	cp runs/release_1_0.md5 $@
 
-$(ECO_EDITS): $(ECO_NETLIST) $(ECO_DIR)/start.md5 eco/eco_patch.py scripts/netlist.py
+$(ECO_EDITS): $(ECO_NETLIST) $(ECO_DIR)/start.md5 eco/eco_patch.py eco/cone_proof.py scripts/netlist.py
 	mkdir -p $(ECO_PNR_DIR)
 	python3 eco/eco_patch.py --reference $(ECO_NETLIST) --layout $(PNR_DIR)/6_final.v --lef $(TECH_LEF) $(CELL_LEFS) \
 		--output $@ --summary $(ECO_PNR_DIR)/eco_summary.txt

@@ -9,7 +9,8 @@ from collections import defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
-from netlist import CLOCK_GATE, NetlistError, Netlist, open_text, read_lef  # noqa: E402
+from netlist import CLOCK_GATE, Instance, NetlistError, Netlist, open_text, read_lef  # noqa: E402
+from cone_proof import Prover, View  # noqa: E402
 
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 
@@ -81,8 +82,9 @@ PATTERNS = 512
 MASK = (1 << PATTERNS) - 1
 
 
-def read_functions(paths):
-    """{cell without its flavour: {output pin: Python expression on the dict v}} from Liberty files."""
+def read_functions(paths, texts=None):
+    """{cell without its flavour: {output pin: Python expression on the dict v}} from Liberty files;
+    texts, where given, takes the same expressions as text, for the proofs."""
     functions = {}
     cell = pin = None
     for path in paths:
@@ -99,6 +101,8 @@ def read_functions(paths):
                     expression = re.sub(r"[A-Za-z_]\w*", lambda name: f'v["{name[0]}"]', expression)
                     expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
                 functions.setdefault(cell, {})[pin] = compile(f"({expression}) & MASK", f"{cell}/{pin}", "eval")
+                if texts is not None:
+                    texts.setdefault(cell, {})[pin] = f"({expression}) & MASK"
     if not functions:
         raise NetlistError("no cell function found in the Liberty files")
     return functions
@@ -167,7 +171,7 @@ def gate_value(functions, instance, pin, values):
     return eval(functions[cell][pin], {"MASK": MASK, "v": values})
 
 
-def find_rewires(reference, layout, reference_values, layout_values, changed, equivalents, functions):
+def find_rewires(reference, layout, reference_values, layout_values, changed, equivalents, functions, banned=()):
     """Single-net rewires of the layout: the paths from one layout net to changed registers take one
     net of the reference in its place, new or found in the layout by its values, where that alone
     makes changed registers right on every pattern. Gates on those paths that also feed other
@@ -285,6 +289,8 @@ def find_rewires(reference, layout, reference_values, layout_values, changed, eq
         for net in sorted(cone):
             driver = layout.driver.get(net)
             if driver is None or driver[0] == "port" or ((layout_values.of(net) ^ value) & difference) == 0:
+                continue
+            if (net, new_net, inverted) in banned:
                 continue
             # Gates on the paths from the net to the target pins. A gate whose outputs reach other
             # registers as well is cloned onto the new net; the first gate that reaches changed
@@ -465,7 +471,8 @@ def main():
     all_equivalents = defaultdict(list)
     simulated = 0
     if args.liberty:
-        functions = read_functions(args.liberty)
+        texts = {}
+        functions = read_functions(args.liberty, texts)
         reference_values = Signatures(reference, functions)
         layout_values = Signatures(layout, functions)
         for name, instance in sorted(reference.instances.items()):
@@ -489,10 +496,143 @@ def main():
         for value, nets in all_equivalents.items():
             equivalents[value] = nets[0]
 
+    # The random patterns only find candidates. Each compared register that they leave unchanged is
+    # proven unchanged by the solver (a register read mux whose new input differs on few patterns
+    # passed them in a trial), and the patch is planned again until the solver proves each net that
+    # it takes from the layout by value and each register's input in the patched layout.
+    proven_unchanged = 0
+    if args.liberty:
+        prover = Prover(texts)
+        reference_view = View(reference)
+        unchanged = [(name, pin) for name, instance in sorted(reference.instances.items())
+                     if instance.master.is_sequential and name not in new and name.startswith(tuple(args.compare))
+                     and name in layout.instances
+                     for pin, _ in data_pins(instance) if (name, pin) not in changed]
+        layout_view = View(layout)
+        answers = prover.prove([((reference_view, reference.instances[name].pins[pin]),
+                                 (layout_view, layout.instances[name].pins[pin]), False) for name, pin in unchanged])
+        for key, answer in zip(unchanged, answers):
+            if answer is True:
+                proven_unchanged += 1
+            else:
+                changed.add(key)
+
+    base_changed = set(changed)
+    base_equivalents = dict(equivalents)
+    base_all_equivalents = {value: list(nets) for value, nets in all_equivalents.items()}
+    refuted = set()
+    banned = set()
+    proven = set()
+    rounds = 0
+    while True:
+        rounds += 1
+        if rounds > 60:
+            raise NetlistError("no patch whose every shared net and register input is proven in 60 rounds")
+        plan = make_plan(args, reference, layout, new, reference_cones,
+                         set(base_changed), dict(base_equivalents),
+                         defaultdict(list, {value: list(nets) for value, nets in base_all_equivalents.items()}),
+                         reference_values if args.liberty else None, layout_values if args.liberty else None,
+                         functions if args.liberty else None, refuted, banned)
+        if not args.liberty:
+            break
+        patched = PatchedView(layout, masters, plan)
+        shares = sorted((net, layout_net) for net, layout_net in plan["value_shared"].items()
+                        if (net, layout_net) not in proven)
+        registers = plan_registers(reference, layout, new, plan, args.compare)
+        queries = [((reference_view, net), (patched, layout_net), False) for net, layout_net in shares]
+        queries += [((reference_view, reference_net), (patched, patched_net), False)
+                    for _, reference_net, patched_net in registers]
+        answers = prover.prove(queries)
+        share_answers, register_answers = answers[:len(shares)], answers[len(shares):]
+        wrong_shares = {pair for pair, answer in zip(shares, share_answers) if answer is not True}
+        proven |= {pair for pair, answer in zip(shares, share_answers) if answer is True}
+        wrong_registers = {key for (key, _, _), answer in zip(registers, register_answers) if answer is not True}
+        print(f"patch round {rounds}: {len(plan['order'])} gates, {len(shares)} shared nets to prove, "
+              f"{len(wrong_shares)} refuted, {len(wrong_registers)} of {len(registers)} register inputs not proven")
+        if wrong_shares:
+            refuted |= wrong_shares
+            continue
+        if wrong_registers:
+            culprits = {choice for choice, fixed in plan["rewire_choices"] if fixed & wrong_registers}
+            if not culprits:
+                raise NetlistError("register inputs differ in the patched layout with every shared net proven: "
+                                   + ", ".join(f"{name}/{pin}" for name, pin in sorted(wrong_registers)[:10]))
+            banned |= culprits
+            continue
+        break
+
+    order = plan["order"]
+    rewires = plan["rewires"]
+    changed = plan["changed"]
+    new_nets = plan["new_nets"]
+
+    def text(reference_tuple):
+        if reference_tuple[0] == "new":
+            return f"{{new {reference_tuple[1]}}}"
+        if reference_tuple[0] == "port":
+            return f"{{port {reference_tuple[1]}}}"
+        return f"{{pin {{{reference_tuple[1]}}} {reference_tuple[2]}}}"
+
+    with open(args.output, "w") as out:
+        out.write(f"# Generated by eco/eco_patch.py from {args.reference} and {args.layout}; do not edit\n\n")
+        out.write("set eco_gates {\n")
+        for name, master in plan["new_gates"]:
+            out.write(f"    {{{name} {master}}}\n")
+        out.write("}\n\nset eco_registers {\n")
+        for name, master, clock in plan["new_registers"]:
+            out.write(f"    {{{{{name}}} {master} {text(clock)}}}\n")
+        # The ECO stage creates each new net where a connection first names it, so this list stays
+        # empty, as in release 1.1's edits.
+        out.write("}\n\nset eco_nets {\n")
+        out.write("}\n\n# instance pin net; an instance of the layout has its pin moved to the net\nset eco_connections {\n")
+        for name, pin, reference_tuple in plan["connections"]:
+            out.write(f"    {{{{{name}}} {pin} {text(reference_tuple)}}}\n" if name in layout.instances
+                      or name in new else f"    {{{name} {pin} {text(reference_tuple)}}}\n")
+        out.write("}\n")
+
+    area = sum(instance.master.area for instance in order) + sum(
+        masters[SCAN_TWIN[reference.instances[name].master.name]].area for name in new)
+    kinds = defaultdict(int)
+    for instance in order:
+        kinds[instance.master.name.split("_")[0]] += 1
+    with open(args.summary, "w") as out:
+        out.write(f"new registers {len(new)}\n")
+        out.write(f"changed register pins {len(changed)}\n")
+        for name, pin in sorted(changed):
+            out.write(f"  changed {name}/{pin}\n")
+        out.write(f"registers compared {compared}\n")
+        out.write(f"register pins compared on random patterns {simulated}\n")
+        out.write(f"register pins proven unchanged {proven_unchanged}\n")
+        out.write(f"rounds of planning and proof {rounds}\n")
+        out.write(f"shared nets refuted by the proofs {len(refuted)}\n")
+        out.write(f"rewires refused by the proofs {len(banned)}\n")
+        out.write(f"solver queries {prover.queries if args.liberty else 0}\n")
+        out.write(f"cone nets taken from the layout by their values, each proven {len(plan['value_shared'])}\n")
+        if args.liberty:
+            out.write(f"register inputs proven in the patched layout {len(registers)}\n")
+        for net, (new_net, inverted), clones, moves, fixed, _ in rewires:
+            out.write(f"rewire: layout net {net} takes reference net {new_net}{' inverted' if inverted else ''} "
+                      f"on its paths to {len(fixed)} "
+                      f"register pins, {len(clones)} gates cloned, {len(moves)} inputs moved\n")
+            for name, pin in sorted(fixed):
+                out.write(f"  made right {name}/{pin}\n")
+        out.write(f"gates copied {len(order)}\n")
+        out.write(f"gates shared with the layout {len(plan['gates']) - len(order)}\n")
+        out.write(f"new nets {len(new_nets)}\n")
+        out.write(f"area of new cells {area:.2f} um2\n")
+        for kind, count in sorted(kinds.items(), key=lambda item: -item[1])[:12]:
+            out.write(f"  {kind} {count}\n")
+    print(open(args.summary).read(), end="")
+
+
+def make_plan(args, reference, layout, new, reference_cones, changed, equivalents, all_equivalents,
+              reference_values, layout_values, functions, refuted, banned):
+    """The patch's gates and connections, taking no refuted net pair and no banned rewire."""
     # Rewires first, so that only the changed registers that no single rewire mends get their cones.
     rewires = []
     if args.liberty and args.rewire:
-        rewires = find_rewires(reference, layout, reference_values, layout_values, changed, equivalents, functions)
+        rewires = find_rewires(reference, layout, reference_values, layout_values, changed, equivalents, functions,
+                               banned)
         for _, _, _, _, fixed, altered in rewires:
             changed -= fixed
             for value in [value for value, net in equivalents.items() if net in altered]:
@@ -510,16 +650,17 @@ def main():
     new_nets = {}
 
     def net_reference(net):
+        """('new', name), ('port', name) or ('pin', layout instance, pin) for a net of the reference."""
         if net in shared:
             driver = layout.driver[shared[net]]
             if driver[0] == "port":
-                return f"{{port {driver[1]}}}"
-            return f"{{pin {{{driver[0].name}}} {driver[1]}}}"
+                return ("port", driver[1])
+            return ("pin", driver[0].name, driver[1])
         leaf = reference_cones.leaf_of(net)
         if leaf is None or (leaf[0] == "pin" and leaf[1] in new):
             if net not in new_nets:
                 new_nets[net] = f"{args.prefix}net_{len(new_nets)}"
-            return f"{{new {new_nets[net]}}}"
+            return ("new", new_nets[net])
         if leaf[0] == "const":
             raise NetlistError(f"constant net {net} in a cone: tie it with a cell in synthesis")
         if leaf[0] == "port":
@@ -527,14 +668,16 @@ def main():
             loads = layout.loads.get(layout.net_of(leaf[1]), [])
             if len(loads) == 1 and loads[0][0] != "port" and BUFFER.match(loads[0][0].master.name):
                 buffer = loads[0][0]
-                return f"{{pin {{{buffer.name}}} Y}}"
-            return f"{{port {leaf[1]}}}"
+                return ("pin", buffer.name, "Y")
+            return ("port", leaf[1])
         if leaf[1] not in layout.instances:
             raise NetlistError(f"cone leaf {leaf[1]} is missing in the layout")
-        return f"{{pin {{{leaf[1]}}} {leaf[2]}}}"
+        return ("pin", leaf[1], leaf[2])
 
-    # A net of a cone whose values equal those of a layout net, constants aside, is taken from the layout.
+    # A net of a cone whose values equal those of a layout net, constants aside, is taken from the
+    # layout; value_shared holds those, which the solver must prove.
     shared = {}
+    value_shared = {}
 
     # A changed register's cone takes layout nets from the register's own old cone only: a net of the
     # same function elsewhere may lie on a slower path (a BIST start path lost 60 ps so in a trial).
@@ -560,46 +703,16 @@ def main():
     # cells of the register's own unit and no buffer: the first by name was the root of the core
     # reset's tree, where the new loads cost an output port 22 ps in a trial, and a leaf elsewhere
     # lay far from the new cells.
-    def near(value, unit):
+    def near(candidates, unit):
         def feeds(layout_net, buffers):
             loads = [load for load, _ in layout.loads.get(layout_net, []) if load != "port"]
             return any(load.name.startswith(unit) for load in loads) and \
                 (buffers or not any(BUFFER.match(load.master.name) for load in loads))
         for buffers in (False, True):
-            for layout_net in all_equivalents.get(value, []):
+            for layout_net in candidates:
                 if feeds(layout_net, buffers):
                     return layout_net
-        return equivalents[value]
-
-    # A net is taken from the layout only where every net below it could be too: a net above new
-    # logic can agree with its old version on the random patterns where the new logic differs too
-    # rarely to show (the BIST start in a trial, whose proof then failed on 35 points).
-    clean = {}
-
-    def is_clean(net):
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in clean:
-                stack.pop()
-                continue
-            if reference_cones.leaf_of(current) is not None:
-                clean[current] = True
-                stack.pop()
-                continue
-            value = reference_values.of(current)
-            if not dense(value) or value not in all_equivalents:
-                clean[current] = False
-                stack.pop()
-                continue
-            inputs = [source for _, source in reference.inputs(reference_cones.driver(current)[0])]
-            pending = [source for source in inputs if source not in clean]
-            if pending:
-                stack.extend(pending)
-                continue
-            clean[current] = all(clean[source] for source in inputs)
-            stack.pop()
-        return clean[net]
+        return candidates[0]
 
     def copy(net, allowed=None, unit=None):
         stack = [(net, False)]
@@ -607,15 +720,17 @@ def main():
             current, expanded = stack.pop()
             if reference_cones.leaf_of(current) is not None or current in shared:
                 continue
-            if equivalents and not expanded and is_clean(current):
+            if equivalents and not expanded:
                 value = reference_values.of(current)
-                if allowed is None and value in equivalents:
-                    shared[current] = near(value, unit) if unit else equivalents[value]
+                candidates = [layout_net for layout_net in all_equivalents.get(value, [])
+                              if (current, layout_net) not in refuted]
+                if allowed is None and candidates:
+                    shared[current] = value_shared[current] = near(candidates, unit) if unit else candidates[0]
                     continue
-                within = sorted((allowed[layout_net], layout_net) for layout_net in all_equivalents.get(value, [])
+                within = sorted((allowed[layout_net], layout_net) for layout_net in candidates
                                 if layout_net in allowed) if allowed is not None else []
                 if within:
-                    shared[current] = within[0][1]
+                    shared[current] = value_shared[current] = within[0][1]
                     continue
             instance, _ = reference_cones.driver(current)
             if instance.name in gates:
@@ -667,8 +782,9 @@ def main():
         kept.append(instance)
     order = kept
 
+
     # clock roots of the new registers: a port or a clock gate's output
-    clocks = {}
+    new_registers = []
     for name in new:
         net = reference.instances[name].pins["CLK"]
         root = reference_cones.leaf_of(net)
@@ -676,91 +792,129 @@ def main():
             raise NetlistError(f"the clock of {name} comes through gates")
         if root[0] == "pin" and not CLOCK_GATE.match(reference.instances[root[1]].master.name):
             raise NetlistError(f"the clock of {name} comes from {root[1]}")
-        clocks[name] = root
+        clock = ("port", root[1]) if root[0] == "port" else ("pin", root[1], root[2])
+        new_registers.append((name, SCAN_TWIN[reference.instances[name].master.name], clock))
 
-    with open(args.output, "w") as out:
-        out.write(f"# Generated by eco/eco_patch.py from {args.reference} and {args.layout}; do not edit\n\n")
-        out.write("set eco_gates {\n")
-        for instance in order:
-            out.write(f"    {{{gates[instance.name]} {instance.master.name}}}\n")
-        for number, (_, (_, inverted), clones, _, _, _) in enumerate(rewires):
-            for gate in clones:
-                out.write(f"    {{{args.prefix}clone_{gate.name.strip('_')} {gate.master.name}}}\n")
-            if inverted:
-                out.write(f"    {{{args.prefix}rewire_inverter_{number} INVx1_ASAP7_75t_R}}\n")
-        out.write("}\n\nset eco_registers {\n")
-        for name in new:
-            root = clocks[name]
-            clock = f"{{port {root[1]}}}" if root[0] == "port" else f"{{pin {{{root[1]}}} {root[2]}}}"
-            out.write(f"    {{{{{name}}} {SCAN_TWIN[reference.instances[name].master.name]} {clock}}}\n")
-        out.write("}\n\nset eco_nets {\n")
-        for name in sorted(new_nets.values()):
-            out.write(f"    {name}\n")
-        out.write("}\n\n# instance pin net; an instance of the layout has its pin moved to the net\nset eco_connections {\n")
-        for instance in order:
-            for pin, net in sorted(instance.pins.items()):
-                out.write(f"    {{{gates[instance.name]} {pin} {net_reference(net)}}}\n")
-        for name in new:
-            for pin, net in sorted(reference.instances[name].pins.items()):
-                if pin == "CLK":
-                    continue
-                out.write(f"    {{{{{name}}} {pin} {net_reference(net)}}}\n")
-        for name, pin in sorted(changed):
-            out.write(f"    {{{{{name}}} {pin} {net_reference(reference.instances[name].pins[pin])}}}\n")
-        for number, (net, (new_net, inverted), clones, moves, _, _) in enumerate(rewires):
-            clone_nets = {output: f"{args.prefix}clone_net_{number}_{index}_{position}"
-                          for index, gate in enumerate(clones) for position, output in enumerate(layout.outputs(gate))}
-            taken_net = net_reference(new_net)
-            if inverted:
-                out.write(f"    {{{args.prefix}rewire_inverter_{number} A {taken_net}}}\n")
-                out.write(f"    {{{args.prefix}rewire_inverter_{number} Y {{new {args.prefix}rewire_net_{number}}}}}\n")
-                taken_net = f"{{new {args.prefix}rewire_net_{number}}}"
+    new_gates = [(gates[instance.name], instance.master.name) for instance in order]
+    for number, (_, (_, inverted), clones, _, _, _) in enumerate(rewires):
+        for gate in clones:
+            new_gates.append((f"{args.prefix}clone_{gate.name.strip('_')}", gate.master.name))
+        if inverted:
+            new_gates.append((f"{args.prefix}rewire_inverter_{number}", "INVx1_ASAP7_75t_R"))
 
-            def rewired(source):
-                if source == net:
-                    return taken_net
-                if source in clone_nets:
-                    return f"{{new {clone_nets[source]}}}"
-                driver = layout.driver[source]
-                if driver[0] == "port":
-                    return f"{{port {driver[1]}}}"
-                return f"{{pin {{{driver[0].name}}} {driver[1]}}}"
-
-            for gate in clones:
-                for pin, source in sorted(gate.pins.items()):
-                    target = f"{{new {clone_nets[source]}}}" if source in clone_nets and \
-                        gate.master.direction(pin) == "OUTPUT" else rewired(source)
-                    out.write(f"    {{{args.prefix}clone_{gate.name.strip('_')} {pin} {target}}}\n")
-            for instance, pin, source in moves:
-                out.write(f"    {{{{{instance.name}}} {pin} {rewired(source)}}}\n")
-        out.write("}\n")
-
-    area = sum(instance.master.area for instance in order) + sum(
-        masters[SCAN_TWIN[reference.instances[name].master.name]].area for name in new)
-    kinds = defaultdict(int)
+    connections = []
     for instance in order:
-        kinds[instance.master.name.split("_")[0]] += 1
-    with open(args.summary, "w") as out:
-        out.write(f"new registers {len(new)}\n")
-        out.write(f"changed register pins {len(changed)}\n")
-        for name, pin in sorted(changed):
-            out.write(f"  changed {name}/{pin}\n")
-        out.write(f"registers compared {compared}\n")
-        out.write(f"register pins compared on random patterns {simulated}\n")
-        out.write(f"cone nets taken from the layout by their values {by_value}\n")
-        for net, (new_net, inverted), clones, moves, fixed, _ in rewires:
-            out.write(f"rewire: layout net {net} takes reference net {new_net}{' inverted' if inverted else ''} "
-                      f"on its paths to {len(fixed)} "
-                      f"register pins, {len(clones)} gates cloned, {len(moves)} inputs moved\n")
-            for name, pin in sorted(fixed):
-                out.write(f"  made right {name}/{pin}\n")
-        out.write(f"gates copied {len(order)}\n")
-        out.write(f"gates shared with the layout {len(gates) - len(order)}\n")
-        out.write(f"new nets {len(new_nets)}\n")
-        out.write(f"area of new cells {area:.2f} um2\n")
-        for kind, count in sorted(kinds.items(), key=lambda item: -item[1])[:12]:
-            out.write(f"  {kind} {count}\n")
-    print(open(args.summary).read(), end="")
+        for pin, net in sorted(instance.pins.items()):
+            connections.append((gates[instance.name], pin, net_reference(net)))
+    for name in new:
+        for pin, net in sorted(reference.instances[name].pins.items()):
+            if pin == "CLK":
+                continue
+            connections.append((name, pin, net_reference(net)))
+    for name, pin in sorted(changed):
+        connections.append((name, pin, net_reference(reference.instances[name].pins[pin])))
+    rewire_choices = []
+    for number, (net, (new_net, inverted), clones, moves, fixed, _) in enumerate(rewires):
+        rewire_choices.append(((net, new_net, inverted), fixed))
+        clone_nets = {output: f"{args.prefix}clone_net_{number}_{index}_{position}"
+                      for index, gate in enumerate(clones) for position, output in enumerate(layout.outputs(gate))}
+        taken_net = net_reference(new_net)
+        if inverted:
+            connections.append((f"{args.prefix}rewire_inverter_{number}", "A", taken_net))
+            connections.append((f"{args.prefix}rewire_inverter_{number}", "Y", ("new", f"{args.prefix}rewire_net_{number}")))
+            taken_net = ("new", f"{args.prefix}rewire_net_{number}")
+
+        def rewired(source):
+            if source == net:
+                return taken_net
+            if source in clone_nets:
+                return ("new", clone_nets[source])
+            driver = layout.driver[source]
+            if driver[0] == "port":
+                return ("port", driver[1])
+            return ("pin", driver[0].name, driver[1])
+
+        for gate in clones:
+            for pin, source in sorted(gate.pins.items()):
+                target = ("new", clone_nets[source]) if source in clone_nets and \
+                    gate.master.direction(pin) == "OUTPUT" else rewired(source)
+                connections.append((f"{args.prefix}clone_{gate.name.strip('_')}", pin, target))
+        for instance, pin, source in moves:
+            connections.append((instance.name, pin, rewired(source)))
+
+    return {"order": order, "gates": gates, "new_nets": new_nets, "rewires": rewires, "changed": changed,
+            "value_shared": value_shared, "new_gates": new_gates, "new_registers": new_registers,
+            "connections": connections, "rewire_choices": rewire_choices}
+
+
+class PatchedView(View):
+    """The layout with the patch's gates and connections, as a proof reads it."""
+
+    def __init__(self, layout, masters, plan):
+        super().__init__(layout)
+        self.masters = masters
+        self.instances = {}
+        for name, master in plan["new_gates"]:
+            self.instances[name] = Instance(name, masters[master])
+        for name, master, _ in plan["new_registers"]:
+            self.instances[name] = Instance(name, masters[master])
+        self.moved = {}
+        self.new_driver = {}
+        for name, pin, reference_tuple in plan["connections"]:
+            net = self.resolve(reference_tuple)
+            if name in self.instances:
+                instance = self.instances[name]
+                instance.pins[pin] = net
+                if instance.master.direction(pin) == "OUTPUT":
+                    self.new_driver[net] = (instance, pin)
+            elif name in layout.instances:
+                if layout.instances[name].master.direction(pin) == "OUTPUT":
+                    raise NetlistError(f"the patch moves the output {name}/{pin}")
+                self.moved[(name, pin)] = net
+            else:
+                raise NetlistError(f"the patch connects {name}, which is neither new nor in the layout")
+
+    def resolve(self, reference_tuple):
+        if reference_tuple[0] == "new":
+            return f"eco:{reference_tuple[1]}"
+        if reference_tuple[0] == "port":
+            return self.netlist.net_of(reference_tuple[1])
+        return self.netlist.instances[reference_tuple[1]].pins[reference_tuple[2]]
+
+    def pin_net(self, name, pin):
+        if name in self.instances:
+            return self.instances[name].pins[pin]
+        return self.moved.get((name, pin), self.netlist.instances[name].pins[pin])
+
+    def source(self, net):
+        if net.startswith("eco:"):
+            if net not in self.new_driver:
+                raise NetlistError(f"the patch's net {net[4:]} has no driver")
+            instance, pin = self.new_driver[net]
+            if instance.master.is_sequential:
+                return ("leaf", f"{instance.name}/{pin}")
+            return ("gate", instance, pin, [(input_pin, source) for input_pin, source in instance.pins.items()
+                                            if instance.master.direction(input_pin) != "OUTPUT"])
+        kind = super().source(net)
+        if kind[0] != "gate":
+            return kind
+        _, instance, pin, inputs = kind
+        return ("gate", instance, pin, [(input_pin, self.moved.get((instance.name, input_pin), source))
+                                        for input_pin, source in inputs])
+
+
+def plan_registers(reference, layout, new, plan, compare):
+    """(key, reference net, patched net) of every data pin of the new, changed and rewired registers
+    and of the compared units' registers."""
+    patched = PatchedView(layout, layout.masters, plan)
+    keys = set(plan["changed"])
+    for _, fixed in plan["rewire_choices"]:
+        keys |= fixed
+    for name, instance in reference.instances.items():
+        if instance.master.is_sequential and (name in new or name.startswith(tuple(compare))) \
+                and (name in layout.instances or name in new):
+            keys |= {(name, pin) for pin, _ in data_pins(instance)}
+    return [(key, reference.instances[key[0]].pins[key[1]], patched.pin_net(*key)) for key in sorted(keys)]
 
 
 if __name__ == "__main__":

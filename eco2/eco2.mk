@@ -56,7 +56,7 @@ $(ECO2_DIR)/start.md5: $(ECO_PNR_DIR)/6_final.def $(ECO_PNR_DIR)/6_final.v runs/
 	md5sum --check runs/release_1_1.md5
 	cp runs/release_1_1.md5 $@
 
-$(ECO2_EDITS): $(ECO2_NETLIST) $(ECO2_DIR)/start.md5 eco/eco_patch.py scripts/netlist.py
+$(ECO2_EDITS): $(ECO2_NETLIST) $(ECO2_DIR)/start.md5 eco/eco_patch.py eco/cone_proof.py scripts/netlist.py
 	mkdir -p $(ECO2_PNR_DIR)
 	python3 eco/eco_patch.py --reference $(ECO2_NETLIST) --layout $(ECO_PNR_DIR)/6_final.v --lef $(TECH_LEF) $(CELL_LEFS) \
 		--prefix eco2_ --liberty $(ECO2_LIBERTY) --rewire --output $@ --summary $(ECO2_PNR_DIR)/eco_summary.txt
@@ -99,3 +99,22 @@ eco2-equiv-bad: $(ECO2_PNR_DIR)/6_final.odb
 .PHONY: eco2-except
 eco2-except: $(ECO2_PNR_DIR)/5_route.odb
 	python3 scripts/frozen_except.py --removed $(ECO2_PNR_DIR)/eco_removed.txt --config $(ECO2_SIGNOFF_CONFIG)
+
+# The patch's proofs on a small case (tests/cases/eco_proof): the layout's register input differs from
+# the reference's on one input pattern in 65,536 and has the same cone leaves, so only the proof can
+# find it; the reference against itself must show no change.
+ECO_PROOF_CASE := tests/cases/eco_proof
+ECO_PROOF_DIR := build/eco_proof
+ECO_PROOF_PATCH = python3 eco/eco_patch.py --reference $(ECO_PROOF_CASE)/reference.v --lef $(TECH_LEF) $(CELL_LEFS) \
+	--compare "" --prefix case_ --liberty $(ECO2_LIBERTY)
+
+.PHONY: eco-proof-case
+eco-proof-case:
+	rm -rf $(ECO_PROOF_DIR) && mkdir -p $(ECO_PROOF_DIR)
+	$(ECO_PROOF_PATCH) --layout $(ECO_PROOF_CASE)/layout.v --output $(ECO_PROOF_DIR)/changed.tcl \
+		--summary $(ECO_PROOF_DIR)/changed.txt > $(ECO_PROOF_DIR)/changed.log
+	grep -qx '  changed q_reg/D' $(ECO_PROOF_DIR)/changed.txt || { echo "FAIL: the proof did not find the changed register"; exit 1; }
+	$(ECO_PROOF_PATCH) --layout $(ECO_PROOF_CASE)/reference.v --output $(ECO_PROOF_DIR)/same.tcl \
+		--summary $(ECO_PROOF_DIR)/same.txt > $(ECO_PROOF_DIR)/same.log
+	grep -qx 'changed register pins 0' $(ECO_PROOF_DIR)/same.txt || { echo "FAIL: the proof found a change in equal netlists"; exit 1; }
+	@echo "PASS eco-proof-case: the changed register found, none in equal netlists"
