@@ -244,6 +244,52 @@ if {[info exists ::env(ECO_PLACE)] && $::env(ECO_PLACE) eq "centroid"} {
 } else {
     global_placement -incremental -density $eco_place_density
 }
+# With ECO_ISOLATE=1, a net of the start database that gains loads in new gates keeps its old loads
+# on its own wire: one buffer beside its driver takes the new loads. In a trial, the repair buffered
+# such nets in series with their old loads instead, and an SRAM read path into u_gather.tap_q, whose
+# read register's output had taken two compare gates of the BIST, lost 32 ps to two buffers.
+if {[info exists ::env(ECO_ISOLATE)] && $::env(ECO_ISOLATE)} {
+    set isolate_cell BUFx2_ASAP7_75t_SL
+    set new_gates [dict create]
+    foreach inst $new_cells {
+        if {![[$inst getMaster] isSequential]} { dict set new_gates [$inst getName] 1 }
+    }
+    set gained [dict create]
+    foreach inst $new_cells {
+        if {![dict exists $new_gates [$inst getName]]} continue
+        foreach term [$inst getITerms] {
+            if {[$term getIoType] eq "OUTPUT" || [$term getSigType] ne "SIGNAL"} continue
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set gained [$net getName] $net }
+        }
+    }
+    set isolated 0
+    set units [$block getDefUnits]
+    foreach name [lsort [dict keys $gained]] {
+        set net [dict get $gained $name]
+        set source [driver $net]
+        if {$source eq "" || ![dict exists $start_cells [plain [$source getName]]]} continue
+        set new_pins {}
+        set old_loads 0
+        foreach term [loads $net] {
+            set peer [$term getInst]
+            if {[dict exists $new_gates [$peer getName]]} {
+                lappend new_pins "[$peer getName]/[[$term getMTerm] getName]"
+            } else {
+                incr old_loads
+            }
+        }
+        if {$old_loads == 0 || [llength $new_pins] == 0} continue
+        lassign [centre $source] x y
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        insert_buffer -buffer_cell $isolate_cell -load_pins $new_pins -location [list [expr {double($x) / $units}] \
+            [expr {double($y) / $units}]] -buffer_name ${prefix}isolate -net_name ${prefix}isolate_net
+        $net setDoNotTouch $kept
+        incr isolated
+    }
+    puts "eco: $isolated nets of the start database keep their old loads apart from the new gates"
+}
 set_placement_padding -instances [get_cells ${prefix}*] -left 1 -right 1
 detailed_placement
 check_placement

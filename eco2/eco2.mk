@@ -64,7 +64,7 @@ $(ECO2_EDITS): $(ECO2_NETLIST) $(ECO2_DIR)/start.md5 eco/eco_patch.py eco/cone_p
 ifneq ($(PNR_DIR),$(ECO2_PNR_DIR))
 $(ECO2_PNR_DIR)/5_route.odb $(ECO2_PNR_DIR)/5_route.def $(ECO2_PNR_DIR)/scan_chains.txt &: $(ECO2_EDITS) \
 		$(ECO_PNR_DIR)/6_final.odb $(ECO_PNR_DIR)/scan_chains.txt eco/eco.tcl flow/settings.tcl flow/keep.tcl tools/route_hook.tcl
-	ECO_START_DIR=$(ECO_PNR_DIR) ECO_PNR_DIR=$(ECO2_PNR_DIR) PNR_DIR=$(ECO2_PNR_DIR) ECO_EDITS=$(ECO2_EDITS) ECO_PREFIX=eco2_ ECO_PLACE=centroid ECO_SLVT=1 \
+	ECO_START_DIR=$(ECO_PNR_DIR) ECO_PNR_DIR=$(ECO2_PNR_DIR) PNR_DIR=$(ECO2_PNR_DIR) ECO_EDITS=$(ECO2_EDITS) ECO_PREFIX=eco2_ ECO_PLACE=centroid ECO_SLVT=1 ECO_ISOLATE=1 \
 		ROUTE_REPAIR=tools/route_hook.tcl /usr/bin/time -v $(PNR) eco/eco.tcl > $(ECO2_PNR_DIR)/5_route.log 2>&1
 
 $(ECO2_PNR_DIR)/6_final.odb $(ECO2_PNR_DIR)/6_final.def $(ECO2_PNR_DIR)/6_final.v $(ECO2_PNR_DIR)/6_final.spef &: \
