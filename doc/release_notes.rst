@@ -25,11 +25,13 @@ The whole sign-off run r31 on the ECO's trial G9 passed lock, size, design,
 structure, bench, coverage and frozen, and the hand-off views read back, but
 failed equivalence on 37 registers of the BIST controller's start logic: the
 ECO patch had taken a layout net of a sparse function for one of the
-reference, since the two agreed on every random pattern. The present layout,
-trial G11, takes a layout net only where every net below it could be taken
-too. Its equivalence proof has not ended with a verdict (its budget ran out
-with no differing point reported), its flow reads -24.69 ps of setup at SS,
-both are listed in ``signoff/pending``, and it has had no whole sign-off run.
+reference, since the two agreed on every random pattern. The patch now has
+the SMT solver z3 prove each net that it takes from the layout, each compared
+register that it leaves unchanged and every register input of ``u_mbist`` and
+``u_regs`` in the patched layout, and the flow's own equivalence proof passes
+on the present layout, trial G14. Its flow reads -14.56 ps of setup at SS on
+SRAM read paths into ``u_gather.tap_q`` (listed in ``signoff/pending``), it
+adds more cells than the ECO's target, and it has had no sign-off run.
 
 Release 1.2 (not signed off)
 ----------------------------

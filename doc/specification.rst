@@ -1151,38 +1151,60 @@ A change this small would be lost in whole cones, so ``eco/eco_patch.py``
 compares the two netlists on 512 random patterns. Ports and the outputs of
 registers, clock gates and macros, which keep their names in both netlists,
 take the same random values, and every gate is evaluated from its Liberty
-function. Of 21,383 register inputs, 202 compute another function in the
-reference, exactly the registers behind the mends. 119 of them need no new
-cone: in two places, the loads of one layout net on its paths to changed
-registers move to one net of the reference (the enable of 116 ``transmit_q``
-registers, for example, now follows the new ``cfg_raise``). The other 83 take
-their cones from the reference, where every net whose function a net of the
-register's old cone already computes is taken from the layout. Nets are
-compared only where their function takes each value on at least 32 of the
-512 patterns, since two sparse functions can agree on every pattern and still
-differ. A net is also taken from the layout only where every net below it
-could be: a dense net above new logic can agree with its old version where
-the new logic differs too rarely to show. That leaves 874 gates (mostly the
-compare trees under the BIST start, copied whole) and the two new flags, and
-956 gates of release 1.1 lose their last load and are removed. The ECO's
-equivalence proof has not yet ended with a verdict on this layout
-(``signoff/pending``). The new cells are set at the centres of their nets and
-legalized among the held start cells, and the repair may use SLVT cells here,
-because the start path that the patch rebuilds ran through SLVT cells in
-release 1.1. The flow's final stage times OpenROAD's extraction, as sign-off
-does.
+function. A layout net is offered for sharing only where its function takes
+each value on at least 32 of the 512 patterns. The patterns only find
+candidates: every decision rests on a proof by the SMT solver z3
+(``eco/cone_proof.py``) over the same cone leaves, and a query that the
+solver does not decide counts as not proven. Each register of ``u_mbist`` and
+``u_regs`` that the patterns leave unchanged is proven unchanged; 203
+register inputs change (one of them, ``u_regs.hrdata_q[2]``, differs only on
+inputs that the patterns never drew). 119 of them need no new cone: in two
+places, the loads of one layout net on its paths to changed registers move to
+one net of the reference (the enable of 116 ``transmit_q`` registers, for
+example, now follows the new ``cfg_raise``). The other 84 register inputs
+take their cones from the reference, where a net is taken from the register's
+old cone only once the solver has proven it equal in the patched layout.
+Last, every data input of the 1,311 registers of ``u_mbist`` and ``u_regs``
+in the patched layout is proven equal to the reference's, and the patch is
+planned again until all hold. That leaves 912 gates (mostly the compare trees
+under the BIST start, whose clear term now reads the row buffer's store term)
+and the two new flags, and 1,014 gates of release 1.1 lose their last load
+and are removed. The flow's own equivalence proof of the final netlist
+against the reference netlist passes. The new cells are set at the centres of
+their nets and legalized among the held start cells. Each net of the start
+database that gains loads in new gates keeps its old loads on its own wire,
+and one buffer beside its driver takes the new ones, so that the repair
+does not put buffers in series with the old loads (the repair may still take
+such a buffer out, and did on the worst read path). The repair may use SLVT
+cells here, because the start path that the patch rebuilds ran through SLVT
+cells in release 1.1. The flow's final stage times OpenROAD's extraction, as
+sign-off does; it reads -14.56 ps of setup at SS on this layout (trial G14),
+on SRAM read paths into ``u_gather.tap_q`` whose read registers also drive
+new compare gates (``signoff/pending``).
 
-Trial G9, an earlier layout of the same change with 120 patch cells, added
-452 cells and rerouted 2,659 nets in sign-off's frozen check, because the repair of the touched nets added 214 hold
-buffers and about 120 other buffers, each of which splits a net. The targets
-were set at 1.5 times G9's figures. Trial G11, this release's layout, adds 877
-patch cells, so it exceeds them; its frozen figures have not been measured:
+With ``--rewire-refuted``, the patch also takes each layout net that the
+solver refutes against a reference net of equal values as that net's old
+version, and moves its loads on the paths to the changed registers to the
+reference net wherever the solver proves that this rewire alone makes the
+registers right. Trial G13 so copied 438 gates, with nine such rewires
+mending 29 register inputs (27 ``fail_q`` among them), but the rewired start
+term then enters release 1.1's held start logic where its old, faster term
+did, and the path from ``pix_in_sof`` to ``u_mbist.fail_q[4]`` read -52.52 ps.
+
+Trial G9, an earlier layout of the same change with 120 patch cells whose
+shared nets were not proven, added 452 cells and rerouted 2,659 nets in
+sign-off's frozen check, because the repair of the touched nets added 214
+hold buffers and about 120 other buffers, each of which splits a net. The
+targets were set at 1.5 times G9's figures. Trial G14, this release's layout,
+has 1,737 cells in its final netlist that release 1.1's lacks (G13: 613), so
+it exceeds the target for cells added; sign-off's frozen check has not
+measured it:
 
 =======================================  ==============================
 Figure (sign-off ``frozen`` check)       Target
 =======================================  ==============================
 start cells moved or resized             0
-start cells removed                      at most 956 (the dead gates)
+start cells removed                      at most 1,014 (the dead gates)
 cells added                              at most 680 (1.5 x 452)
 nets rerouted                            at most 4,000 (1.5 x 2,659)
 pins, pin order, outline                 unchanged

@@ -62,6 +62,15 @@ G10     only functions that take each value on 32 of 512     -8.5 ps         -1.
         patterns compared (after r31)
 G11     a net taken from the layout only where every net     -36.9 ps        -24.69 ps
         below it could be; 874 gates copied, 956 removed
+G12     every shared net, every register left unchanged and  not kept        -21.68 ps
+        every register input of the patched layout proven
+        by the solver; 912 gates copied, 1,014 removed
+G13     G12 and rewires found by the proofs (11 rewires,     -80.4 ps        -52.52 ps
+        148 register inputs); 438 gates copied, 406 removed
+G14     G12's patch, and each start net that gains new      -24.8 ps        -14.56 ps
+        loads keeps its old loads behind one buffer
+G15     G14 with those buffers and nets held through the     -32.4 ps        stopped
+        repair (working tree after ``f5d31dc``, reverted)
 ======  ===================================================  ==============  ============
 
 G1 copied whole cones: a changed register's cone counted as changed when its
@@ -159,3 +168,97 @@ final stage reads -24.69 ps of setup at SS. Its equivalence proof ended::
 with no differing point reported, where G10's reported 35. G11 is the layout
 that the committed scripts build; the proof, the setup miss and a whole
 sign-off run remain.
+
+Proofs in the patch: trials G12 and G13
+---------------------------------------
+
+A scratch check with the solver z3, on the cones of G11's final netlist against
+the reference netlist (cone leaves: ports and the outputs of registers, clock
+gates and macros, named alike in both), found one register input of
+``u_mbist`` and ``u_regs`` that differs: ``u_regs.hrdata_q[2]``, whose new read
+term differs from the old on inputs that none of the 512 patterns drew, so the
+patch had not counted that register as changed at all. Random patterns only
+find candidates; every decision of the patch now rests on a proof
+(``eco/cone_proof.py``, run by ``eco/eco_patch.py``):
+
+- each compared register that the patterns leave unchanged is proven
+  unchanged (1,106 of them; ``hrdata_q[2]`` is now found);
+- each layout net that a copied cone takes by its values is proven equal to
+  the reference net in the patched layout, and a refuted pair is never taken
+  again;
+- every data input of the 1,311 registers of ``u_mbist`` and ``u_regs`` in the
+  patched layout is proven equal to the reference's, and the patch is planned
+  again until all hold. A query that the solver does not decide counts as
+  not proven.
+
+The small case ``tests/cases/eco_proof`` (``make eco-proof-case``, in CI)
+shows the proofs finding a register input that differs on one input pattern
+in 65,536 with the same cone leaves, and no change in equal netlists.
+
+G12 (commit ``c81bb17``) is that patch: 13 rounds of planning and proof, 81
+shared nets refuted, 84 register inputs given cones of their own (119 more
+mended by two rewires), 912 gates copied (the
+compare trees under the BIST start again) and 1,014 dead gates removed. The
+flow's own equivalence proof, which had ended INCONCLUSIVE on G11, passed in
+68 s::
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
+
+Its final stage reads -21.68 ps of setup at SS, on the SRAM read path into
+``u_gather.tap_q[167]``. No patch cell is on that path and its nets kept their
+loads; its wires were rerouted around the 915 new cells.
+
+G13 (commit ``65d5f86``) uses the refuted pairs themselves. A refuted pair is
+a reference net and a layout net whose values agree on every pattern, which
+is what a net and its new version look like when the change is as rare as the
+BIST start's. All 851 nets of the cones still to copy that have a layout net
+of equal values are proven against it at once, and for each refuted reference
+net the layout net that shares most of its cone leaves is taken as its old
+version: its loads on the paths to the changed registers move to the reference
+net, where the solver proves which registers that rewire alone makes right.
+The patch then copies 438 gates (55 register inputs given cones; 11 rewires mend
+148, among them 27 of the 32 ``fail_q``), removes 406, and its own
+equivalence proof passed in 69 s. Its final stage reads -52.52 ps at SS in
+``func`` (-51.91 ps in ``bist``): the path runs from ``pix_in_sof`` (250 ps of
+input budget) through the row buffer's store term and the new start logic into
+the start logic of release 1.1, whose cells are held, to ``u_mbist.fail_q[4]``.
+The new RTL puts the store term, which reads the pixel input ports, on the
+start path; where the cones are copied whole (G12) synthesis had placed it
+late, and the rewire puts it where the old, faster term entered. Judging a
+rewire with the rewires before it made 16 registers right in the judge and
+not in the patched layout, so each is judged alone.
+
+G14 (commit ``f5d31dc``) goes back to G12's patch (912 gates, 84 register
+inputs given cones, now in 3 rounds, since a refuted net brings the proofs of
+every other layout net of its values at once) and mends the read path. In G12
+the read register ``u_rowbuf.g_row[6].g_col[0].u_bank.rd_data[107]`` (SDFHx1)
+had taken two new compare gates of the BIST beside its one old load, and the
+repair had put two buffers in series in front of all three: 32 ps on the path
+into ``u_gather.tap_q[167]``. With ``ECO_ISOLATE``, each net of the start
+database that gains loads in new gates keeps its old loads, and one buffer
+beside its driver takes the new ones (1,066 nets). The path now reads -14.56
+ps: the register drives three loads (5.75 fF, 94.8 ps, against 3.09 fF and
+78.6 ps in release 1.1). The misses at SS in ``func`` are 12 ``tap_q``
+registers, ``u_mbist.fail_q[21]`` (-5.65 ps) and ``gyro_ready`` (-0.43 ps);
+hold is +11.90 ps at FF. Its own equivalence proof passed (EQUIVALENT,
+exit 0).
+
+Cells added, counted as the instances of the final netlist that release 1.1's
+final netlist lacks (physical cells aside): G12 1,283, G13 613, G14 1,737,
+against the target of 680; removed 1,014, 406 and 1,014. Sign-off's frozen
+check has not measured any of them.
+
+G14's buffers did not all last: the repair took some out again, and the read
+register above still drives two new compare gates (``eco2_130647`` and
+``eco2_130650``) beside its old load. G15 held each such buffer and its old net
+through the repair. The router then left 664 violations after its rounds, and
+the stage stopped on them; the change was taken back, and the committed
+scripts build G14.
+
+None of G12 to G15 has had a whole sign-off run. G14 is the layout that the
+committed scripts build; G13's patch is ``eco/eco_patch.py
+--rewire-refuted``. What is left: the read registers' loads (the new compare
+gates could read a buffered copy of the read data that the layout already
+has, in place of the register's own output), and the ECO's size against its
+target, which only G13 meets.
+

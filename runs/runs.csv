@@ -62,3 +62,6 @@ r30,2026-12-25,b57141d,eco trial G9 final,1.16,0.00,1.96,6.05,,0,,,,r30_eco_bist
 r31,2026-12-25,dab4ebe,whole sign-off (--record) of eco trial G9: stopped after equiv failed,1.16,0.00,1.96,6.05,,0,,,,r30_eco_bist_start.rst
 r30,2026-12-25,14b5df4,eco trial G10 final,-1.32,,-1.32,11.90,,0,,,,r30_eco_bist_start.rst
 r30,2026-12-25,b6e610d,eco trial G11 final,-24.69,,-24.69,11.90,,0,,,,r30_eco_bist_start.rst
+r30,2026-12-25,c81bb17,eco trial G12 final,-21.68,,-21.68,11.90,,0,,,,r30_eco_bist_start.rst
+r30,2026-12-25,65d5f86,eco trial G13 final,-52.52,,-51.91,11.90,,0,,,,r30_eco_bist_start.rst
+r30,2026-12-25,f5d31dc,eco trial G14 final,-14.56,,-14.56,11.90,,0,,,,r30_eco_bist_start.rst

@@ -24,8 +24,11 @@ refused while discarded pixel words arrive, and a start that runs after a core
 reset that should have dropped it) as an ECO on release 1.1's routed database
 (Specification, ECO of release 1.3). It is **not signed off** (see Status): the
 whole sign-off run r31 on the ECO's trial G9 failed equivalence on 37
-registers of the BIST start logic, and the mended layout, trial G11, has had
-no whole sign-off run. Its figures follow release 1.1's table below.
+registers of the BIST start logic. The ECO patch now proves every net it
+shares and every register input it leaves or makes, and the flow's own
+equivalence proof passes on the present layout, trial G14, but its flow reads
+-14.56 ps of setup at SS and it has had no whole sign-off run. Its figures
+follow release 1.1's table below.
 
 Release 1.2 is a 1.5 GHz grade in the same outline and pins (Specification,
 Speed grade 1.5 GHz). It is **not signed off**: the release run r29 (`make
@@ -121,28 +124,30 @@ side by side.
 | Equivalence | final netlist equal to the RTL | sign-off equiv and rtl passed (reference netlist against the patched RTL: 289 of 68,213 compare points on random cycles, eight jobs); the ECO's final netlist proved equal to the reference netlist (`make eco-equiv`, exit 0) | r26 |
 | Hand-off views | read back against the layout | `make eco-handoff` read-back passed, largest model difference 10.2 ps | r26 |
 
-### Release 1.3 (ECO), trial G11 and run r31: not signed off
+### Release 1.3 (ECO), trial G14 and run r31: not signed off
 
-Release 1.3's layout is trial G11, which `make eco2-final` builds on release
-1.1's rebuilt layout in the working build folder (run record ECO of release
-1.3, trials G1 to G11). The whole sign-off run r31 (`make signoff
-SIGNOFF_ARGS=--record` in a fresh clone beside the project's lock, with an
-empty build folder and an empty HOME, started on `b57141d` and fast-forwarded
-to `dab4ebe`, which changes only the ECO's targets, before its sign-off step)
-ran on the earlier trial G9. Its clean rebuild gave G9's final DEF and netlist
-exactly, as did a run of the ECO stage at four threads.
+Release 1.3's layout is trial G14 (commit `f5d31dc`), which `make eco2-final`
+builds on release 1.1's rebuilt layout in the working build folder (run record
+ECO of release 1.3, trials G1 to G14). The whole sign-off run r31 (`make
+signoff SIGNOFF_ARGS=--record` in a fresh clone beside the project's lock,
+with an empty build folder and an empty HOME, started on `b57141d` and
+fast-forwarded to `dab4ebe`, which changes only the ECO's targets, before its
+sign-off step) ran on the earlier trial G9. Its clean rebuild gave G9's final
+DEF and netlist exactly, as did a run of the ECO stage at four threads. The
+G14 figures below are the flow's and the project's own, from the working
+build; no sign-off group has run on G14.
 
-![Routed layout of release 1.3 (trial G9)](doc/layout_eco2.png)
+![Routed layout of release 1.3 (trial G14)](doc/layout_eco2.png)
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS, the frozen check passing | **not met**: r31 on G9 passed lock, size, design, structure, bench (16 of 16), coverage and frozen (6 of 6), then failed `equiv` (37 registers of `u_mbist`'s start logic differ from the synthesized netlist) and was stopped; G11 has had no whole sign-off run | r31 (G9) |
+| Sign-off | SIGNOFF PASS, the frozen check passing | **not met**: r31 on G9 passed lock, size, design, structure, bench (16 of 16), coverage and frozen (6 of 6), then failed `equiv` (37 registers of `u_mbist`'s start logic differ from the synthesized netlist) and was stopped; G14 has had no sign-off run | r31 (G9) |
 | BIST start | the Interface's rules on refusal and on resets | bench run `bist_reset` with a start on discarded words and a core reset swept over 20 cycles: passes on the patched RTL, fails on release 1.1's | r31 bench; r30 |
-| Core clock | 709.2 ps (1.41 GHz), setup at SS | the flow's final stage on G11: -24.69 ps at SS in `func` and `bist` (listed in `signoff/pending`); G10: -1.32 ps; G9: +1.16 ps; sign-off's slack group has not run on G11 | r30 G10, G9 |
-| Hold | no negative slack at SS and FF | the flow's final stage on G11: +11.9 ps (FF) | r30 G11 |
-| ECO: start cells | none moved or resized, only the dead gates removed | G11: 0 moved, 0 resized, 956 removed, 877 patch cells (ECO stage); G9 in r31's frozen check: 452 cells added, 2,659 nets rerouted | r30 G10, G11; r31 |
-| Equivalence | final netlist equal to the RTL | G11: the flow's own proof (`make eco2-equiv`) ended INCONCLUSIVE (exit 2), its budget used up with no differing point reported; G10: 35 points differed, `u_mbist.fail_q[0]` to `[31]` among them (row `eco2-equiv` in `signoff/pending`) | r30 G10; r31 |
-| Hand-off views | read back against the layout | G9: passed, largest model difference 9.3 ps | r31 |
+| Core clock | 709.2 ps (1.41 GHz), setup at SS | **not met**: the flow's final stage on G14 reads -14.56 ps at SS in `func` and `bist`, on SRAM read paths into 12 `u_gather.tap_q` registers (listed in `signoff/pending`); G13: -52.52 ps; G12: -21.68 ps | r30 G12 to G14 |
+| Hold | no negative slack at SS and FF | the flow's final stage on G14: +11.9 ps (FF) | r30 G14 |
+| ECO: start cells | none moved or resized, only the dead gates removed; at most 680 cells added | G14: 0 moved, 0 resized, 1,014 removed (ECO stage); 1,737 instances in its final netlist that release 1.1's lacks, **over** the 680 of the target (G13: 613); sign-off's frozen check has not run on G14 | r30 G14 |
+| Equivalence | final netlist equal to the RTL | G14: the flow's own proof of the final netlist against the reference netlist (`make eco2-equiv`) passed, EQUIVALENT (exit 0) in about 70 s, as on G12 and G13; the ECO patch proves all 1,311 register inputs of `u_mbist` and `u_regs` in the patched layout | r30 G12 to G14 |
+| Hand-off views | read back against the layout | G9: passed, largest model difference 9.3 ps; not run on G14 | r31 |
 
 ### Release 1.2 (1.5 GHz grade), release run r29 on commit `e9ae714`: not signed off
 
@@ -190,20 +195,23 @@ on release 1.1's RTL and passes on release 1.3's. The ECO on release 1.1's
 routed database rebuilds release 1.1 exactly (`runs/release_1_1.md5`). The
 whole sign-off run r31 on trial G9 failed `equiv`: 37 registers of the BIST
 controller's start logic differed from the synthesized netlist, because the
-ECO patch had taken two sparse functions that agreed on every random pattern
-for one net. Trial G10 compared only nets that take each value on at least 32
-of 512 patterns, but its own equivalence proof still found 35 points that
-differ, `u_mbist.fail_q[0]` to `[31]` among them: a dense net above the new
-start logic can agree with its old version on every pattern. Trial G11, this
-release's layout, takes a net from the layout only where every net below it
-could be too, so it copies 874 gates and removes 956. Its own equivalence
-proof ended INCONCLUSIVE (exit 2) with its budget used up and no differing
-point reported (row `eco2-equiv` in `signoff/pending`, which CI honours), and
-its flow's final stage reads -24.69 ps of setup at SS in `func` and `bist`
-(row `zunyite_sfa_eco2-flow:slack:setup/*/SS`); every other stop passed (hold
-+11.9 ps at FF). Next: a proof with a larger budget or a cut at the changed
-nets, the setup miss, a whole sign-off run with `--record` on the mended
-layout, then the release run. `make signoff` runs release 1.3's sign-off.
+ECO patch had taken nets by their values on random patterns. The patch now
+proves, with the SMT solver z3, every net it takes from the layout, every
+compared register it leaves unchanged and every register input of `u_mbist`
+and `u_regs` in the patched layout (`eco/cone_proof.py`); the same proofs found
+that trial G11 differed at `u_regs.hrdata_q[2]`, which no random pattern had
+shown. On trials G12 to G14 the flow's own equivalence proof passes, so the
+row `eco2-equiv` is gone from `signoff/pending`. The layout, trial G14, copies
+912 gates and puts one buffer between the old and the new loads of each net
+that gains new gates (the repair took some of them out again); its flow's final stage reads -14.56 ps of setup at SS in `func` and
+`bist` on SRAM read paths into `u_gather.tap_q` (row
+`zunyite_sfa_eco2-flow:slack:setup/*/SS`), hold +11.9 ps at FF, and it has
+1,737 new instances against the ECO's target of 680. Trial G13 (`eco/eco_patch.py
+--rewire-refuted`) meets the size (613) with rewires that the solver proves,
+but reads -52.52 ps on the start path from `pix_in_sof`. Next: the read
+registers' new loads (read a buffered copy of the read data), the ECO's size,
+then a whole sign-off run with `--record` and the release run. `make signoff`
+runs release 1.3's sign-off.
 
 **Release 1.2 (1.5 GHz grade): not signed off.** The release run r29
 (`make signoff` with no arguments in a fresh clone of `e9ae714` beside the
@@ -367,7 +375,9 @@ grade's flow, equivalence proofs and constraint check added, a clean run of
 `.ci/run` in a fresh clone of `b6be7f2` with an empty HOME passed in 1,458 s
 (24.3 minutes); `88b943c` adds the bank proof on the grade's RTL (`make
 grade-formal`, one second). Before the flow's own stops replaced the sign-off layout
-groups in CI, a clean run took 3,127 s (commit `cdec34e`).
+groups in CI, a clean run took 3,127 s (commit `cdec34e`). The CI run on landing commit `7f30490`, with release 1.3's ECO patch,
+stage and final stage added to the flow, passed in 4,213 s (70 minutes), over
+the 30-minute aim.
 
 `make signoff` runs `make signoff-1.3`: release 1.0 and the ECO of release
 1.1 rebuilt as below, release 1.1's final DEF and netlist checked against
@@ -407,7 +417,8 @@ design against the specification's limits in `signoff/`. Synthesis, layout,
 simulation and equivalence checking run on the team's tools, whose versions,
 command lines and the step each one runs are in [tools/](tools/README.rst).
 OpenROAD draws the pictures, KLayout writes the GDS, SymbiYosys runs the
-proofs and Verilator builds the port-trace bench.
+proofs, Verilator builds the port-trace bench, and the SMT solver z3 (Debian's
+package `z3`, which `.ci/run` installs) proves the ECO patch's cone equalities.
 
 ## Repository
 
