@@ -29,9 +29,11 @@ reference, since the two agreed on every random pattern. The patch now has
 the SMT solver z3 prove each net that it takes from the layout, each compared
 register that it leaves unchanged and every register input of ``u_mbist`` and
 ``u_regs`` in the patched layout, and the flow's own equivalence proof passes
-on the present layout, trial G14. Its flow reads -14.56 ps of setup at SS on
+on the present layout, trial G14, as does sign-off's equiv group (run r32,
+which ran lock, frozen and equiv alone). Its flow reads -14.56 ps of setup at SS on
 SRAM read paths into ``u_gather.tap_q`` (listed in ``signoff/pending``), it
-adds more cells than the ECO's target, and it has had no sign-off run.
+adds more cells and reroutes more nets than the ECO's targets, and no other
+sign-off group has run on it.
 
 Release 1.2 (not signed off)
 ----------------------------

@@ -246,7 +246,7 @@ exit 0).
 Cells added, counted as the instances of the final netlist that release 1.1's
 final netlist lacks (physical cells aside): G12 1,283, G13 613, G14 1,737,
 against the target of 680; removed 1,014, 406 and 1,014. Sign-off's frozen
-check has not measured any of them.
+check measured G14 alone (run r32 below).
 
 G14's buffers did not all last: the repair took some out again, and the read
 register above still drives two new compare gates (``eco2_130647`` and
@@ -254,6 +254,21 @@ register above still drives two new compare gates (``eco2_130647`` and
 through the repair. The router then left 664 violations after its rounds, and
 the stage stopped on them; the change was taken back, and the committed
 scripts build G14.
+
+Run r32 was the sign-off command on G14 in the working build, ``signoff run
+signoff/zunyite_sfa_eco2.toml -j 6 --only lock,frozen,equiv`` with an output
+folder of its own (working tree of ``571a033``, whose edits and layout are
+G14's)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 533 s
+   PASS  frozen       6 of 6 items passed, 646 s
+   SIGNOFF PARTIAL zunyite_sfa_eco2 (not signed off): 3 passed
+
+Its frozen figures are 0 cells moved, 0 resized, 1,014 removed, 1,737 added
+and 9,995 nets rerouted; the goals group, which compares them with the
+targets of 680 added and 4,000 rerouted, did not run; both figures exceed
+them.
 
 None of G12 to G15 has had a whole sign-off run. G14 is the layout that the
 committed scripts build; G13's patch is ``eco/eco_patch.py

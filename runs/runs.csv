@@ -65,3 +65,4 @@ r30,2026-12-25,b6e610d,eco trial G11 final,-24.69,,-24.69,11.90,,0,,,,r30_eco_bi
 r30,2026-12-25,c81bb17,eco trial G12 final,-21.68,,-21.68,11.90,,0,,,,r30_eco_bist_start.rst
 r30,2026-12-25,65d5f86,eco trial G13 final,-52.52,,-51.91,11.90,,0,,,,r30_eco_bist_start.rst
 r30,2026-12-25,f5d31dc,eco trial G14 final,-14.56,,-14.56,11.90,,0,,,,r30_eco_bist_start.rst
+r32,2026-12-25,571a033,sign-off --only lock frozen equiv on eco trial G14: 3 passed,,,,,,,,,,r30_eco_bist_start.rst

@@ -27,7 +27,9 @@ whole sign-off run r31 on the ECO's trial G9 failed equivalence on 37
 registers of the BIST start logic. The ECO patch now proves every net it
 shares and every register input it leaves or makes, and the flow's own
 equivalence proof passes on the present layout, trial G14, but its flow reads
--14.56 ps of setup at SS and it has had no whole sign-off run. Its figures
+-14.56 ps of setup at SS, it adds more cells than the ECO's target, and of
+the sign-off groups only lock, frozen and equiv have run on it (run r32,
+passed). Its figures
 follow release 1.1's table below.
 
 Release 1.2 is a 1.5 GHz grade in the same outline and pins (Specification,
@@ -135,18 +137,21 @@ fast-forwarded to `dab4ebe`, which changes only the ECO's targets, before its
 sign-off step) ran on the earlier trial G9. Its clean rebuild gave G9's final
 DEF and netlist exactly, as did a run of the ECO stage at four threads. The
 G14 figures below are the flow's and the project's own, from the working
-build; no sign-off group has run on G14.
+build, except for run r32: the sign-off command with `--only lock,frozen,equiv`
+(its own output folder) on G14 in the working build, which passed all three
+groups.
 
 ![Routed layout of release 1.3 (trial G14)](doc/layout_eco2.png)
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS, the frozen check passing | **not met**: r31 on G9 passed lock, size, design, structure, bench (16 of 16), coverage and frozen (6 of 6), then failed `equiv` (37 registers of `u_mbist`'s start logic differ from the synthesized netlist) and was stopped; G14 has had no sign-off run | r31 (G9) |
+| Sign-off | SIGNOFF PASS, the frozen check passing | **not met**: r31 on G9 passed lock, size, design, structure, bench (16 of 16), coverage and frozen (6 of 6), then failed `equiv` (37 registers of `u_mbist`'s start logic differ from the synthesized netlist) and was stopped; r32 on G14: lock, frozen (6 of 6) and equiv (6 of 6) passed; no other group has run on G14, and its frozen figures exceed the ECO's targets for cells added and nets rerouted (the goals group did not run) | r31 (G9); r32 (G14) |
 | BIST start | the Interface's rules on refusal and on resets | bench run `bist_reset` with a start on discarded words and a core reset swept over 20 cycles: passes on the patched RTL, fails on release 1.1's | r31 bench; r30 |
 | Core clock | 709.2 ps (1.41 GHz), setup at SS | **not met**: the flow's final stage on G14 reads -14.56 ps at SS in `func` and `bist`, on SRAM read paths into 12 `u_gather.tap_q` registers (listed in `signoff/pending`); G13: -52.52 ps; G12: -21.68 ps | r30 G12 to G14 |
 | Hold | no negative slack at SS and FF | the flow's final stage on G14: +11.9 ps (FF) | r30 G14 |
-| ECO: start cells | none moved or resized, only the dead gates removed; at most 680 cells added | G14: 0 moved, 0 resized, 1,014 removed (ECO stage); 1,737 instances in its final netlist that release 1.1's lacks, **over** the 680 of the target (G13: 613); sign-off's frozen check has not run on G14 | r30 G14 |
-| Equivalence | final netlist equal to the RTL | G14: the flow's own proof of the final netlist against the reference netlist (`make eco2-equiv`) passed, EQUIVALENT (exit 0) in about 70 s, as on G12 and G13; the ECO patch proves all 1,311 register inputs of `u_mbist` and `u_regs` in the patched layout | r30 G12 to G14 |
+| ECO: start cells | none moved or resized, only the dead gates removed; at most 680 cells added and 4,000 nets rerouted | G14 in sign-off's frozen check: 0 moved, 0 resized, 1,014 removed, 1,737 cells added and 9,995 nets rerouted, **over** the targets (G13: 613 instances added, by the project's own count) | r32; r30 G13 |
+| Equivalence | final netlist equal to the RTL | G14: sign-off's equiv passed (6 of 6, r32), where r31 had failed it on G9; the flow's own proof of the final netlist against the reference netlist (`make eco2-equiv`) passed, EQUIVALENT (exit 0) in about 70 s, as on G12 and G13; the ECO patch proves all 1,311 register inputs of `u_mbist` and `u_regs` in the patched layout | r32; r30 G12 to G14 |
+| Own layout checks | scan, BIST at gate level, read path, macro inputs | G14 (`make eco2-checks`): scan shift through 16 chains (44,996 bits, within 4.1% of the mean), BIST_FAIL and BIST_DIAG as expected in 4 gate-level BIST runs of 5,148 core cycles, X propagation, no test cell on the SRAM read paths, one test level on every macro input, SLVT 11.4%, utilization 68.2%, clock gating: all passed | r30 G14 |
 | Hand-off views | read back against the layout | G9: passed, largest model difference 9.3 ps; not run on G14 | r31 |
 
 ### Release 1.2 (1.5 GHz grade), release run r29 on commit `e9ae714`: not signed off
@@ -201,12 +206,14 @@ compared register it leaves unchanged and every register input of `u_mbist`
 and `u_regs` in the patched layout (`eco/cone_proof.py`); the same proofs found
 that trial G11 differed at `u_regs.hrdata_q[2]`, which no random pattern had
 shown. On trials G12 to G14 the flow's own equivalence proof passes, so the
-row `eco2-equiv` is gone from `signoff/pending`. The layout, trial G14, copies
+row `eco2-equiv` is gone from `signoff/pending`, and on G14 sign-off's equiv
+group passed too (run r32, `--only lock,frozen,equiv`). The layout, trial G14, copies
 912 gates and puts one buffer between the old and the new loads of each net
 that gains new gates (the repair took some of them out again); its flow's final stage reads -14.56 ps of setup at SS in `func` and
 `bist` on SRAM read paths into `u_gather.tap_q` (row
 `zunyite_sfa_eco2-flow:slack:setup/*/SS`), hold +11.9 ps at FF, and it has
-1,737 new instances against the ECO's target of 680. Trial G13 (`eco/eco_patch.py
+1,737 cells added and 9,995 nets rerouted in sign-off's frozen check, against
+the ECO's targets of 680 and 4,000. Trial G13 (`eco/eco_patch.py
 --rewire-refuted`) meets the size (613) with rewires that the solver proves,
 but reads -52.52 ps on the start path from `pix_in_sof`. Next: the read
 registers' new loads (read a buffered copy of the read data), the ECO's size,
