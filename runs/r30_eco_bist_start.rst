@@ -270,6 +270,10 @@ and 9,995 nets rerouted; the goals group, which compares them with the
 targets of 680 added and 4,000 rerouted, did not run; both figures exceed
 them.
 
+The ECO stage and the final stage of G14 at four threads, as CI runs them,
+gave the same final DEF and netlist as at eight (MD5 ``da70783a...`` and
+``c179b3c1...``).
+
 None of G12 to G15 has had a whole sign-off run. G14 is the layout that the
 committed scripts build; G13's patch is ``eco/eco_patch.py
 --rewire-refuted``. What is left: the read registers' loads (the new compare
