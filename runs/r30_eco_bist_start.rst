@@ -274,6 +274,10 @@ The ECO stage and the final stage of G14 at four threads, as CI runs them,
 gave the same final DEF and netlist as at eight (MD5 ``da70783a...`` and
 ``c179b3c1...``).
 
+Sign-off's slack group on G14 (``--only slack``, another output folder) was
+started after r32 and stopped after 45 minutes, before it ended; it gave no
+figure.
+
 None of G12 to G15 has had a whole sign-off run. G14 is the layout that the
 committed scripts build; G13's patch is ``eco/eco_patch.py
 --rewire-refuted``. What is left: the read registers' loads (the new compare

@@ -215,7 +215,8 @@ that gains new gates (the repair took some of them out again); its flow's final 
 1,737 cells added and 9,995 nets rerouted in sign-off's frozen check, against
 the ECO's targets of 680 and 4,000. Trial G13 (`eco/eco_patch.py
 --rewire-refuted`) meets the size (613) with rewires that the solver proves,
-but reads -52.52 ps on the start path from `pix_in_sof`. Next: the read
+but reads -52.52 ps on the start path from `pix_in_sof`. Sign-off's slack group on G14 was started and stopped before it ended, so it
+gave no figure. Next: the read
 registers' new loads (read a buffered copy of the read data), the ECO's size,
 then a whole sign-off run with `--record` and the release run. `make signoff`
 runs release 1.3's sign-off.
