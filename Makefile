@@ -182,7 +182,10 @@ CI_GRADE_THREADS ?= 6
 
 .PHONY: ci ci-model ci-function ci-flow ci-grade-flow ci-early ci-equiv ci-checks ci-grade
 
+# The patched sources come first, alone: the three jobs below each make them in their own make,
+# and two of those at once once emptied a folder under the other's copy.
 ci:
+	$(MAKE) --no-print-directory -j 1 eco-sources eco2-sources grade-sources
 	$(MAKE) --no-print-directory -j 3 ci-function ci-flow ci-grade-flow
 	$(MAKE) --no-print-directory -j 4 ci-model units formal formal-bad eco-formal eco-formal-bad grade-formal ci-early check-floorplan check-floorplan-bad eco-proof-case
 	$(MAKE) --no-print-directory -j 4 ci-equiv ci-checks stage-checks-bad ci-grade

@@ -34,7 +34,9 @@ $(ECO2_NETLIST): $(ECO2_RTL_DIR)/.patched $(SDC_FILES) tools/synth.tcl
 	$(MAKE) --no-print-directory SYNTH_DIR=$(ECO2_SYNTH_DIR) NETLIST=$@ RTL_FILES="$(ECO2_RTL_FILES)" $@
 endif
 
-# The ECO stage on release 1.1's routed database in ECO_PNR_DIR, then the flow's final stage
+# The ECO stage on release 1.1's routed database in ECO2_ROUTE_DIR, the last setup misses mended on
+# its routed database in ECO2_PNR_DIR, then the flow's final stage
+ECO2_ROUTE_DIR := $(ECO2_DIR)/route
 ECO2_PNR_DIR := $(ECO2_DIR)/pnr
 ECO2_EDITS := $(ECO2_PNR_DIR)/eco_edits.tcl
 ECO2_NAME := zunyite_sfa_eco2-flow
@@ -62,10 +64,18 @@ $(ECO2_EDITS): $(ECO2_NETLIST) $(ECO2_DIR)/start.md5 eco/eco_patch.py eco/cone_p
 		--prefix eco2_ --liberty $(ECO2_LIBERTY) --rewire --output $@ --summary $(ECO2_PNR_DIR)/eco_summary.txt
 
 ifneq ($(PNR_DIR),$(ECO2_PNR_DIR))
-$(ECO2_PNR_DIR)/5_route.odb $(ECO2_PNR_DIR)/5_route.def $(ECO2_PNR_DIR)/scan_chains.txt &: $(ECO2_EDITS) \
+$(ECO2_ROUTE_DIR)/5_route.odb $(ECO2_ROUTE_DIR)/5_route.def $(ECO2_ROUTE_DIR)/scan_chains.txt &: $(ECO2_EDITS) \
 		$(ECO_PNR_DIR)/6_final.odb $(ECO_PNR_DIR)/scan_chains.txt eco/eco.tcl flow/settings.tcl flow/keep.tcl tools/route_hook.tcl
-	ECO_START_DIR=$(ECO_PNR_DIR) ECO_PNR_DIR=$(ECO2_PNR_DIR) PNR_DIR=$(ECO2_PNR_DIR) ECO_EDITS=$(ECO2_EDITS) ECO_PREFIX=eco2_ ECO_PLACE=centroid ECO_SLVT=1 ECO_ISOLATE=1 \
-		ROUTE_REPAIR=tools/route_hook.tcl /usr/bin/time -v $(PNR) eco/eco.tcl > $(ECO2_PNR_DIR)/5_route.log 2>&1
+	mkdir -p $(ECO2_ROUTE_DIR)
+	ECO_START_DIR=$(ECO_PNR_DIR) ECO_PNR_DIR=$(ECO2_ROUTE_DIR) PNR_DIR=$(ECO2_ROUTE_DIR) ECO_EDITS=$(ECO2_EDITS) ECO_PREFIX=eco2_ ECO_PLACE=centroid ECO_SLVT=1 ECO_ISOLATE=1 \
+		ROUTE_REPAIR=tools/route_hook.tcl /usr/bin/time -v $(PNR) eco/eco.tcl > $(ECO2_ROUTE_DIR)/5_route.log 2>&1
+
+$(ECO2_PNR_DIR)/5_route.odb $(ECO2_PNR_DIR)/5_route.def $(ECO2_PNR_DIR)/scan_chains.txt &: $(ECO2_ROUTE_DIR)/5_route.odb \
+		$(ECO2_ROUTE_DIR)/scan_chains.txt eco/eco_fix.tcl flow/settings.tcl flow/keep.tcl flow/extract.tcl
+	mkdir -p $(ECO2_PNR_DIR)
+	cp $(ECO2_ROUTE_DIR)/scan_chains.txt $(ECO2_ROUTE_DIR)/eco_removed.txt $(ECO2_PNR_DIR)/
+	ECO_FIX_INPUT=$(ECO2_ROUTE_DIR) PNR_DIR=$(ECO2_PNR_DIR) ECO_PREFIX=eco2_ ECO_SLVT=1 \
+		/usr/bin/time -v $(PNR) eco/eco_fix.tcl > $(ECO2_PNR_DIR)/5_route.log 2>&1
 
 $(ECO2_PNR_DIR)/6_final.odb $(ECO2_PNR_DIR)/6_final.def $(ECO2_PNR_DIR)/6_final.v $(ECO2_PNR_DIR)/6_final.spef &: \
 		$(ECO2_PNR_DIR)/5_route.odb flow/final.tcl
