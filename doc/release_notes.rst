@@ -21,19 +21,27 @@ release 1.3). The bench's ``bist_reset`` run gained both cases, each of which
 fails on release 1.1's RTL. It is **not signed off**, and no tag marks
 it.
 
-The whole sign-off run r31 on the ECO's trial G9 passed lock, size, design,
-structure, bench, coverage and frozen, and the hand-off views read back, but
-failed equivalence on 37 registers of the BIST controller's start logic: the
-ECO patch had taken a layout net of a sparse function for one of the
-reference, since the two agreed on every random pattern. The patch now has
-the SMT solver z3 prove each net that it takes from the layout, each compared
-register that it leaves unchanged and every register input of ``u_mbist`` and
-``u_regs`` in the patched layout, and the flow's own equivalence proof passes
-on the present layout, trial G14, as does sign-off's equiv group (run r32,
-which ran lock, frozen and equiv alone). Its flow reads -14.56 ps of setup at SS on
-SRAM read paths into ``u_gather.tap_q`` (listed in ``signoff/pending``), it
-adds more cells and reroutes more nets than the ECO's targets, and no other
-sign-off group has run on it.
+The whole sign-off run r31 on the ECO's trial G9 failed equivalence on 37
+registers of the BIST controller's start logic: the ECO patch had taken a
+layout net of a sparse function for one of the reference, since the two
+agreed on every random pattern. The patch now has the SMT solver z3 prove
+each net that it takes from the layout, each compared register that it leaves
+unchanged and every register input of ``u_mbist`` and ``u_regs`` in the
+patched layout. Its layout, trial G16, copies 912 gates, and a fix stage on
+the ECO's routed database moves seven new loads off held outputs on failing
+paths (two compare gates of one SRAM read register and the buffers of four
+others, and a buffer on the reset path to ``gyro_ready``) onto buffered copies
+of the same signals that the layout already had, so that the read paths into
+``u_gather.tap_q`` meet setup again.
+
+The whole sign-off run r33 on that layout passed every group but one:
+``SIGNOFF FAIL zunyite_sfa_eco2: 28 passed; failed: goals``. Setup is met at
++2.5 ps at SS and hold at +11.9 ps at FF (66 of 66 timing items), equivalence
+and the frozen check pass with no start cell moved or resized, IR drop is
+1.76% and power 262.1 mW (both estimates), and the hand-off views read back.
+The ECO adds 1,737 cells and reroutes 10,036 nets, over its targets of 680
+and 4,000, which were set from trial G9's smaller but wrong patch; both
+misses are listed in ``signoff/pending``.
 
 Release 1.2 (not signed off)
 ----------------------------

@@ -1177,10 +1177,24 @@ and one buffer beside its driver takes the new ones, so that the repair
 does not put buffers in series with the old loads (the repair may still take
 such a buffer out, and did on the worst read path). The repair may use SLVT
 cells here, because the start path that the patch rebuilds ran through SLVT
-cells in release 1.1. The flow's final stage times OpenROAD's extraction, as
-sign-off does; it reads -14.56 ps of setup at SS on this layout (trial G14),
-on SRAM read paths into ``u_gather.tap_q`` whose read registers also drive
-new compare gates (``signoff/pending``).
+cells in release 1.1.
+
+The legalizer had to set many of those buffers 10 to 16 um from their read
+registers, whose rows are full, and the wire to them more than doubled the
+load on the registers' outputs (1.6 fF in release 1.1, 4.3 to 5.7 fF). The
+ECO stage's routed database therefore goes through one more stage,
+``eco/eco_fix.tcl``, which times it on OpenROAD's extraction, as the final
+stage and sign-off do. On each path under +2 ps, a held cell whose output
+also feeds new gates off the path hands those gates the same signal from a
+held buffer, or pair of inverters, below it: the nearest such copy off the
+path that meets setup by 5 ps, or else the first copy along the path. A gate
+moves only where its own worst path keeps 5 ps after the later arrival. The
+stage then sizes new cells on paths still under +3 ps, and the router wires
+the changed nets. Every cell but the patch's keeps its master and place, or
+the stage stops. On this layout it moves seven gate inputs (the two compare
+gates on ``g_row[6].g_col[0]``'s ``rd_data[107]`` and five buffers) and sizes
+one gate, and the final stage reads +0.27 ps of setup at SS (run record
+Release 1.3: the fix stage).
 
 With ``--rewire-refuted``, the patch also takes each layout net that the
 solver refutes against a reference net of equal values as that net's old
@@ -1195,9 +1209,11 @@ Trial G9, an earlier layout of the same change with 120 patch cells whose
 shared nets were not proven, added 452 cells and rerouted 2,659 nets in
 sign-off's frozen check, because the repair of the touched nets added 214
 hold buffers and about 120 other buffers, each of which splits a net. The
-targets were set at 1.5 times G9's figures. Trial G14, this release's layout,
-adds 1,737 cells and reroutes 9,995 nets in sign-off's frozen check, so it
-exceeds both targets (G13 adds 613 instances by the project's own count):
+targets were set at 1.5 times G9's figures, before the proofs showed that
+G9's patch was wrong. Trial G16, this release's layout, adds 1,737 cells and
+reroutes 10,036 nets in sign-off's frozen check (run r33), so it exceeds both
+targets, which ``signoff/pending`` lists (G13 adds 613 instances by the
+project's own count, but misses setup):
 
 =======================================  ==============================
 Figure (sign-off ``frozen`` check)       Target

@@ -66,3 +66,7 @@ r30,2026-12-25,c81bb17,eco trial G12 final,-21.68,,-21.68,11.90,,0,,,,r30_eco_bi
 r30,2026-12-25,65d5f86,eco trial G13 final,-52.52,,-51.91,11.90,,0,,,,r30_eco_bist_start.rst
 r30,2026-12-25,f5d31dc,eco trial G14 final,-14.56,,-14.56,11.90,,0,,,,r30_eco_bist_start.rst
 r32,2026-12-25,571a033,sign-off --only lock frozen equiv on eco trial G14: 3 passed,,,,,,,,,,r30_eco_bist_start.rst
+r33,2026-12-25,bb828b3,eco fix stage trial G16a final (working tree),-0.93,-1.88,-0.93,11.90,,0,,,,r33_eco_fix.rst
+r33,2026-12-25,bb828b3,eco fix stage trial G16b final (working tree),-24.33,,-24.33,11.90,,0,,,,r33_eco_fix.rst
+r33,2026-12-25,17ef057,eco fix stage trial G16 final,0.27,0.00,0.27,11.90,,0,,,,r33_eco_fix.rst
+r33,2026-12-25,ad8d1aa,whole sign-off (--record) of eco trial G16: 28 passed; failed goals (cells added and nets rerouted),2.51,,2.51,11.90,,0,,68.2,11.4,r33_eco_fix.rst

@@ -47,3 +47,19 @@ zunyite_sfa_eco1,setup_slack_ns,0.003757
 zunyite_sfa_eco1,synth_cells,98268
 zunyite_sfa_eco1,timed_endpoints,141860
 zunyite_sfa_eco1,wire_length_um,1.41138e+06
+zunyite_sfa_eco2,bench_bist_cycles,5146
+zunyite_sfa_eco2,bench_cycles,54797
+zunyite_sfa_eco2,bench_pixels_per_cycle,3.9
+zunyite_sfa_eco2,cell_area_um2,19422.8
+zunyite_sfa_eco2,core_area_um2,94725.9
+zunyite_sfa_eco2,die_area_um2,95569.1
+zunyite_sfa_eco2,excepted_endpoints,5450
+zunyite_sfa_eco2,exceptions,11
+zunyite_sfa_eco2,hold_slack_ns,0.011904
+zunyite_sfa_eco2,max_delays_ns,2.7184
+zunyite_sfa_eco2,period_ns,0.7092
+zunyite_sfa_eco2,power_mw,262.052
+zunyite_sfa_eco2,setup_slack_ns,0.002513
+zunyite_sfa_eco2,synth_cells,97246
+zunyite_sfa_eco2,timed_endpoints,141872
+zunyite_sfa_eco2,wire_length_um,1.43761e+06
