@@ -112,7 +112,11 @@ before the proofs showed G9's patch to be wrong. G12 (whole cones, 1,283
 cells), G13 (rewires, 613 cells, -52.52 ps) and G14/G16 (isolation buffers,
 1,737 cells) have missed them, so both rows stand in ``signoff/pending``
 with their figures. They were added after r33; no sign-off run has ended in
-``SIGNOFF OPEN`` with them yet, and r33 was not a fresh clone.
+``SIGNOFF OPEN`` with them yet, and r33 was not a fresh clone. A run of
+``--only lock,frozen,goals`` on the same layout after they were added (its own
+output folder) marked both items open; its goals group could not judge the
+locked goals whose figures come from groups left out (``bench_pixels_per_cycle``,
+``die_area_um2``), so it ended in FAIL as such a partial run must.
 
 Not run: a release run, a fresh-clone rebuild of G16, and a CI run of this
 change (the CI of ``bb828b3`` had failed on a race between its parallel jobs,
